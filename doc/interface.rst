@@ -22,7 +22,8 @@ Heterogeneous Chip Multiprocessor" (PACT 2008), sections 3 and 4.1.
 Every handshake transfers at a rising edge of its clock at which valid and
 ready are both high. A sender holds valid and every field of the transfer
 stable until the transfer. Every output is driven from a register, and each
-ready output is also gated by its domain's reset (section 9).
+handshake output (the readies, opnd_valid and rp_ack) is also gated by its
+domain's reset (section 9).
 
 2. Ports
 ========
@@ -215,8 +216,9 @@ A write-back names a slot, a register, a part, a lane mask and 256 bits of
 data. Lane i of granule base + wb_reg x W/8 + wb_part is written with bits
 32i+31 to 32i of wb_data when wb_mask bit i is set. Lanes whose mask bit
 is clear keep their data. A mask of zero writes nothing. wb_ready is a
-registered output and falls when the write buffer and the skid entries
-behind it are full. Every write-back that is accepted is written, also
+registered output and falls when the write buffer and the skid entries in
+front of it are full. wb_ready does not depend on opnd_ready, so
+write-backs keep draining while the lanes hold the operand port. Every write-back that is accepted is written, also
 under a continuous stream of reads to its bank, because it takes first
 priority once it has lost 16 bank cycles.
 
@@ -252,6 +254,8 @@ granule, slot or register.
    a grant or release                                     before or after each update of that edge
    register-port read of OWNER_DATA during owner-map      the read waits until the allocator's writes are done
    writes
+   ERROR write clearing a bit and an event setting it     the event wins and the bit stays set
+   at the same edge
    ====================================================== ==========================================================
 
 9. Clocks and resets
@@ -298,6 +302,11 @@ holds them until rp_ack rises. For a read, rp_rdata is valid while rp_ack
 is high. The requester then lowers rp_req, the block lowers rp_ack, and
 the requester raises no new request until it has seen rp_ack low. An
 access takes a few rp_clk cycles because both levels cross between clocks.
+
+rp_rdata is loaded when rp_ack rises. Once rp_ack has risen it stays high
+until rp_req falls, also when a core reset lowers the clk-side
+acknowledge in the meantime, and a repeated acknowledge is ignored. Only a
+register-port reset lowers rp_ack while rp_req is still high.
 
 10. Registers
 =============
