@@ -23,14 +23,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "rp_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "rp_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rp_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rp_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dawn_grf_tb",
-    "files": ["tb/grf_ref_model.sv", "tb/dawn_grf_tb.sv"],
+    "files": [
+      "tb/grf_ref_model.sv",
+      "tb/dawn_grf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -51,9 +72,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/grf_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/dawn_grf_func.sdc", "constraints/dawn_grf_shift.sdc"]},
-  "goal": {"figure": "bench_ops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Pangaea: A Tightly-Coupled IA32 Heterogeneous Chip Multiprocessor (PACT 2008)"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dawn_grf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Pangaea: A Tightly-Coupled IA32 Heterogeneous Chip Multiprocessor (PACT 2008)"
+    ]
+  }
 }

@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl  Stitch scan flops into chains by location
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ============================================================================
+# Scan flops by domain
+# ============================================================================
+set rp_names [dict create]
+foreach cell [all_registers -clock rp_clk -cells] {
+    dict set rp_names [[sta::sta_to_db_inst $cell] getName] 1
+}
+set core_flops {}
+set rp_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {[dict exists $rp_names [$inst getName]]} {
+        lappend rp_flops [list $inst $x $y]
+    } else {
+        lappend core_flops [list $inst $x $y]
+    }
+}
+set total [expr {[llength $core_flops] + [llength $rp_flops]}]
+
+# ============================================================================
+# Chains
+# ============================================================================
+# Chain k takes the k-th slab of clk flops from west to east, so its ends sit
+# near its own scan pins on the south edge. Chain 7 takes fewer clk flops and
+# ends with the register-port flops, so every chain has the same length.
+set base  [expr {$total / $scan_chains}]
+set extra [expr {$total % $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set quota($chain) [expr {$base + ($chain < $extra)}]
+}
+set last [expr {$scan_chains - 1}]
+if {[llength $rp_flops] > $quota($last)} {
+    error "scan stitch: [llength $rp_flops] register-port flops do not fit in chain $last"
+}
+set quota($last) [expr {$quota($last) - [llength $rp_flops]}]
+
+# Each slab runs north on its west half and back south on its east half
+set sorted [lsort -real -index 1 $core_flops]
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set slab [lrange $sorted $start [expr {$start + $quota($chain) - 1}]]
+    incr start $quota($chain)
+    set half [expr {[llength $slab] / 2}]
+    set north [lsort -real -index 2 [lrange $slab 0 [expr {$half - 1}]]]
+    set south [lsort -real -decreasing -index 2 [lrange $slab $half end]]
+    set order($chain) {}
+    foreach entry [concat $north $south] { lappend order($chain) [lindex $entry 0] }
+}
+# Register-port flops from south to north
+set rp_order {}
+foreach entry [lsort -real -index 2 [lsort -real -index 1 $rp_flops]] { lappend rp_order [lindex $entry 0] }
+
+# ============================================================================
+# Wiring
+# ============================================================================
+# Output net of a pin, made when the pin is open
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The RTL ties scan_out low. The port leaves its net, and the buffer and tie
+# cell that drove it go once they drive nothing.
+proc release_port {bterm} {
+    set net [$bterm getNet]
+    $bterm disconnect
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set drivers {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { incr loads }
+        }
+        if {$loads || [llength $drivers] != 1} break
+        set inst [[lindex $drivers 0] getInst]
+        set next "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $previous
+    }
+    foreach inst $order($chain) {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst QN]
+    }
+
+    # The lockup latch is open while clk is low, so the register-port flops
+    # see the last clk flop's data half a cycle late and hold is met across
+    # the two clock trees.
+    if {$chain == $last && [llength $rp_order]} {
+        set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] scan_lockup_latch]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect $clock_net
+        $latch setLocation {*}[[lindex $rp_order 0] getLocation]
+        $latch setPlacementStatus PLACED
+        set previous [output_net $latch Q]
+        foreach inst $rp_order {
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst QN]
+        }
+    }
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    release_port $port
+    $port connect $previous
+    puts "scan stitch: chain $chain has [expr {[llength $order($chain)] + ($chain == $last ? [llength $rp_order] : 0)}] flops"
+}
+global_connect
