@@ -90,13 +90,12 @@ module grf_alloc (
   logic        disp_ready_reg;
   logic        disp_error_reg;
   logic        rel_ready_reg;
-  logic        refuse_width;
-  logic        refuse_regs;
-  logic        refuse_live;
 
   logic [3:0]  request_slot;
   logic [1:0]  request_width;
   logic [7:0]  request_regs;
+  logic        request_width_bad;
+  logic        request_regs_bad;
   logic [3:0]  release_slot;
 
   logic [9:0]  run_base;
@@ -124,19 +123,19 @@ module grf_alloc (
   logic        grant_commit;
   logic        release_commit;
 
-  assign deciding = (state == IDLE) | (state == SETUP) | (state == SEARCH) | (state == WAITING);
+  assign deciding     = (state == IDLE) | (state == SETUP) | (state == SEARCH) | (state == WAITING);
   assign take_release = deciding & rel_valid & ~op_busy[rel_slot] & ~wb_busy[rel_slot];
 
-  assign width_bad = disp_width == 2'd3;
-  assign regs_bad = (disp_regs == 8'd0) | (disp_regs > 8'd128);
-  assign slot_live = table_valid[disp_slot];
+  assign width_bad         = disp_width == 2'd3;
+  assign regs_bad          = (disp_regs == 8'd0) | (disp_regs > 8'd128);
+  assign slot_live         = table_valid[disp_slot];
   assign release_presented = rel_valid & (rel_slot == disp_slot);
   assign consider_dispatch = (state == IDLE) & disp_valid & ~take_release;
-  assign refuse_dispatch = consider_dispatch & (width_bad | regs_bad | (slot_live & ~release_presented));
-  assign start_search = consider_dispatch & ~width_bad & ~regs_bad & ~slot_live;
+  assign refuse_dispatch   = consider_dispatch & (width_bad | regs_bad | (slot_live & ~release_presented));
+  assign start_search      = consider_dispatch & ~width_bad & ~regs_bad & ~slot_live;
 
-  assign release_live = table_valid[release_slot];
-  assign grant_commit = (state == DECIDED) & ~disp_error_reg;
+  assign release_live   = table_valid[release_slot];
+  assign grant_commit   = (state == DECIDED) & ~disp_error_reg;
   assign release_commit = sequence_done & ~map_grant;
 
   always_comb begin
@@ -201,22 +200,16 @@ module grf_alloc (
   // owner maps are cleared as if one thread held every granule.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      state <= MAPPING;
-      maps_ready <= 1'b0;
+      state          <= MAPPING;
+      maps_ready     <= 1'b0;
       disp_ready_reg <= 1'b0;
       disp_error_reg <= 1'b0;
-      rel_ready_reg <= 1'b0;
-      refuse_width <= 1'b0;
-      refuse_regs <= 1'b0;
-      refuse_live <= 1'b0;
+      rel_ready_reg  <= 1'b0;
     end else begin
-      state <= state_next;
-      maps_ready <= maps_ready | sequence_done;
+      state          <= state_next;
+      maps_ready     <= maps_ready | sequence_done;
       disp_ready_reg <= refuse_dispatch | (state == FOUND);
-      rel_ready_reg <= take_release;
-      refuse_width <= refuse_dispatch & width_bad;
-      refuse_regs <= refuse_dispatch & regs_bad;
-      refuse_live <= refuse_dispatch & ~width_bad & ~regs_bad;
+      rel_ready_reg  <= take_release;
       if (refuse_dispatch) begin
         disp_error_reg <= 1'b1;
       end else if (state == FOUND) begin
@@ -227,19 +220,23 @@ module grf_alloc (
 
   assign disp_ready = disp_ready_reg & core_reset_n;
   assign disp_error = disp_error_reg;
-  assign rel_ready = rel_ready_reg & core_reset_n;
+  assign rel_ready  = rel_ready_reg & core_reset_n;
 
   // Request and release capture
+  // The fields are copied in every cycle that can decide, so that the input
+  // paths end at few registers. They hold from the decision on.
   always_ff @(posedge clk) begin
-    if (start_search) begin
-      request_slot <= disp_slot;
-      request_width <= disp_width;
-      request_regs <= disp_regs;
+    if (state == IDLE) begin
+      request_slot      <= disp_slot;
+      request_width     <= disp_width;
+      request_regs      <= disp_regs;
+      request_width_bad <= width_bad;
+      request_regs_bad  <= regs_bad;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_release) begin
+    if (deciding) begin
       release_slot <= rel_slot;
     end
   end
@@ -309,16 +306,16 @@ module grf_alloc (
   // Pipeline control
   always_ff @(posedge search_clk) begin
     if (!core_reset_n) begin
-      issuing <= 1'b0;
-      chunk_valid <= 1'b0;
+      issuing      <= 1'b0;
+      chunk_valid  <= 1'b0;
       window_valid <= 1'b0;
     end else if (state == SETUP) begin
-      issuing <= 1'b1;
-      chunk_valid <= 1'b0;
+      issuing      <= 1'b1;
+      chunk_valid  <= 1'b0;
       window_valid <= 1'b0;
     end else begin
-      issuing <= issuing & (issue_index != 5'd31);
-      chunk_valid <= issuing;
+      issuing      <= issuing & (issue_index != 5'd31);
+      chunk_valid  <= issuing;
       window_valid <= chunk_valid;
     end
   end
@@ -330,7 +327,7 @@ module grf_alloc (
     end else begin
       issue_index <= issue_index + 5'd1;
     end
-    chunk_bits <= free_map[issue_index];
+    chunk_bits  <= free_map[issue_index];
     chunk_index <= issue_index;
   end
 
@@ -355,7 +352,7 @@ module grf_alloc (
     window_starts <= runs_selected & (runs_selected >> search_shift) & {32{search_small}};
     window_prefix <= count_low_ones(chunk_bits);
     window_suffix <= count_low_ones(chunk_reversed);
-    window_index <= chunk_index;
+    window_index  <= chunk_index;
   end
 
   // Stage 3, carry and first fit
@@ -364,9 +361,9 @@ module grf_alloc (
   assign prefix_total = 11'(carry) + 11'(window_prefix);
   assign found_prefix = prefix_total >= 11'(search_count);
   assign start_offset = count_low_ones(~window_starts);
-  assign found = window_valid & (found_prefix | ~start_offset[5]);
-  assign exhausted = window_valid & (window_index == 5'd31);
-  assign carry_next = window_prefix[5] ? carry + 10'd32 : 10'(window_suffix);
+  assign found        = window_valid & (found_prefix | ~start_offset[5]);
+  assign exhausted    = window_valid & (window_index == 5'd31);
+  assign carry_next   = window_prefix[5] ? carry + 10'd32 : 10'(window_suffix);
 
   always_comb begin
     if (found_prefix) begin
@@ -391,22 +388,22 @@ module grf_alloc (
   logic [9:0]  release_base;
   logic [10:0] release_count;
 
-  assign release_base = table_base[release_slot];
+  assign release_base  = table_base[release_slot];
   assign release_count = 11'(table_regs[release_slot]) << table_width[release_slot];
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      run_base <= '0;
-      run_last <= 10'd1023;
+      run_base  <= '0;
+      run_last  <= 10'd1023;
       run_count <= 11'd1024;
     end else if ((state == SEARCH) && found) begin
       run_base <= found_base;
     end else if (state == FOUND) begin
-      run_last <= run_base + search_count - 10'd1;
+      run_last  <= run_base + search_count - 10'd1;
       run_count <= 11'(search_count);
-    end else if (state == RELEASING) begin
-      run_base <= release_base;
-      run_last <= release_base + release_count[9:0] - 10'd1;
+    end else if ((state == RELEASING) && release_live) begin
+      run_base  <= release_base;
+      run_last  <= release_base + release_count[9:0] - 10'd1;
       run_count <= release_count;
     end
   end
@@ -492,8 +489,8 @@ module grf_alloc (
   end
 
   // A word that the run shares with another is read before it is written
-  assign issue_read = (state == MAPPING) & ~(&word_mask) & ~sequence_read;
-  assign last_word = sequence_word == run_last[9:4];
+  assign issue_read    = (state == MAPPING) & ~(&word_mask) & ~sequence_read;
+  assign last_word     = sequence_word == run_last[9:4];
   assign sequence_done = (state == MAPPING) & ~issue_read & last_word;
 
   always_ff @(posedge clk) begin
@@ -521,9 +518,9 @@ module grf_alloc (
   end
 
   always_ff @(posedge clk) begin
-    map_read <= issue_read;
-    map_word <= sequence_word;
-    map_mask <= word_mask;
+    map_read  <= issue_read;
+    map_word  <= sequence_word;
+    map_mask  <= word_mask;
     map_field <= map_grant ? {1'b1, request_slot, request_width} : 7'd0;
   end
 
@@ -533,14 +530,21 @@ module grf_alloc (
   // Outputs to the table and the error register
   // ==========================================================================
 
-  assign table_write = grant_commit;
-  assign table_write_slot = request_slot;
-  assign table_write_width = request_width;
-  assign table_write_base = run_base;
-  assign table_write_regs = request_regs;
-  assign table_clear = (state == RELEASING) & release_live;
-  assign table_clear_slot = release_slot;
+  logic refusal;
 
-  assign alloc_error = {(state == RELEASING) & ~release_live, refuse_live, refuse_regs, refuse_width};
+  assign table_write       = grant_commit;
+  assign table_write_slot  = request_slot;
+  assign table_write_width = request_width;
+  assign table_write_base  = run_base;
+  assign table_write_regs  = request_regs;
+  assign table_clear       = (state == RELEASING) & release_live;
+  assign table_clear_slot  = release_slot;
+
+  assign refusal = (state == DECIDED) & disp_error_reg;
+
+  assign alloc_error = {(state == RELEASING) & ~release_live,
+                        refusal & ~request_width_bad & ~request_regs_bad,
+                        refusal & request_regs_bad,
+                        refusal & request_width_bad};
 
 endmodule

@@ -45,22 +45,22 @@ module grf_regport (
 
   // A new request waits for the acknowledge of the last one to fall. After
   // a reset of this side alone that may still be high from the clk side.
-  assign take = rp_req & ~rp_request_level & ~ack_sync;
+  assign take    = rp_req & ~rp_request_level & ~ack_sync;
   assign capture = rp_request_level & ack_sync & ~ack_reg;
-  assign finish = ack_reg & ~rp_req;
+  assign finish  = ack_reg & ~rp_req;
 
   // Handshake
   always_ff @(posedge rp_clk) begin
     if (!rp_reset_n) begin
       rp_request_level <= 1'b0;
-      ack_reg <= 1'b0;
+      ack_reg          <= 1'b0;
     end else if (take) begin
       rp_request_level <= 1'b1;
     end else if (capture) begin
       ack_reg <= 1'b1;
     end else if (finish) begin
       rp_request_level <= 1'b0;
-      ack_reg <= 1'b0;
+      ack_reg          <= 1'b0;
     end
   end
 
@@ -76,7 +76,7 @@ module grf_regport (
 
   always_ff @(posedge request_clk) begin
     rp_request_write <= rp_write;
-    rp_request_addr <= rp_addr;
+    rp_request_addr  <= rp_addr;
     rp_request_wdata <= rp_wdata[9:0];
   end
 

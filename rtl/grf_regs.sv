@@ -76,7 +76,7 @@ module grf_regs (
 
   always_ff @(posedge access_clk) begin
     access_write <= rp_request_write;
-    access_addr <= rp_request_addr;
+    access_addr  <= rp_request_addr;
     access_wdata <= rp_request_wdata;
   end
 
@@ -89,9 +89,9 @@ module grf_regs (
   logic access_pending;
   logic access_complete;
 
-  assign owner_access = ~access_write & (access_addr == 8'h04);
-  assign access_pending = request_sync & access_active & ~regs_ack_level & core_reset_n;
-  assign access_complete = access_pending & (~owner_access | owner_reading);
+  assign owner_access       = ~access_write & (access_addr == 8'h04);
+  assign access_pending     = request_sync & access_active & ~regs_ack_level & core_reset_n;
+  assign access_complete    = access_pending & (~owner_access | owner_reading);
   assign owner_read_request = access_pending & owner_access & ~owner_reading;
 
   // A falling request abandons the access, so only a request that stayed
@@ -129,9 +129,9 @@ module grf_regs (
   logic [8:0] error_bits;
   logic [8:0] error_events;
 
-  assign write_error = access_complete & access_write & (access_addr == 8'h02);
+  assign write_error        = access_complete & access_write & (access_addr == 8'h02);
   assign write_owner_select = access_complete & access_write & (access_addr == 8'h03);
-  assign error_events = {wb_error_part, wb_error_range, wb_error_free, op_error_range, op_error_free, alloc_error};
+  assign error_events       = {wb_error_part, wb_error_range, wb_error_free, op_error_range, op_error_free, alloc_error};
 
   // An event in the cycle of a clearing write wins
   always_ff @(posedge clk) begin

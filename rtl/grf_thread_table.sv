@@ -55,14 +55,14 @@ module grf_thread_table (
 
     always_ff @(posedge entry_clk) begin
       entry_width <= table_write_width;
-      entry_base <= table_write_base;
-      entry_regs <= table_write_regs;
+      entry_base  <= table_write_base;
+      entry_regs  <= table_write_regs;
     end
 
     assign table_valid[slot] = entry_valid;
     assign table_width[slot] = entry_width;
-    assign table_base[slot] = entry_base;
-    assign table_regs[slot] = entry_regs;
+    assign table_base[slot]  = entry_base;
+    assign table_regs[slot]  = entry_regs;
   end
 
 endmodule
