@@ -1,16 +1,18 @@
 # ----------------------------------------------------------------------------
-# Makefile  Dawn-GRF build from kit set-up to placement
+# Makefile  Dawn-GRF build, flow, checks and sign-off
 # ----------------------------------------------------------------------------
 
 DESIGN  := dawn_grf
 BUILD   := build
 THREADS ?= 8
+JOBS    ?= 8
 
 export THREADS
 export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen
 
 OPENROAD := openroad -no_init -exit
+SIGNOFF  := signoff run signoff/$(DESIGN).toml -j $(JOBS)
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC      := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 SETTINGS := flow/settings.tcl flow/load.tcl
@@ -21,45 +23,102 @@ FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE     := $(BUILD)/place/$(DESIGN).odb
 GLOBAL    := $(BUILD)/place/$(DESIGN)_global.odb
 
-.PHONY: all kit synth floorplan place ci-flow floorplan-check clean-flow
+.PHONY: all kit synth floorplan place ci ci-flow ci-signoff early floorplan-check \
+        bench model checks signoff clean-flow FORCE
 
 all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# build/ outlives the checkout, whose files all get new dates, so every stage
+# waits on a checksum of its sources. A stamp is rewritten only when the
+# checksum changes, and only then is the stage made again.
+STAMPS := $(BUILD)/stamps
+
+SOURCES_kit       := flow/kit.sh
+SOURCES_synth     := flow/synth.tcl flow/settings.tcl design.json $(RTL)
+SOURCES_floorplan := flow/floorplan.tcl flow/pdn.tcl $(SETTINGS) $(SDC)
+SOURCES_place     := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC)
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # ============================================================================
 # Stages
 # ============================================================================
 kit: $(KIT)
-$(KIT): flow/kit.sh
+$(KIT): $(STAMPS)/kit.sum
 	flow/kit.sh $(BUILD)/kit
 
 synth: $(SYNTH)
-$(SYNTH): $(KIT) flow/synth.tcl flow/settings.tcl design.json $(RTL)
+$(SYNTH): $(KIT) $(STAMPS)/synth.sum
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
 
 floorplan: $(FLOORPLAN)
-$(FLOORPLAN): $(SYNTH) flow/floorplan.tcl flow/pdn.tcl $(SETTINGS) $(SDC)
+$(FLOORPLAN): $(SYNTH) $(STAMPS)/floorplan.sum
 	mkdir -p $(BUILD)/floorplan
 	$(OPENROAD) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl
 
 place: $(PLACE)
-$(PLACE): $(FLOORPLAN) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC)
+$(PLACE): $(FLOORPLAN) $(STAMPS)/place.sum
 	mkdir -p $(BUILD)/place
 	$(OPENROAD) -log $(BUILD)/place/place.log flow/place.tcl
+
+include flow/backend.mk
+
+# ============================================================================
+# Function: bench, coverage, mutants, protocol models
+# ============================================================================
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+model:
+	bash model/run.sh
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # Through global placement and scan stitching, then the floorplan targets
-$(GLOBAL): $(FLOORPLAN) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC)
+$(GLOBAL): $(FLOORPLAN) $(STAMPS)/place.sum
 	mkdir -p $(BUILD)/place
 	PLACE_UNTIL=global $(OPENROAD) -log $(BUILD)/place/global.log flow/place.tcl
 
 ci-flow: $(GLOBAL)
 	FLOORPLAN_DB=$(GLOBAL) $(OPENROAD) checks/floorplan_check.tcl
 
+ci-signoff:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+early: $(GLOBAL)
+	$(SIGNOFF) --early $(GLOBAL) --out $(BUILD)/signoff-early
+
+ci: ci-signoff ci-flow early
+
 floorplan-check: $(PLACE)
 	FLOORPLAN_DB=$(PLACE) $(OPENROAD) checks/floorplan_check.tcl
 
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The project's own scripts cover what the sign-off command does not measure
+checks: $(ECO) views
+	FLOORPLAN_DB=$(ECO) $(OPENROAD) checks/floorplan_check.tcl
+	CHECK_DB=$(ECO) $(OPENROAD) checks/instance_count.tcl
+	CHECK_DB=$(ECO) $(OPENROAD) checks/vt_share.tcl
+	CHECK_DB=$(ECO) $(OPENROAD) checks/clock_report.tcl
+	bash checks/no_withdrawn_shape.sh
+	bash checks/scan_shift.sh $(BUILD)/views/$(DESIGN).v
+	bash checks/four_state.sh
+
+signoff: $(ECO) views
+	$(SIGNOFF)
+	$(MAKE) checks
+
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps

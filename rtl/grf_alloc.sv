@@ -112,6 +112,15 @@ module grf_alloc (
   logic        width_bad;
   logic        regs_bad;
   logic        slot_live;
+
+  logic        dispatch_pending;
+  logic [3:0]  dispatch_slot;
+  logic [1:0]  dispatch_width;
+  logic [7:0]  dispatch_regs;
+  logic        dispatch_width_bad;
+  logic        dispatch_regs_bad;
+  logic        release_pending;
+  logic [3:0]  release_input_slot;
   logic        release_presented;
   logic        consider_dispatch;
   logic        refuse_dispatch;
@@ -124,13 +133,13 @@ module grf_alloc (
   logic        release_commit;
 
   assign deciding     = (state == IDLE) | (state == SETUP) | (state == SEARCH) | (state == WAITING);
-  assign take_release = deciding & rel_valid & ~op_busy[rel_slot] & ~wb_busy[rel_slot];
+  assign take_release = deciding & release_pending & ~op_busy[release_input_slot] & ~wb_busy[release_input_slot];
 
-  assign width_bad         = disp_width == 2'd3;
-  assign regs_bad          = (disp_regs == 8'd0) | (disp_regs > 8'd128);
-  assign slot_live         = table_valid[disp_slot];
-  assign release_presented = rel_valid & (rel_slot == disp_slot);
-  assign consider_dispatch = (state == IDLE) & disp_valid & ~take_release;
+  assign width_bad         = dispatch_width_bad;
+  assign regs_bad          = dispatch_regs_bad;
+  assign slot_live         = table_valid[dispatch_slot];
+  assign release_presented = release_pending & (release_input_slot == dispatch_slot);
+  assign consider_dispatch = (state == IDLE) & dispatch_pending & ~take_release;
   assign refuse_dispatch   = consider_dispatch & (width_bad | regs_bad | (slot_live & ~release_presented));
   assign start_search      = consider_dispatch & ~width_bad & ~regs_bad & ~slot_live;
 
@@ -222,14 +231,38 @@ module grf_alloc (
   assign disp_error = disp_error_reg;
   assign rel_ready  = rel_ready_reg & core_reset_n;
 
+  // Input registers
+  // Every dispatch and release field is registered before any decision, so
+  // the 610 ps input budget ends at these flops. The copy of a request is
+  // dropped at the edge that transfers it, because the sender may present a
+  // new one right after.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      dispatch_pending <= 1'b0;
+      release_pending  <= 1'b0;
+    end else begin
+      dispatch_pending <= disp_valid & ~disp_ready_reg;
+      release_pending  <= rel_valid & ~rel_ready_reg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dispatch_slot      <= disp_slot;
+    dispatch_width     <= disp_width;
+    dispatch_regs      <= disp_regs;
+    dispatch_width_bad <= disp_width == 2'd3;
+    dispatch_regs_bad  <= (disp_regs == 8'd0) | (disp_regs > 8'd128);
+    release_input_slot <= rel_slot;
+  end
+
   // Request and release capture
   // The fields are copied in every cycle that can decide, so that the input
   // paths end at few registers. They hold from the decision on.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      request_slot      <= disp_slot;
-      request_width     <= disp_width;
-      request_regs      <= disp_regs;
+      request_slot      <= dispatch_slot;
+      request_width     <= dispatch_width;
+      request_regs      <= dispatch_regs;
       request_width_bad <= width_bad;
       request_regs_bad  <= regs_bad;
     end
@@ -237,7 +270,7 @@ module grf_alloc (
 
   always_ff @(posedge clk) begin
     if (deciding) begin
-      release_slot <= rel_slot;
+      release_slot <= release_input_slot;
     end
   end
 

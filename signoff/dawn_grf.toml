@@ -42,3 +42,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched into eight chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rp_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.rp_request_level"]
+reason = "request level of the four-phase register-port handshake, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.regs_ack_level"]
+reason = "acknowledge level of the four-phase register-port handshake, into rp_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.rp_request_write", "u_regport.rp_request_addr", "u_regport.rp_request_wdata"]
+reason = "loaded at the edge that raises the request level and held until the acknowledge falls; captured on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.regs_read_data"]
+reason = "loaded before the acknowledge level rises and held while it is high; captured on rp_clk only after the synchronized acknowledge"
