@@ -99,6 +99,7 @@ module dawn_grf #(
 
   logic                  maps_ready;
   logic [15:0]           op_busy;
+  logic                  op_enter;
   logic [15:0]           wb_busy;
 
   logic [15:0]           table_valid;
@@ -139,6 +140,8 @@ module dawn_grf #(
     .rel_ready         (rel_ready),
     .rel_slot          (rel_slot),
     .op_busy           (op_busy),
+    .op_enter          (op_enter),
+    .op_slot           (op_slot),
     .wb_busy           (wb_busy),
     .table_valid       (table_valid),
     .table_width       (table_width),
@@ -326,6 +329,7 @@ module dawn_grf #(
     .reloc_bank      (reloc_bank),
     .reloc_row       (reloc_row),
     .front_busy      (front_busy),
+    .op_enter        (op_enter),
     .op_error_free   (op_error_free),
     .op_error_range  (op_error_range)
   );

@@ -22,6 +22,8 @@ module grf_alloc (
 
   // Slot activity in the datapath
   input  logic [15:0]           op_busy,
+  input  logic                  op_enter,
+  input  logic [3:0]            op_slot,
   input  logic [15:0]           wb_busy,
 
   // Thread table
@@ -120,6 +122,7 @@ module grf_alloc (
   logic        dispatch_width_bad;
   logic        dispatch_regs_bad;
   logic        release_pending;
+  logic        release_idle;
   logic [3:0]  release_input_slot;
   logic        release_presented;
   logic        consider_dispatch;
@@ -133,7 +136,10 @@ module grf_alloc (
   logic        release_commit;
 
   assign deciding     = (state == IDLE) | (state == SETUP) | (state == SEARCH) | (state == WAITING);
-  assign take_release = deciding & release_pending & ~op_busy[release_input_slot] & ~wb_busy[release_input_slot];
+  // An operation entering in this cycle counts as busy too. Its slot is
+  // compared last, since op_slot arrives late.
+  assign release_idle = deciding & release_pending & ~op_busy[release_input_slot] & ~wb_busy[release_input_slot];
+  assign take_release = release_idle & ~(op_enter & (op_slot == release_input_slot));
 
   assign width_bad         = dispatch_width_bad;
   assign regs_bad          = dispatch_regs_bad;

@@ -45,6 +45,7 @@ module grf_op_front #(
   output logic [2:0][7:0]            reloc_row,
 
   output logic [15:0]                front_busy,
+  output logic                       op_enter,
   output logic                       op_error_free,
   output logic                       op_error_range
 );
@@ -328,9 +329,13 @@ module grf_op_front #(
   // Busy slots
   // ==========================================================================
 
+  // The operation entering in this cycle is left to the allocator, which
+  // compares its slot last, because op_slot arrives late in the cycle.
+  assign op_enter = enter;
+
   always_comb begin
     for (int slot = 0; slot < 16; slot++) begin
-      front_busy[slot] = (enter & op_slot == 4'(slot)) | (reloc_valid & reloc_slot == 4'(slot));
+      front_busy[slot] = reloc_valid & reloc_slot == 4'(slot);
       for (int entry = 0; entry < DEPTH; entry++) begin
         front_busy[slot] = front_busy[slot] | (queue_valid[entry] & queue_slot[entry] == 4'(slot));
       end
