@@ -1,0 +1,23 @@
+.. ----------------------------------------------------------------------------
+.. index.rst  Table of the implementation runs of dawn_grf
+.. ----------------------------------------------------------------------------
+
+=========================
+Dawn-GRF run table
+=========================
+
+Every run that decided something is listed below, newest last. Slacks are
+in ps at SS in mode func, with ideal clocks until the clock tree is built.
+Area is the design area that OpenROAD reports (cells and macros). A dash
+means that the stage did not produce the figure. The record of each run
+gives the tool's lines, the diagnosis and the fix that followed.
+
+.. table:: Runs
+
+   ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================
+   Run   Commit    Stage     WNS       TNS       Hold    Overflow   DRC   Area um2 Record
+   ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================
+   p1    c0a8f93   place     -184.07   -4690.07  +15.7   -          -     18505    p1_first_placement.rst
+   p2    4e87f50   place     -43.40    -227.39   -       -          -     18514    p2_release_inputs.rst
+   p3    d6f3234   place     -7.53     -7.53     -       -          -     18499    p2_release_inputs.rst
+   ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================
