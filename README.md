@@ -1,0 +1,89 @@
+# Dawn-GRF
+
+Dawn-GRF is the general register file and thread allocator of one GPU
+execution unit. It holds 1,024 granules of 256 bits (one SIMD8 register
+each) in four banks and serves 16 thread slots: a dispatcher binds a
+thread to a slot and the block allocates a contiguous run of granules,
+decoded operations read up to three 256-bit sources through operand
+collectors to the eight 32-bit lanes, the lanes write results back with a
+lane mask, and a release frees the run. The block is implemented flat in
+ASAP7 on the new SRAM release at 900 MHz (SS, 0.63 V, 100 C): each bank is
+rebanked on four fakeram_256x64 macros, with one fakeram7_64x28 owner map
+per bank, 20 macros in all.
+
+<img src="runs/img/p3_placed.png" width="240" alt="Placed dawn_grf, run p3">
+
+*Placed layout, run p3 (commit d6f3234): the 4 x 4 SRAM grid at the west,
+the owner maps in the control spine, the collectors and lane pins at the
+east.*
+
+## Targets and results
+
+The table lists each target of the specification against the measured
+result, with the run and commit that produced it.
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | bench latency, d6f3234 |
+| Peak throughput | 1.0 op/cycle | 1.000 | bench latency, d6f3234 |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | bench workload, d6f3234 |
+| Placed instances | about 48,000 | 49,176 (7,162 taps and end cells) | p3, d6f3234 |
+| Starting utilization | 46% | 46.0% (placed 48%) | p3, d6f3234 |
+| Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | -7.53 ps | p3, d6f3234 |
+| Setup and hold at SS and FF, routed, func and shift | no negative slack | not yet run | |
+| SLVT share | at most 25% | 0% at placement | p3, d6f3234 |
+| Scan | eight chains, balanced within 5% | 8 chains of 980/981 | p3, d6f3234 |
+| Static IR drop | 2% of VDD per rail | not yet run | |
+| Withdrawn fakeram7_256x256 | in no view | absent from the kit copy | kit.sh |
+
+## Status
+
+Closed: the specification, interface and memory map (doc/), the protocol
+models (make model), the full RTL with its testbench (all eleven runs pass,
+coverage 99.7% of lines and 99.5% of branches, mutants pass their bars),
+and the flow through placement with scan, within 5% of the period.
+
+Open: the clock tree, routing, final views, ECO and a whole sign-off run.
+The block is not signed off. RTL freeze is not declared. Open items stand
+in signoff/pending.
+
+## Use
+
+The test command, also run by CI (.ci/run), is:
+
+    make ci
+
+It runs `signoff run signoff/dawn_grf.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement with the floorplan check, and
+`signoff run --early` on the placed database. Other targets:
+
+| Target | Does |
+|---|---|
+| make place | kit set-up, synthesis, floorplan, power grid, placement with scan |
+| make cts groute droute final | clock tree, routing, fill and GDS |
+| make views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| make eco | scripted ECO on the routed database |
+| make signoff | the whole sign-off run and the project's own checks |
+| make model | the cycle model and the two Murphi models (needs rumur) |
+
+Tools: the installed `signoff` command (the project's sign-off; only
+SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
+Icarus Verilog, KLayout and, for make model, the Debian package rumur.
+The ASAP7 platform is read from $FLOW_HOME/platforms/asap7 and copied at
+run time to build/kit without the withdrawn shape.
+
+## Contents
+
+| Folder | Holds |
+|---|---|
+| rtl/ | the SystemVerilog RTL, one module per file |
+| models/ | simulation models of the two SRAM macros |
+| tb/ | the self-checking testbench, reference model and test plan |
+| model/ | the cycle-level throughput model and the Murphi models |
+| constraints/ | SDC for the modes func and shift |
+| flow/ | one Tcl script per flow stage, and the kit set-up |
+| checks/ | the project's own checks of targets that signoff does not measure |
+| signoff/ | sign-off configuration, locked limits and open items |
+| doc/ | specification, interface, memory map, design review, models |
+| runs/ | the run table and the record of each run |
+| eco/ | RTL or test patches of an ECO, when one is made |
