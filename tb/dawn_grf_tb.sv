@@ -216,13 +216,14 @@ module dawn_grf_tb;
 
   int           parts_delivered = 0;
   int           wb_accepted     = 0;
+  int           wb_edges      [$];
   int           wb_ready_falls  = 0;
   int           wb_ready_rises  = 0;
   wb_item_t     last_wb;
   int           last_wb_edge    = 0;
 
   // Traffic controls
-  typedef enum int {OPND_HIGH, OPND_RANDOM, OPND_STRETCH} opnd_mode_e;
+  typedef enum int {OPND_HIGH, OPND_LOW, OPND_RANDOM, OPND_STRETCH} opnd_mode_e;
   typedef enum int {MIX_WORKLOAD, MIX_RANDOM, MIX_BANK0} mix_e;
   typedef enum int {WB_WORKLOAD, WB_BANK0_LANE, WB_RANDOM} wb_mode_e;
 
@@ -560,6 +561,7 @@ module dawn_grf_tb;
                item.register_number, item.part, item.mask);
     end
     void'(model.write_back(cycle, item.slot, item.register_number, item.part, item.mask, item.data));
+    wb_edges.push_back(cycle);
     wb_accepted++;
     last_wb      = item;
     last_wb_edge = cycle;
@@ -698,6 +700,7 @@ module dawn_grf_tb;
     // Lanes
     case (opnd_mode)
       OPND_HIGH: opnd_ready = 1'b1;
+      OPND_LOW: opnd_ready = 1'b0;
       OPND_RANDOM: opnd_ready = chance(opnd_ready_pct);
       default: begin
         if (opnd_stretch <= 0) begin
@@ -792,6 +795,16 @@ module dawn_grf_tb;
 
   function automatic bit [7:0] partial_mask();
     return 8'(1 + below(254));
+  endfunction
+
+  // A partial mask with at least one half-written slice, which is read and
+  // merged before it is written
+  function automatic bit [7:0] mixed_mask();
+    bit [7:0] mask;
+    do begin
+      mask = partial_mask();
+    end while (((mask ^ (mask >> 1)) & 8'h55) == 8'h00);
+    return mask;
   endfunction
 
   // Sources for every part of which the three granules sit in three banks
@@ -1095,6 +1108,37 @@ module dawn_grf_tb;
     end
     gen_wb = 1'b0;
     wait_cycles(40);
+  endtask
+
+  task automatic wait_accepted(input int op_id, input int limit);
+    int waited;
+    waited = 0;
+    while (!op_edge.exists(op_id) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(op_edge.exists(op_id), $sformatf("operation %0d not accepted in %0d cycles", op_id, limit));
+  endtask
+
+  task automatic wait_decided(input int dispatch_id, input int limit);
+    int waited;
+    waited = 0;
+    while (!disp_edge.exists(dispatch_id) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(disp_edge.exists(dispatch_id), $sformatf("dispatch %0d not decided in %0d cycles",
+                                                   dispatch_id, limit));
+  endtask
+
+  task automatic wait_write_backs(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (wb_accepted < count && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(wb_accepted >= count, $sformatf("write-back %0d not accepted in %0d cycles", count, limit));
   endtask
 
   task automatic dispatch_now(input int slot, input bit [1:0] width, input int regs);
@@ -1458,6 +1502,13 @@ module dawn_grf_tb;
     int wb_before;
     int falls_before;
     int in_bank [$];
+    int hits;
+    int first;
+    int start;
+    int delay;
+    int lane;
+    int older_id;
+    int younger_id;
 
     dispatch_now(0, 2'd0, 64);
     dispatch_now(1, 2'd1, 16);
@@ -1569,6 +1620,108 @@ module dawn_grf_tb;
       drain(500);
     end
 
+    // Two reads of one register wait in collectors with the lanes stopped.
+    // The older follows partial write-back W1, the younger is accepted at
+    // the edge of partial write-back W2, so it must not be served by the
+    // older one's read.
+    hits = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      number    = below(model.threads[0].regs);
+      lane      = below(8);
+      delay     = 1 + (trial / 2) % 2;
+      start     = cycle + 3;
+      first     = wb_accepted;
+      opnd_mode = OPND_LOW;
+      push_wb(0, number, 0, 8'h01 << lane, random_data(), start);
+      older_id = push_op(0, 3'b001, number, 0, 0, start + trial % 2);
+      push_wb(0, number, 0, 8'h01 << ((lane + 3) % 8), random_data(), start + trial % 2 + delay);
+      younger_id = push_op(0, 3'b010, 0, number, 0, start + trial % 2 + delay);
+      wait_cycles(30);
+      drain(500);
+      if (wb_edges.size() >= first + 2 && op_edge.exists(older_id) && op_edge.exists(younger_id) &&
+          wb_edges[first] <= op_edge[older_id] && op_edge[older_id] < op_edge[younger_id] &&
+          op_edge[younger_id] == wb_edges[first + 1]) begin
+        hits++;
+      end
+    end
+    $display("reads of one register around two partial write-backs met as planned %0d times", hits);
+    check(hits >= 8, "reads and partial write-backs of one register did not meet as planned");
+
+    // A partial write-back and a read of its register at one edge, with four
+    // single-lane write-backs to the same bank still unwritten ahead of it
+    hits = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      slot = trial % 3;
+      part = below(parts_of(model.threads[slot].width));
+      registers_in_bank(slot, part, trial % 4, in_bank);
+      in_bank.shuffle();
+      number = in_bank[0];
+      for (int index = 0; index < 4; index++) begin
+        push_wb(slot, in_bank[1 + index % (in_bank.size() - 1)], part, 8'h01 << below(8), random_data());
+      end
+      push_wb(slot, number, part, mixed_mask(), random_data());
+      first = wb_accepted + 4;
+      while (!(wb_queue.size() == 1 && wb_presented && now_sample.wb_ready) && wb_queue.size() > 0) begin
+        wait_cycles(1);
+      end
+      if (wb_queue.size() == 1 && op_queue.size() == 0 && now_sample.op_ready) begin
+        op_id = push_op(slot, 3'b111, number, below(model.threads[slot].regs), number);
+        op_presented = 1'b1;
+        present_operation();
+        resample();
+        wait_cycles(2);
+        if (wb_edges.size() > first && op_edge.exists(op_id) && op_edge[op_id] == wb_edges[first]) begin
+          hits++;
+        end
+      end
+      drain(500);
+    end
+    $display("write-back and read at one edge behind a bank backlog %0d times", hits);
+    check(hits >= 6, "write-back and read of one register rarely met at one edge behind a backlog");
+
+    // A partial write-back to the last part of a SIMD16 or SIMD32 register,
+    // then a read of the register zero to five edges later, which must see
+    // it also between the merge's read and its write
+    hits = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      slot   = 1 + trial % 2;
+      part   = parts_of(model.threads[slot].width) - 1;
+      number = below(model.threads[slot].regs);
+      delay  = (trial / 2) % 6;
+      start  = cycle + 3;
+      first  = wb_accepted;
+      push_wb(slot, number, part, mixed_mask(), random_data(), start);
+      op_id = push_op(slot, 3'b001, number, 0, 0, start + delay);
+      drain(500);
+      if (wb_edges.size() > first && op_edge.exists(op_id) && op_edge[op_id] - wb_edges[first] == delay) begin
+        hits++;
+      end
+    end
+    $display("reads of the last part zero to five edges after a partial write-back %0d times", hits);
+    check(hits >= 18, "reads did not follow partial write-backs at the planned distance");
+
+    // A mixed then a full write-back to one register at consecutive edges,
+    // then a read of it
+    hits = 0;
+    for (int trial = 0; trial < 18; trial++) begin
+      slot   = trial % 3;
+      number = below(model.threads[slot].regs);
+      part   = below(parts_of(model.threads[slot].width));
+      delay  = trial % 6;
+      start  = cycle + 3;
+      first  = wb_accepted;
+      push_wb(slot, number, part, mixed_mask(), random_data(), start);
+      push_wb(slot, number, part, 8'hFF, random_data(), start + 1);
+      op_id = push_op(slot, 3'b100, 0, 0, number, start + 1 + delay);
+      drain(500);
+      if (wb_edges.size() >= first + 2 && wb_edges[first + 1] == wb_edges[first] + 1 &&
+          op_edge.exists(op_id) && op_edge[op_id] >= wb_edges[first + 1]) begin
+        hits++;
+      end
+    end
+    $display("mixed then full write-backs at consecutive edges %0d times", hits);
+    check(hits >= 12, "mixed and full write-backs did not meet at consecutive edges");
+
     read_all_live();
     drain();
   endtask
@@ -1579,6 +1732,8 @@ module dawn_grf_tb;
   task automatic run_alloc();
     int id;
     int waited;
+    int holes [11];
+    int requests [17][2];
 
     // Fragmentation and first fit
     dispatch_now(0, 2'd0, 8);
@@ -1696,6 +1851,117 @@ module dawn_grf_tb;
     drain();
     check_free(0, 31);
     rp_expect(ADDR_STATUS);
+
+    // Owner maps of a long run are written while the next dispatch, to
+    // another slot and width, is already presented
+    void'(push_dispatch(2, 2'd2, 40));
+    id = push_dispatch(7, 2'd0, 5);
+    wait_decided(id, 500);
+    void'(push_dispatch(9, 2'd0, 100));
+    id = push_dispatch(4, 2'd1, 2);
+    wait_decided(id, 500);
+    check_threads();
+    check_owner_run(0, model.threads[4].base + model.threads[4].size - 1);
+    release_now(2);
+    release_now(7);
+    release_now(9);
+    release_now(4);
+    drain();
+    check_free(0, 31);
+
+    // First fit over holes of 1, 2, 4, 8 and 16 granules between single
+    // live granules, granule 0 live, for sizes that are mostly not powers
+    // of two
+    holes = '{1, 1, 1, 2, 1, 4, 1, 8, 1, 16, 1};
+    for (int slot = 0; slot < 11; slot++) begin
+      dispatch_now(slot, 2'd0, holes[slot]);
+    end
+    for (int slot = 1; slot < 11; slot += 2) begin
+      release_now(slot);
+    end
+    drain();
+    check_free(0, 1);
+    requests = '{'{0, 1}, '{0, 2}, '{0, 3}, '{0, 5}, '{1, 3}, '{0, 7}, '{0, 9}, '{1, 5}, '{0, 11},
+                 '{2, 3}, '{0, 13}, '{0, 17}, '{1, 9}, '{2, 5}, '{1, 12}, '{2, 7}, '{0, 31}};
+    foreach (requests[index]) begin
+      dispatch_now(11, 2'(requests[index][0]), requests[index][1]);
+      rp_expect(ADDR_THREAD + 8'd11);
+      release_now(11);
+    end
+    for (int slot = 0; slot < 11; slot += 2) begin
+      release_now(slot);
+    end
+    drain();
+    check_free(0, 31);
+
+    // A release presented while the one operation of its slot waits in a
+    // collector behind a part of another slot in the output register, for
+    // every slot. Each round moves the ring on by seven parts, so that six
+    // rounds put the operation in a different collector each time for two
+    // to six collectors. The release must wait, and must go through once
+    // the part has left.
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      dispatch_now(slot, 2'd0, 4);
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int rotation = 0; rotation < 6; rotation++) begin
+        for (int index = 0; index < 5; index++) begin
+          void'(push_op((slot + 1) % SLOTS, 3'b001, index % 4, 0, 0));
+        end
+        drain(500);
+        opnd_mode = OPND_LOW;
+        void'(push_op((slot + 1) % SLOTS, 3'b011, 0, 1, 0));
+        void'(push_op(slot, 3'b111, 0, 1, 2));
+        wait_cycles(12);
+        id = push_release(slot);
+        wait_cycles(12);
+        check(!rel_edge.exists(id), $sformatf("release of slot %0d accepted with its operation held",
+                                              slot));
+        opnd_mode = OPND_HIGH;
+        waited    = 0;
+        while (!rel_edge.exists(id) && waited < 300) begin
+          wait_cycles(1);
+          waited++;
+        end
+        check(rel_edge.exists(id), $sformatf("release of slot %0d not accepted after its operation left",
+                                             slot));
+        drain();
+        dispatch_now(slot, 2'd0, 4);
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      release_now(slot);
+    end
+    drain();
+
+    // Runs of 61 granules from end to end put bases on most offsets of an
+    // owner-map word. FREE and owner words are read after grants and
+    // releases.
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      dispatch_now(slot, 2'd0, 61);
+    end
+    check_free(0, 31);
+    check_owner_run(61, 121);
+    check_owner_run(366, 426);
+    check_owner_run(671, 731);
+    for (int slot = 1; slot < SLOTS; slot += 2) begin
+      release_now(slot);
+    end
+    drain();
+    check_free(0, 31);
+    check_owner_run(61, 121);
+    dispatch_now(1, 2'd1, 20);
+    dispatch_now(3, 2'd2, 15);
+    dispatch_now(5, 2'd0, 33);
+    check_threads();
+    check_free(0, 31);
+    check_owner_run(61, 121);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      release_now(slot);
+    end
+    drain();
+    check_free(0, 31);
+    rp_expect(ADDR_ERROR);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1796,6 +2062,18 @@ module dawn_grf_tb;
     end
     rp_write_word(ADDR_OWNER_SEL, 32'h0);
     rp_expect(ADDR_OWNER_DATA);
+
+    // OWNER_DATA reads that arrive during the clearing after a core reset
+    // and during the owner-map writes of 512-granule grants
+    core_reset_pulse(3);
+    rp_expect(ADDR_OWNER_DATA);
+    wait_ready();
+    for (int trial = 0; trial < 2; trial++) begin
+      rp_write_word(ADDR_OWNER_SEL, 32'((trial + 1) << 8 | 40 * trial + 7));
+      dispatch_now(trial, 2'd2, 128);
+      rp_expect(ADDR_OWNER_DATA);
+      check_owner_word(3 - trial, 63 * trial);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2031,6 +2309,113 @@ module dawn_grf_tb;
   // --------------------------------------------------------------------------
   // errors
   // --------------------------------------------------------------------------
+  // An operation on a free slot waits in the front end while the slot is
+  // granted, and must still come out as one error part. The front end is
+  // first measured with the lanes stopped, so that the free-slot operation
+  // can be the last one it takes.
+  task automatic free_operation_across_grant(input int slot, input bit [1:0] width);
+    int capacity;
+    int queued;
+    int steady;
+    int op_id;
+    int dispatch_id;
+
+    // Depth of the front end
+    opnd_mode = OPND_LOW;
+    for (int index = 0; index < 24; index++) begin
+      void'(push_op(1, 3'b111, index % 16, (index + 5) % 16, (index + 11) % 16));
+    end
+    steady = 0;
+    queued = op_queue.size();
+    while (steady < 20) begin
+      wait_cycles(1);
+      steady = op_queue.size() == queued ? steady + 1 : 0;
+      queued = op_queue.size();
+    end
+    capacity = 24 - queued;
+    drain();
+
+    // Full again, with the free-slot operation last
+    opnd_mode = OPND_LOW;
+    for (int index = 0; index < capacity - 1; index++) begin
+      void'(push_op(1, 3'b011, index % 16, (index + 7) % 16, 0));
+    end
+    op_id = push_op(slot, 3'b111, 0, 1, 2);
+    wait_accepted(op_id, 300);
+    wait_cycles(4);
+    check(!now_sample.op_ready, $sformatf("op_ready high after %0d operations with the lanes stopped",
+                                          capacity));
+    dispatch_id = push_dispatch(slot, width, 3);
+    wait_decided(dispatch_id, 300);
+    wait_cycles(4);
+    check(op_edge.exists(op_id) && disp_edge.exists(dispatch_id) && !op_done_edge.exists(op_id) &&
+          op_edge[op_id] < disp_edge[dispatch_id],
+          "operation on a free slot was not held across the slot's grant");
+    opnd_mode = OPND_HIGH;
+    drain();
+    rp_expect(ADDR_ERROR);
+    rp_write_word(ADDR_ERROR, 32'h0000_01FF);
+    release_now(slot);
+    drain();
+  endtask
+
+  // Write-backs to a free slot wait behind a full write buffer while the
+  // slot is granted again over the run that its last thread wrote. They must
+  // be dropped, and a read of their register by the new thread must neither
+  // wait for them nor see them.
+  task automatic free_write_backs_across_grant(input int slot, input int bank, input bit read_at_once);
+    int         number;
+    int         granule;
+    int         base;
+    int         first;
+    int         dispatch_id;
+    int         in_bank [$];
+    bit [255:0] kept;
+
+    // Last owner writes every register
+    dispatch_now(slot, 2'd0, 8);
+    fill_thread(slot);
+    drain();
+    base = model.threads[slot].base;
+    release_now(slot);
+    drain();
+    number  = below(8);
+    granule = base + number;
+    check(model.first_fit(8) == base && model.known[granule] == 8'hFF,
+          "free-slot write-back case: the next grant would not reuse the run");
+    kept = model.data[granule];
+
+    // Single-lane write-backs of slot 1 to one register, which are written
+    // one after the other, keep the buffer full around the two write-backs
+    // to the free slot
+    registers_in_bank(1, 0, bank, in_bank);
+    for (int index = 0; index < 24; index++) begin
+      if (index == 12) begin
+        push_wb(slot, number, 0, 8'hFF, random_data());
+        push_wb(slot, number, 0, mixed_mask(), random_data());
+      end
+      push_wb(1, in_bank[0], 0, 8'h01 << below(8), random_data());
+    end
+    first = wb_accepted + 12;
+    wait_write_backs(first + 2, 500);
+    dispatch_id = push_dispatch(slot, 2'd0, 8);
+    wait_decided(dispatch_id, 300);
+    model.restore_lanes(granule, kept, 8'hFF);
+
+    if (read_at_once) begin
+      wait_accepted(push_op(slot, 3'b001, number, 0, 0), 300);
+      release_now(slot);
+    end else begin
+      drain();
+      void'(push_op(slot, 3'b010, 0, number, 0));
+      drain();
+      release_now(slot);
+    end
+    drain();
+    rp_expect(ADDR_ERROR);
+    rp_write_word(ADDR_ERROR, 32'h0000_01FF);
+  endtask
+
   task automatic run_errors();
     int op_id;
     int release_id;
@@ -2164,6 +2549,23 @@ module dawn_grf_tb;
     rp_expect(ADDR_ERROR);
     check_threads();
     rp_expect(ADDR_STATUS);
+    rp_write_word(ADDR_ERROR, 32'h0000_01FF);
+
+    // Operation on a free slot held across its grant, the slot last SIMD32
+    dispatch_now(5, 2'd2, 4);
+    fill_thread(5);
+    drain();
+    release_now(5);
+    drain();
+    free_operation_across_grant(5, 2'd1);
+    free_operation_across_grant(5, 2'd0);
+
+    // Write-backs to a free slot held across its grant
+    for (int trial = 0; trial < 4; trial++) begin
+      free_write_backs_across_grant(6, trial, trial % 2);
+    end
+    check_threads();
+    check_free(0, 3);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2175,6 +2577,17 @@ module dawn_grf_tb;
     int waited;
     int start;
     int number;
+    int slot;
+    int first;
+    int delivered;
+    int expected_parts;
+    int source [3];
+    int stream_regs [$];
+    int other_banks [$];
+    int register_b;
+    int register_d;
+    int row_b;
+    int row_d;
 
     // Lanes stall while every result goes to one bank with one lane enabled
     dispatch_now(0, 2'd0, 64);
@@ -2234,6 +2647,190 @@ module dawn_grf_tb;
             $sformatf("release behind a bank-0 write-back took %0d cycles", waited));
       retiring[3] = 1'b0;
       drain();
+    end
+
+    // Operations of different widths back to back while the lanes hold the
+    // port, so that op_ready falls with the last free entry
+    for (int trial = 0; trial < 6; trial++) begin
+      delivered      = parts_delivered;
+      expected_parts = 0;
+      opnd_mode      = OPND_LOW;
+      for (int index = 0; index < 24; index++) begin
+        slot = trial < 3 ? index % 2 : (index + trial) % 3;
+        conflict_free_sources(slot, source);
+        void'(push_op(slot, 3'b111, source[0], source[1], source[2]));
+        expected_parts += parts_of(model.threads[slot].width);
+      end
+      wait_cycles(30 + 10 * trial);
+      if (trial % 2 == 1) begin
+        opnd_mode      = OPND_RANDOM;
+        opnd_ready_pct = 30;
+        wait_cycles(60);
+      end
+      drain(2000);
+      check(parts_delivered - delivered == expected_parts,
+            $sformatf("%0d parts delivered for operations owing %0d", parts_delivered - delivered,
+                      expected_parts));
+    end
+
+    // A full write-back to each bank under a stream of single-lane
+    // write-backs to other granules of that bank. Being the oldest it must
+    // be written first, so its thread's release goes through long before
+    // the stream ends.
+    for (int bank = 0; bank < 4; bank++) begin
+      dispatch_now(3, 2'd0, 16);
+      fill_thread(3);
+      drain();
+      registers_in_bank(3, 0, bank, in_bank);
+      registers_in_bank(0, 0, bank, stream_regs);
+      push_wb(3, in_bank[below(in_bank.size())], 0, 8'hFF, random_data());
+      for (int index = 0; index < 120; index++) begin
+        push_wb(0, stream_regs[below(stream_regs.size())], 0, 8'h01 << below(8), random_data());
+      end
+      first = wb_accepted;
+      wait_write_backs(first + 1, 200);
+      start      = wb_edges[first];
+      release_id = push_release(3);
+      waited     = 0;
+      while (!rel_edge.exists(release_id) && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      check(rel_edge.exists(release_id) && rel_edge[release_id] - start <= 40,
+            $sformatf("release behind a bank-%0d write-back under a write-back stream took %0d cycles",
+                      bank, rel_edge.exists(release_id) ? rel_edge[release_id] - start : -1));
+      check(wb_queue.size() > 0, "the write-back stream ended before the release");
+      $display("release %0d cycles behind a bank-%0d write-back under a write-back stream",
+               rel_edge[release_id] - start, bank);
+      drain();
+    end
+
+    // Bursts of 6 to 11 write-backs to bank 0 and the thread's release
+    // under a steady stream of bank-0 reads. The full buffer drains the
+    // oldest, and the burst length moves the last ones, which rely on the
+    // count of lost cycles alone, through every buffer entry.
+    for (int trial = 0; trial < 6; trial++) begin
+      dispatch_now(3, 2'd0, 24);
+      fill_thread(3);
+      drain();
+      gen_slots = '{0};
+      gen_mix   = MIX_BANK0;
+      gen_wb    = 1'b0;
+      gen_ops   = 1'b1;
+      wait_cycles(40);
+      registers_in_bank(3, 0, 0, in_bank);
+      for (int index = 0; index < 6 + trial; index++) begin
+        push_wb(3, in_bank[index % in_bank.size()], 0, trial % 2 ? mixed_mask() : 8'hFF,
+                random_data());
+      end
+      retiring[3] = 1'b1;
+      while (wb_queue.size() > 0) begin
+        wait_cycles(1);
+      end
+      start      = cycle;
+      release_id = push_release(3);
+      waited     = 0;
+      while (!rel_edge.exists(release_id) && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      check(rel_edge.exists(release_id) && rel_edge[release_id] - start <= 200,
+            $sformatf("release behind %0d bank-0 write-backs took %0d cycles", 6 + trial, waited));
+      retiring[3] = 1'b0;
+      drain();
+    end
+
+    // With no operation in the block, a write-back to a bank is written at
+    // once, also when the last operation read that bank with every source
+    for (int bank = 0; bank < 4; bank++) begin
+      dispatch_now(3, 2'd0, 16);
+      fill_thread(3);
+      drain();
+      registers_in_bank(0, 0, bank, in_bank);
+      in_bank.shuffle();
+      void'(push_op(0, 3'b111, in_bank[0], in_bank[1], in_bank[2]));
+      drain();
+      registers_in_bank(3, 0, bank, in_bank);
+      first = wb_accepted;
+      push_wb(3, in_bank[below(in_bank.size())], 0, 8'hFF, random_data());
+      wait_write_backs(first + 1, 100);
+      release_id = push_release(3);
+      waited     = 0;
+      while (!rel_edge.exists(release_id) && waited < 500) begin
+        wait_cycles(1);
+        waited++;
+      end
+      check(rel_edge.exists(release_id) && rel_edge[release_id] - wb_edges[first] <= 10,
+            $sformatf("release %0d cycles behind a write-back to idle bank %0d",
+                      rel_edge.exists(release_id) ? rel_edge[release_id] - wb_edges[first] : -1, bank));
+      drain();
+    end
+
+    // Parts Z, A, B, C and D are accepted with the lanes stopped while a
+    // full write buffer of partial write-backs holds one bank. B and D read
+    // two rows of that bank, the others read other banks. Held parts must
+    // finish their reads during the hold, so the first three leave on
+    // consecutive edges once opnd_ready rises. Six rotations of the
+    // collector ring put the parts in different collectors.
+    dispatch_now(3, 2'd0, 64);
+    fill_thread(3);
+    drain();
+    for (int bank = 0; bank < 4; bank++) begin
+      // Rows of which neither holds the other's bits
+      registers_in_bank(0, 0, bank, in_bank);
+      in_bank.shuffle();
+      register_b = -1;
+      register_d = -1;
+      for (int first_index = 0; first_index < in_bank.size(); first_index++) begin
+        for (int second_index = 0; second_index < in_bank.size(); second_index++) begin
+          row_b = row_of(model.granule_of(0, in_bank[first_index], 0));
+          row_d = row_of(model.granule_of(0, in_bank[second_index], 0));
+          if (register_b < 0 && (row_b & ~row_d) != 0 && (row_d & ~row_b) != 0) begin
+            register_b = in_bank[first_index];
+            register_d = in_bank[second_index];
+          end
+        end
+      end
+      check(register_b >= 0, $sformatf("no pair of rows in bank %0d for the hold pattern", bank));
+
+      other_banks.delete();
+      for (int other = 0; other < 4; other++) begin
+        if (other != bank) begin
+          registers_in_bank(0, 0, other, stream_regs);
+          other_banks.push_back(stream_regs[0]);
+        end
+      end
+
+      registers_in_bank(3, 0, bank, stream_regs);
+      for (int rotation = 0; rotation < 6 && register_b >= 0; rotation++) begin
+        for (int index = 0; index < rotation; index++) begin
+          void'(push_op(0, 3'b001, other_banks[index % 3], 0, 0));
+        end
+        drain(500);
+        opnd_mode = OPND_LOW;
+        stream_regs.shuffle();
+        for (int index = 0; index < 12; index++) begin
+          push_wb(3, stream_regs[index], 0, 8'h01 << below(8), random_data());
+        end
+        waited = 0;
+        while (now_sample.wb_ready && waited < 50) begin
+          wait_cycles(1);
+          waited++;
+        end
+        first = push_op(0, 3'b111, other_banks[0], other_banks[1], other_banks[2]);
+        void'(push_op(0, 3'b101, other_banks[0], 0, other_banks[2]));
+        void'(push_op(0, 3'b001, register_b, 0, 0));
+        void'(push_op(0, 3'b111, other_banks[0], other_banks[1], other_banks[2]));
+        void'(push_op(0, 3'b010, 0, register_d, 0));
+        wait_cycles(80);
+        opnd_mode = OPND_HIGH;
+        drain(500);
+        check(op_done_edge.exists(first) && op_done_edge.exists(first + 1) &&
+              op_done_edge.exists(first + 2) && op_done_edge[first + 1] == op_done_edge[first] + 1 &&
+              op_done_edge[first + 2] == op_done_edge[first] + 2,
+              $sformatf("held parts of bank %0d did not leave on consecutive edges (rotation %0d)",
+                        bank, rotation));
+      end
     end
   endtask
 

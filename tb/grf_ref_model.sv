@@ -217,6 +217,14 @@ package grf_ref_pkg;
       end
     endfunction
 
+    // The register file is never cleared, so a granule that no write-back
+    // has reached since the grant still holds what its last owner wrote. A
+    // case that relies on this gives the lanes back after the grant.
+    function void restore_lanes(input int granule, input bit [255:0] value, input bit [7:0] lanes);
+      data[granule]  = value;
+      known[granule] = lanes;
+    endfunction
+
     function void refuse(input bit [8:0] bits);
       error_bits |= bits;
     endfunction

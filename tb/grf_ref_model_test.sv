@@ -146,6 +146,13 @@ module grf_ref_model_test;
     expect_int("free slot part is an error", owed[0].error, 1);
     expect_int("OP_FREE and OP_RANGE", model.error_bits[5:4], 2'b11);
 
+    // A grant forgets the lanes of its run, and a case can give them back
+    value = model.data[104];
+    model.grant(2, 2'd0, 8, 100);
+    expect_int("lanes unknown after a grant", model.known[104], 8'h00);
+    model.restore_lanes(104, value, 8'hFF);
+    expect_int("lanes given back", model.known[104], 8'hFF);
+
     // ========================================================================
     // Registers
     // ========================================================================
