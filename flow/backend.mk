@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# backend.mk  Clock tree, routing, final views and ECO rules
+# ----------------------------------------------------------------------------
+# Included from the Makefile, which sets DESIGN, BUILD, OPENROAD, SETTINGS,
+# SDC, PLACE and the content stamps.
+
+CTS    := $(BUILD)/cts/$(DESIGN).odb
+GROUTE := $(BUILD)/groute/$(DESIGN).odb
+DROUTE := $(BUILD)/droute/$(DESIGN).odb
+FINAL  := $(BUILD)/final/$(DESIGN).odb
+FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+ECO    := $(BUILD)/eco/$(DESIGN).odb
+VIEWS  := $(BUILD)/views
+
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
+                $(VIEWS)/$(DESIGN).lef \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+TIMED := /usr/bin/time -f "%e s, %M kB"
+
+SOURCES_cts    := flow/cts.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
+SOURCES_groute := flow/groute.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
+SOURCES_droute := flow/droute.tcl $(SETTINGS)
+SOURCES_final  := flow/final.tcl flow/stream.py $(SETTINGS)
+SOURCES_views  := flow/views.tcl flow/liberty_view.tcl flow/sdc_view.tcl $(SETTINGS) $(SDC)
+SOURCES_eco    := flow/eco.tcl flow/scenes.tcl flow/stream.py $(SETTINGS) $(SDC)
+
+STREAM = klayout -b -r flow/stream.py -rd tech=$(BUILD)/kit/klayout/asap7.lyt \
+         -rd design=$(DESIGN) -rd cell_gds="$(wildcard $(BUILD)/kit/gds/*.gds)"
+
+.PHONY: cts groute droute final views eco
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+cts: $(CTS)
+$(CTS): $(PLACE) $(STAMPS)/cts.sum
+	mkdir -p $(BUILD)/cts
+	$(TIMED) $(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
+
+groute: $(GROUTE)
+$(GROUTE): $(CTS) $(STAMPS)/groute.sum
+	mkdir -p $(BUILD)/groute
+	$(TIMED) $(OPENROAD) -log $(BUILD)/groute/groute.log flow/groute.tcl
+
+droute: $(DROUTE)
+$(DROUTE): $(GROUTE) $(STAMPS)/droute.sum
+	mkdir -p $(BUILD)/droute
+	$(TIMED) $(OPENROAD) -log $(BUILD)/droute/droute.log flow/droute.tcl
+
+# ============================================================================
+# Final database and GDS
+# ============================================================================
+final: $(FINAL) $(FINAL_GDS)
+$(FINAL): $(DROUTE) $(STAMPS)/final.sum
+	mkdir -p $(BUILD)/final
+	$(TIMED) $(OPENROAD) -log $(BUILD)/final/final.log flow/final.tcl
+
+$(FINAL_GDS): $(FINAL)
+	$(STREAM) -rd def_file=$(BUILD)/final/$(DESIGN).def -rd out=$@
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN).lef \
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(FINAL) $(STAMPS)/views.sum
+	mkdir -p $(VIEWS)
+	$(OPENROAD) -log $(VIEWS)/views.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef
+	VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS)/liberty_$*.log flow/liberty_view.tcl
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_SS.spef
+	VIEW_MODE=$* $(OPENROAD) -log $(VIEWS)/sdc_$*.log flow/sdc_view.tcl
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+eco: $(ECO)
+$(ECO): $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef $(STAMPS)/eco.sum
+	mkdir -p $(BUILD)/eco
+	$(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	$(STREAM) -rd def_file=$(BUILD)/eco/$(DESIGN).def -rd out=$(BUILD)/eco/$(DESIGN).gds

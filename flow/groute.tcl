@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# groute.tcl  Global routing and routed-estimate timing
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/scenes.tcl
+
+set out_dir build/groute
+file mkdir $out_dir
+set start [clock seconds]
+
+read_db build/cts/$design.odb
+read_scenes func {SS FF}
+set ::clock_tree_built 1
+read_mode_sdc func
+release_scan_enable
+set_estimates
+set_dont_use $dont_use
+
+# ============================================================================
+# Layers
+# ============================================================================
+# set_estimates keeps signals on M2 to M7 and clocks on M4 to M7, M1 being
+# left to the cell pins. The adjustments hold back what global routing does
+# not see: M2 carries the pin access of the dense rows between the M1 and M2
+# rails, M3 the vias up from it, and M4 the pins of all 20 macros and of the
+# east edge. The first routes of the placed block used 37% of M2, 34% of M3
+# and M4 and at most 24% above, with no overflow, so these reserves leave the
+# detailed router room without pushing wires onto the long layers.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M7 0.25
+
+# ============================================================================
+# Global route
+# ============================================================================
+pin_access
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_scenes "groute: before repair"
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+set hold_margin 10
+global_route -start_incremental
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -global_routing
+report_scenes "groute: after repair"
+report_clocks
+report_checks -path_delay max -group_path_count 20 -format end > $out_dir/setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_endpoints.rpt
+report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded > $out_dir/worst_path.rpt
+report_design_area
+
+save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true} $out_dir/congestion.png
+puts "groute: [expr {[clock seconds] - $start}] s"
+
+write_guides $out_dir/$design.guide
+write_db $out_dir/$design.odb

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# scenes.tcl  Timing scenes of one mode for the back end
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Libraries and scenes
+# ============================================================================
+# Every corner's cells are read once and each scene names its own libraries.
+# The SRAMs have a typical view only, which both scenes share, so read_liberty
+# -corner would leave the second corner without them.
+proc read_scenes {mode corners} {
+    foreach corner $corners {
+        foreach lib $::cell_libs($corner) { read_liberty $lib }
+    }
+    foreach lib $::macro_libs { read_liberty $lib }
+
+    set_mode $mode
+    foreach corner $corners {
+        set names {}
+        foreach lib [get_libs *] {
+            set name [get_name $lib]
+            if {[string match *_${corner}_* $name] || [string match fakeram* $name]} {
+                lappend names $name
+            }
+        }
+        define_scene $corner -mode $mode -liberty $names
+    }
+}
+
+# Only one mode is read in a session. With both modes loaded, OpenSTA crashed
+# in enqueueRefPinInputDelays once the port delays named a reference pin.
+proc read_mode_sdc {mode} {
+    if {[namespace exists ::clock_arrival]} { set ::clock_arrival::referenced {} }
+    read_sdc -mode $mode constraints/$::design\_$mode.sdc
+}
+
+# The flow leaves scan_en free so that the shift paths into SI get hold
+# repair as well. Sign-off times scan_en at the shift period, so it has no
+# setup check at the functional one here.
+proc release_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+proc report_scenes {title} {
+    puts "\n$title"
+    puts [format "  %-6s %12s %14s %12s %14s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    foreach scene [get_scenes *] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [expr {1e12 * min(0.0, [sta::worst_slack_scene $scene $side])}]
+            lappend figures [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]}]
+        }
+        puts [format "  %-6s %9.1f ps %11.1f ps %9.1f ps %11.1f ps" $scene {*}$figures]
+    }
+}
+
+proc report_clocks {} {
+    foreach scene [get_scenes *] {
+        report_clock_skew -setup -scenes $scene
+        report_clock_latency -scenes $scene
+    }
+}
