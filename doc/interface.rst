@@ -115,8 +115,9 @@ data until it has been written since its thread was dispatched.
 The dispatcher presents disp_slot, disp_width and disp_regs with
 disp_valid high and holds them until disp_ready. disp_ready is high for
 exactly one cycle when the request has been decided, and disp_error in that
-cycle tells a refusal (1) from a grant (0). The outcomes are listed below,
-checked in this order.
+cycle tells a refusal (1) from a grant (0). A request is decided from its
+fields as they were at the edge before the decision. The outcomes are
+listed below, checked in this order.
 
 .. table:: Dispatch outcomes
 
@@ -132,31 +133,40 @@ checked in this order.
    ================================================ ========================= =================
 
 Both DISP_WIDTH and DISP_REGS are set when both apply. A release of the
-slot counts as presented while rel_valid is high with rel_slot equal to
-disp_slot. A refusal changes no state of the block but the ERROR register.
+slot counts as presented when rel_valid was high with rel_slot equal to
+disp_slot at that same edge. A refusal changes no state of the block but
+the ERROR register.
 
 A grant takes the lowest base at which N granules are free (first fit). At
 the edge of the grant the free-map bits of the run are cleared, the thread
 table entry is written and the slot becomes live. The allocator then writes
 the run's owner-map fields and decides no other request and accepts no
 release until they are written. A search that finds no run waits, and each
-completed release starts a new search. The search takes at most 40 cycles
-over the whole map.
+completed release starts a new search.
+
+With the allocator idle, a dispatch is decided within 40 cycles. Counting
+the cycle in which disp_valid rises as cycle 0, disp_ready is high in cycle
+2 for a refusal and in cycle 7 + c for a grant, where chunk c (granules 32c
+to 32c + 31) holds the last granule of the run, so in cycle 38 at the
+latest. A request presented while the allocator completes another grant or
+release waits for it.
 
 5. Release
 ==========
 
 The dispatcher presents rel_slot with rel_valid high and holds it until
-rel_ready. rel_ready is high for exactly one cycle, at the edge that
-accepts the release. A release is accepted only when every operation of the
-slot has left the operand port and every write-back of the slot has been
-written or dropped, and while the allocator is not writing owner maps for
-another grant or release. A release may be accepted while a search for a
+rel_ready. rel_ready is high for exactly one cycle, and the release is
+accepted at the edge that ends it. A release is accepted only when every
+operation of the slot accepted before that edge has left the operand port,
+every write-back of the slot accepted before that edge has been written or
+dropped, and the allocator is neither completing a grant nor writing owner
+maps. rel_ready is high at the earliest in the second cycle after the one in
+which rel_valid rises. A release may be accepted while a search for a
 waiting dispatch is running, and that search then starts again.
 
 At the accepting edge the slot's thread-table valid bit is cleared. The
-run's free-map bits are set again and its owner-map fields are cleared in
-the cycles that follow, before the next dispatch is decided. A release of a
+run's owner-map fields are cleared and its free-map bits set again in the
+cycles that follow, before the next dispatch is decided. A release of a
 free slot is accepted, changes nothing and sets REL_FREE.
 
 6. Operations and operands
@@ -176,6 +186,9 @@ operations, and in increasing part order within one operation.
 opnd_valid stays high with its fields stable until opnd_ready is high at
 an edge. While opnd_ready is low the block holds the output registers and
 its collectors, and stops accepting operations once its buffers are full.
+While opnd_valid is low, opnd_tag, opnd_part and opnd_error hold their last
+values, which are 0 after a core reset, and opnd_src0 to opnd_src2 hold as
+well.
 
 op_ready is a registered output. It falls at the edge that accepts a
 SIMD16 or SIMD32 operation for the one or three further cycles that its
@@ -216,16 +229,30 @@ A write-back names a slot, a register, a part, a lane mask and 256 bits of
 data. Lane i of granule base + wb_reg x W/8 + wb_part is written with bits
 32i+31 to 32i of wb_data when wb_mask bit i is set. Lanes whose mask bit
 is clear keep their data. A mask of zero writes nothing. wb_ready is a
-registered output and falls when the write buffer and the skid entries in
-front of it are full. wb_ready does not depend on opnd_ready, so
-write-backs keep draining while the lanes hold the operand port. Every write-back that is accepted is written, also
-under a continuous stream of reads to its bank, because it takes first
-priority once it has lost 16 bank cycles.
+registered output and falls when the six entries that hold accepted
+write-backs are all taken. wb_ready does not depend on opnd_ready, so
+write-backs keep draining while the lanes hold the operand port. Every
+accepted write-back that passes its check is written, also under a
+continuous stream of reads to its bank, because it takes first priority
+once it has lost 16 bank cycles.
 
-A write-back is checked against the thread table at acceptance. One on a
-free slot, with wb_reg at or above R or with wb_part at or above W/8 is
-accepted and dropped, sets WB_FREE, WB_RANGE or WB_PART, and writes
-nothing.
+A write-back is checked against the thread table as it stands after the
+edge that accepts it. One accepted at the edge of its slot's grant is on
+the new thread, and one accepted at the edge of its slot's release is on a
+free slot. A write-back that fails the check is accepted and dropped,
+writes nothing and sets the ERROR bits listed below. A write-back with a
+mask of zero is checked in the same way.
+
+.. table:: Write-back errors
+
+   ============================================= ========================
+   Case                                          ERROR bits
+   ============================================= ========================
+   slot not live                                 WB_FREE only
+   slot live, wb_reg at or above R               WB_RANGE
+   slot live, wb_part at or above W/8            WB_PART
+   slot live, both of the above                  WB_RANGE and WB_PART
+   ============================================= ========================
 
 8. Requests that meet
 =====================
@@ -271,16 +298,19 @@ core reset drops every operation, write-back, dispatch and release in
 flight, clears the thread table, the error register and OWNER_SEL, and
 frees every granule. The register file keeps its contents.
 
-After rst_n rises, the synchronizer takes two clk edges and the allocator
-then writes every owner-map word to zero, in 64 cycles. Until that ends
-every ready output and opnd_valid stay low. A request presented in the
-first cycle after the reset ends waits and is then served normally.
+After rst_n rises, the synchronizer releases the core two clk edges later,
+or three when rst_n rises within the setup time of an edge. The allocator
+then writes every owner-map word to zero, in 64 cycles. op_ready and
+wb_ready rise one cycle after that, at the 65th clk edge after the
+synchronizer releases, and until then every ready output and opnd_valid
+stay low. A request presented in the first cycle after the reset ends waits
+and is then served normally.
 
-A register-port access that a core reset cuts short is made again once
-the clearing ends, because the rp_clk side still holds its request. Every
-register write is idempotent. Read data that the clk side had already
-acknowledged survives the core reset, so a read that completes across a
-core reset returns the data read before it.
+The clk side of the register port keeps its acknowledge through a core
+reset. An access that it had already acknowledged completes normally, and
+its read data survive the reset. An access that a core reset cuts short
+before its acknowledge is made again once the clearing ends, because the
+rp_clk side still holds its request. Every register write is idempotent.
 
 9.2 Register-port reset
 -----------------------
@@ -299,20 +329,21 @@ block running.
 The register port is a four-phase level handshake synchronous to rp_clk.
 The requester raises rp_req with rp_write, rp_addr and rp_wdata, and
 holds them until rp_ack rises. For a read, rp_rdata is valid while rp_ack
-is high. The requester then lowers rp_req, the block lowers rp_ack, and
-the requester raises no new request until it has seen rp_ack low. An
-access takes a few rp_clk cycles because both levels cross between clocks.
+is high. The requester then lowers rp_req, the block lowers rp_ack at the
+first rp_clk edge at which rp_req is low, and the requester raises no new
+request until it has seen rp_ack low. An access takes a few rp_clk cycles
+because both levels cross between clocks.
 
 rp_rdata is loaded when rp_ack rises. Once rp_ack has risen it stays high
-until rp_req falls, also when a core reset lowers the clk-side
-acknowledge in the meantime, and a repeated acknowledge is ignored. Only a
+until rp_req falls, and a core reset does not lower it. Only a
 register-port reset lowers rp_ack while rp_req is still high.
 
 10. Registers
 =============
 
 The register map is listed below. Unlisted addresses read 0 and ignore
-writes. Bits not listed read 0.
+writes. Bits not listed read 0. No register has a writable bit above bit
+9, so bits 31 to 10 of rp_wdata are ignored.
 
 .. table:: Register map
 
@@ -326,7 +357,8 @@ writes. Bits not listed read 0.
    0x03        OWNER_SEL    RW     [5:0] owner-map word, [9:8] bank
    0x04        OWNER_DATA   RO     [27:0] the selected owner-map word
    0x10-0x1F   THREAD       RO     slot s at 0x10 + s: [31] valid, [29:28] width code,
-                                   [25:16] base, [9:0] size in granules
+                                   [25:16] base, [9:0] size in granules, 0 for a free
+                                   slot
    0x20-0x3F   FREE         RO     word k: bit i is 1 when granule 32k + i is free
    =========== ============ ====== ========================================================
 

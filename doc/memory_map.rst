@@ -117,8 +117,12 @@ below, for a granule at row n of bank b.
    ==================== =======================================================
 
 A granule of a live thread has its field valid with the thread's slot and
-width, and every other field is zero. The register port reads word w of
-bank b through OWNER_SEL and OWNER_DATA.
+width, and every other field is zero. Word w of the four banks together
+holds the fields of granules 16w to 16w + 15, field k of bank b holding
+granule 16w + 4k + ((b - k) mod 4). The allocator writes these four words
+in one cycle, and it reads them first when the word also holds fields
+outside the run that it writes. The register port reads word w of bank b
+through OWNER_SEL and OWNER_DATA.
 
 5. Placement
 ============

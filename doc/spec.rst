@@ -33,7 +33,8 @@ of every granule for release and read-back.
 The ports, protocols, error outcomes and registers are specified in the
 Dawn-GRF interface specification, and the placement of granules in the
 macros in the Dawn-GRF memory map. This document gives the implementation
-behind them.
+behind them as built. Decisions D1 to D8 and counterexamples C1 to C7 are
+those of the Dawn-GRF reference models, sections 5 and 6.
 
 2. Operand pipeline
 ===================
@@ -49,55 +50,72 @@ cycle each.
    ========== =========== =============================================================
    Cycle      Stage       Work
    ========== =========== =============================================================
-   E0 to E1   lookup      thread-table read by slot, split into SIMD8 parts, register
-                          offsets, range check, compare with unwritten write-backs
-   E1 to E2   relocate    base plus offset, bank and row, conflict check against
-                          pending reads and write-backs, collector binding, SRAM
-                          address select to the macro pins
+   E0 to E1   lookup      thread-table read by slot, split into SIMD8 parts, granule
+                          add and bank rotation for each source, range check, compare
+                          with unwritten write-backs
+   E1 to E2   relocate    collector binding, conflict check against pending reads and
+                          write-backs, SRAM address select to the macro pins
    E2 to E3   read        SRAM access, bank mux in each slice, capture in the collector
    E3 to E4   drive       oldest complete collector to the output registers
    ========== =========== =============================================================
 
-Relocation, the bank-conflict check and the SRAM address select share one
-cycle. Lookup splits a SIMD16 or SIMD32 operation into two or four SIMD8
-parts, one a cycle, in increasing part order.
+Lookup forms the granule base + r x W/8 + p of each source, rotates it to
+its bank and row, and registers them, so relocation starts from registered
+bank and row. Relocation, the bank-conflict check and the SRAM address
+select then share one cycle. Lookup splits a SIMD16 or SIMD32 operation
+into two or four SIMD8 parts, one a cycle, in increasing part order.
+
+Each operation reads its slot's valid bit from the thread table in the
+cycle after the edge that accepted it and keeps that bit while it waits. The
+table as it stands after the accepting edge therefore decides whether the
+operation is on a free slot, and a later grant of the slot cannot turn a
+waiting operation live (decision D1, counterexample C1). An operation
+accepted at the edge of its slot's grant is on the new thread, and one
+accepted at the edge of its slot's release is on a free slot.
 
 2.2 Latency
 -----------
 
 With opnd_ready high and no bank conflict, a SIMD8 operation accepted at E0
 is at the operand pins from E4. The latency limit of five cycles leaves one
-cycle in reserve. That cycle may be spent on a register after the SRAM
-outputs if placed timing of the read stage needs one. The register holds
-every collector a cycle longer, so it is used only if the throughput limits
-of section 14 still pass with it.
+cycle in reserve, which is not used. Placed timing of the read stage is met
+without a register after the SRAM outputs (section 12), and such a register
+would hold every collector a cycle longer.
 
-A multi-part operation holds lookup for one cycle per part. A SIMD8
-operation accepted one edge after a SIMD32 operation would therefore wait
-three cycles behind it and reach the pins seven cycles after its own E0. To
-avoid this, a 16-entry copy of each slot's width is kept at the input, and
-op_ready falls at the edge that accepts a SIMD16 or SIMD32 operation for the
-one or three cycles that its further parts need. The next operation is then
-accepted at the edge on which the last part leaves lookup, and it reaches
-the pins four cycles later.
-
-op_ready is a register and falls a cycle after the front end fills. A
-two-entry skid buffer behind the input register holds the operations that
-arrive while no collector can take them.
+The operation input is a register followed by two skid entries. op_ready is
+a register computed from the state after each edge (decision D8). It is
+high in a cycle only if at most one part is owed by the front end after the
+previous edge, counting the part that lookup can pass on at that edge as
+gone and an operation entering at that edge at the width that the thread
+table holds for op_slot. op_ready therefore falls at the edge that accepts a
+SIMD16 or SIMD32 operation, for the one or three cycles that its further
+parts need, and the next operation is accepted at the edge on which the
+last part leaves lookup. That operation reaches the pins four cycles later.
+Without this rule a SIMD8 operation accepted one edge after a SIMD32
+operation would wait three cycles behind it and reach the pins seven cycles
+after its own E0.
 
 2.3 Collectors
 --------------
 
-Each of the NUM_COLLECTORS collectors holds one SIMD8 part: its tag and part
-index, and for each source the bank, the row, a pending flag and 256 bits of
-operand storage. The control of a collector is in ``grf_collector`` and its
-storage is spread over the four ``grf_slice`` instances. A part takes a free
-collector as it leaves relocation. The collector is free again in the cycle
-in which its operands move to the output registers, and the next part can
-take it at that edge. Without a bank conflict a collector is therefore held
-for two cycles, and the further collectors serve parts whose reads lose
-arbitration or wait on a write-back, and parts held by opnd_ready. Complete
-collectors drain in acceptance order, one part a cycle.
+Each of the NUM_COLLECTORS collectors holds one SIMD8 part: its slot, tag,
+part index and error flag, and for each source the bank, the row, a pending
+flag, a flag for a source that is not read, and 256 bits of operand
+storage. The control of a collector is in ``grf_collector`` and its storage
+is spread over the four ``grf_slice`` instances. Collectors are bound and
+drained in one fixed ring order, so parts leave in the order in which they
+were bound, one a cycle.
+
+A part is bound to the next collector of the ring at the edge at which it
+leaves relocation (E2), and it reads at that edge the banks that it wins.
+The read data are captured at E3, and the complete collector is unloaded
+into the output registers at E4. Whether the next collector is free is kept
+in a register to shorten the relocate path, so an unloaded collector can be
+bound again from E5. A collector is therefore held for at least three
+cycles. At one part a cycle three collectors are held at any time, and the
+fourth serves a part whose read loses arbitration or a part held by
+opnd_ready. While the next collector of the ring is busy, the part stays in
+relocation and lookup holds the part behind it.
 
 2.4 Bank arbitration
 --------------------
@@ -106,48 +124,78 @@ Each bank makes one access a cycle, which reads or writes its four slices at
 one row. ``grf_bank_arb`` grants each bank to the first of these that wants
 it:
 
-1. the write of a partial write-back, two cycles after its read
-2. a write-back with first priority, oldest first, which is any write-back
-   while the write buffer is full, one that a read waits on (section 2.5),
-   and one that has lost 16 bank cycles
-3. the read of the oldest collector with a pending source in the bank, and
+1. the write-backs for the bank, when any of them has first priority
+2. the read of the oldest collector with a pending source in the bank, and
    after the collectors the part leaving relocation
-4. any other write-back in the buffer, oldest first
+3. the other write-backs for the bank
+
+When the write-backs get a bank, the oldest one for it that can go is
+served, whether that is a full write, the write that follows a merge or the
+read of a partial write-back. At most one partial write-back reads in a
+cycle in the whole block, because the slices have one merge path. One with
+first priority reads first, and otherwise the oldest.
+
+A write-back has first priority in the cases below:
+
+* it is the oldest entry while the write-back pool (section 3) held four or
+  more entries in the cycle before
+* the part in lookup waits for it (section 2.5)
+* it has lost 16 bank cycles while eligible
+
+An entry is eligible while no earlier unwritten write-back names its
+granule, and its lost cycles are counted only then (decision D7). The count
+starts again when the read of a partial write-back is granted, so the write
+that follows the merge can again lose 16 cycles before it takes first
+priority. A stream of reads to one bank therefore cannot hold a write-back
+back indefinitely, and a release that waits for it completes.
+
+Decision D7 gives first priority to every eligible entry while the buffer is
+full. The RTL gives it to the oldest entry alone, which the workload run
+measured at 0.83 operations per cycle, against 0.81 with every entry. The
+pool level is taken from the cycle before to keep the entry count out of the
+arbitration path, which delays first priority by one cycle.
 
 One read serves every pending source, in every collector and in relocation,
-that names the same bank and row. A read that loses is retried every cycle
-from its collector. The count of lost cycles applies to a full write and to
-the read of a partial write, whose write then follows at its fixed time.
-A stream of reads to one bank therefore cannot hold a write-back back
-indefinitely, and a release that waits for it completes.
+that names the same bank and row (decision D3). A part in relocation
+requests its reads only in a cycle at whose edge it takes a collector
+(decision D5). A read that loses is retried every cycle from its collector.
 
 2.5 Reads after write-backs
 ---------------------------
 
-During lookup each source is compared by slot, register and part with every
-write-back that has been accepted and not yet written: the two skid entries,
-the four write-buffer entries and a partial write between its read and its
-write. A source that matches is not read until the youngest matching
-write-back has been written, and that write-back takes first priority. An
-operation therefore sees every write-back accepted at the same edge as
-itself or earlier. The comparison by name is sound because the run of a slot
-cannot change while any of its operations or write-backs is in the block.
+In its first lookup cycle each part compares every source that will be read
+with every entry of the write-back pool, by slot, register and part. The
+pool holds every write-back that has been accepted and not yet written or
+dropped, including one accepted at the previous edge that is still being
+checked and a partial write between its read and its write. The part stays
+in lookup until every entry that matched has been written or dropped, and
+those entries take first priority. Write-backs accepted later never hold it
+(decision D4), so a stream of write-backs to one register cannot starve a
+read. An operation therefore sees every write-back accepted at the same
+edge as itself or earlier.
+
+A part that waits stays in lookup, so no source in a collector or in
+relocation ever waits for a write-back, and a read can serve every source
+that names its bank and row without missing one (counterexample C3). The
+comparison by name is sound because the run of a slot cannot change while
+any of its operations or write-backs is in the block.
 
 2.6 Output back-pressure
 ------------------------
 
 The lanes stop the operand port with opnd_ready. While it is low, the output
 registers and every complete collector hold their contents, new parts stop
-leaving relocation once no collector is free, and op_ready falls once the
-skid buffer is full. Write-backs are accepted and written as usual in the
-meantime. wb_ready never depends on opnd_ready, so the lanes can always
-drain their results while they hold the operand port.
+leaving relocation once the next collector is busy, and op_ready falls once
+the skid entries are taken. Write-backs are accepted and written as usual in
+the meantime. wb_ready never depends on opnd_ready, so the lanes can always
+drain their results while they hold the operand port. opnd_ready arrives
+late in the cycle, so it only enables the load of the output registers.
 
 opnd_ready was added to the reviewed plan. Partial writes to one bank need a
-read and a write each, so under a stream of them the write buffer and skid
-fill in about 12 cycles and wb_ready falls. Without opnd_ready the lanes had
-no means to stop the operands that kept arriving (Dawn-GRF design review,
-row R18).
+read and a write each, so under a stream of them the write-back pool fills
+in about 12 cycles and wb_ready falls. Without opnd_ready the lanes had no
+means to stop the operands that kept arriving (Dawn-GRF design review, row
+R18).
 
 2.7 Throughput
 --------------
@@ -163,12 +211,25 @@ design review, row R1).
 3. Write-back
 =============
 
-wb_ready is a register, and a two-entry skid buffer takes the write-backs
-accepted in the cycle in which it lags. Each accepted write-back is checked
-against the thread table, relocated to a bank and row, and placed in the
-four-entry write buffer (``grf_wb``). A write-back that fails the check or
-has a mask of zero writes nothing. wb_ready falls when the two skid entries
-and the four write-buffer entries are all taken.
+Accepted write-backs are held in one pool of six entries in ``grf_wb``,
+which takes the place of the two skid entries and four write-buffer entries
+of the plan. An entry is taken at the accepting edge and keeps its data in
+place in the slices until its write, so no data move between skid and
+buffer. wb_ready is a register computed from the state after each edge
+(decision D8). It is high in a cycle only if an entry is free, counting the
+entries freed at the previous edge as still held.
+
+Each write-back is checked in the cycle after the accepting edge against the
+thread table as it stands after that edge (decision D1). The check requires
+a live slot, a register below the thread's count and a part below W/8, and
+the same cycle relocates the write-back to its bank and row. A write-back
+that fails the check or has a mask of zero is dropped at the next edge and
+writes nothing. A failing one sets its ERROR bits, also with a mask of zero.
+Decision D2 drops such a write-back at the accepting edge. The RTL holds it
+for the one cycle of its check, in which a part in its first lookup cycle
+can match it by name, and that part then waits only until the drop. No
+dropped write-back can therefore hold an operation of a new grant of its
+slot (counterexample C2).
 
 The macros have no write mask, so each 64-bit slice is handled according to
 the mask bits of its two lanes, as listed below.
@@ -183,13 +244,15 @@ the mask bits of its two lanes, as listed below.
    none set                       not written
    ============================== ====================================================
 
-A write-back with any merged slice reads at one edge and writes two edges
-later, because the read data return in the first cycle and are merged in the
-second. Every slice that a write-back writes is written at the same edge, so
-an operation never sees half of a granule updated. A write-back to a granule
-does not start while an earlier one to that granule is unwritten, so no
-partial write is lost and write-backs to one granule take effect in
-acceptance order.
+A write-back with any merged slice reads first. The read data return in the
+next cycle and are loaded into the entry's lanes whose mask bits are clear
+at the edge after it. From then on the entry competes for its bank as a full
+write, so it writes two edges after its read at the earliest. Every slice
+that a write-back writes is written at the same edge, including the whole
+slices of a write-back that also merges one (decision D6), so an operation
+never sees half of a granule updated. A write-back to a granule does not
+start while an earlier one to that granule is unwritten, so no partial write
+is lost and write-backs to one granule take effect in acceptance order.
 
 4. Allocator
 ============
@@ -197,38 +260,103 @@ acceptance order.
 4.1 Free map and search
 -----------------------
 
+Every dispatch and release field is registered at the block edge before any
+decision is made, so the 610 ps input budget ends at these flip-flops. This
+costs one cycle on every dispatch and release (run p1,
+``runs/p1_first_placement.rst``). The allocator decides in the cycle after
+the fields are registered. A release that can be accepted is taken first
+(section 4.3). A dispatch is then refused, or waits while its slot is live
+and its release is presented, or starts a search. A refused dispatch raises
+disp_ready with disp_error in the next cycle, two cycles after disp_valid
+rises.
+
 The free map (``grf_alloc``) holds one flip-flop per granule, set when the
-granule is free. A dispatch of N = R x W/8 granules is served first fit, at
-the lowest base at which N granules are free. The search reads 32 granules
-a cycle from granule 0 upward, and it carries from one chunk to the next the
-length of the free run that ends the chunk. The carried length is the only
-value that passes between chunks, so the search is pipelined in two stages
-with one chunk entering each cycle. The first stage forms the length of the
-free run ending at each bit of the chunk, and the carry. The second compares
-these lengths with N and encodes the lowest base. A full pass takes 32
-cycles plus the two stages. A request that does not fit waits, and each
-completed release starts a new search.
+granule is free, in 32 chunks of 32 granules. A dispatch of N = R x W/8
+granules is served first fit, at the lowest base at which N granules are
+free. The search is a pipeline that takes one chunk a cycle from chunk 0
+upward, with the stages listed below.
+
+.. table:: Search pipeline
+
+   ============== =================================================================
+   Stage          Work
+   ============== =================================================================
+   setup          N, the largest power of two 2^k not above N, and r = N - 2^k,
+                  once per search
+   chunk select   the chunk's 32 free-map bits into a register
+   windows        the starts of N free granules inside the chunk, found as two
+                  runs of 2^k free granules that start r apart, and the lengths
+                  of the free runs at the bottom and the top of the chunk
+   combine        the carried run length plus the bottom run, else the lowest
+                  start inside the chunk, and the next carried length
+   ============== =================================================================
+
+The carried length is the free run that ends at the top of the previous
+chunk, and it is the only value that passes between chunks. A run that
+starts in an earlier chunk is found once the carry and the bottom run reach
+N, and it has the lowest base. Starts inside a chunk are used only for N up
+to 32, so a longer run is always found through the carry.
+
+With the allocator idle, a grant raises disp_ready in the cycle listed
+below, where chunk c (granules 32c to 32c + 31) holds the last granule of
+the run. Cycle 0 is the cycle in which disp_valid rises.
+
+.. table:: Dispatch cycles
+
+   ============ ============================================================
+   Cycle        Step
+   ============ ============================================================
+   0            request fields registered at the end of the cycle
+   1            decision
+   2            setup
+   3 + c        chunk select of chunk c
+   4 + c        windows of chunk c
+   5 + c        combine of chunk c, run found
+   6 + c        run registered
+   7 + c        disp_ready high with disp_error low
+   ============ ============================================================
+
+The run is found at the latest in chunk 31, so disp_ready rises at most 38
+cycles after disp_valid, within the 40 cycles of the interface
+specification. A search that combines chunk 31 without a run ends in cycle
+36, and the dispatch waits. Each completed release starts it again from the
+decision. The search registers are clocked only during setup and search.
 
 4.2 Grant and owner maps
 ------------------------
 
-At the edge of a grant the free-map bits of the run are cleared, the
-thread-table entry (valid, width, base and size) is written, and disp_ready
-rises with disp_error low. The allocator then writes the owner-map field of
-every granule of the run with its valid bit, slot and width, and it takes no
-other request or release until that is done. The four owner maps are
-written at once, one word per bank a cycle. A word that also holds fields
-outside the run is read and merged first (``grf_owner_map``). A run of 512
-granules covers 128 or 129 rows, which is at most 33 words in each bank.
+At the grant edge that ends the disp_ready cycle, the free-map bits of the
+run are cleared and the thread-table entry (valid, width, base and register
+count) is written. The allocator then writes the owner-map field of every
+granule of the run with its valid bit, slot and width, and it decides no
+other dispatch or release until that is done. Word w of the four owner maps
+together covers granules 16w to 16w + 15. The allocator handles one such
+word a cycle, in all four banks at once, from the first word of the run to
+its last. A word that also holds fields outside the run takes one more
+cycle, in which it is read, so that its other fields are written back
+unchanged (``grf_owner_map``). Each macro access follows its step by one
+cycle. A run of 512 granules spans 32 or 33 words, with at most two shared
+words, so its sequence takes at most 35 cycles.
 
 4.3 Release
 -----------
 
-A release is accepted only when no operation or write-back of its slot is
-left in the block and the allocator is not writing owner maps. The slot's
-valid bit is cleared at the accepting edge, so an operation accepted at the
-same edge is on a free slot. The run's free-map bits are then set again and
-its owner-map fields cleared, before the next dispatch is decided.
+A release is decided in the cycle after its fields are registered, while the
+allocator is idle, setting up, searching or waiting with a dispatch. It is
+accepted only if no operation or write-back of its slot is in the block,
+including an operation or write-back that enters at the decision edge.
+op_slot arrives late in the cycle, so the front end passes the entering
+operation on as op_enter, and the allocator compares its slot last (run p3,
+``runs/p2_release_inputs.rst``). rel_ready is then high for one cycle, two
+cycles after rel_valid rises at the earliest. The slot's valid bit is
+cleared at the release edge that ends that cycle, so an operation or a
+write-back accepted at that edge is on a free slot.
+
+A release accepted during a search ends the search, which starts again from
+the decision after the release. The run's owner-map fields are cleared by
+the sequence of section 4.2, and its free-map bits are set at the end of
+that sequence, before the next dispatch is decided. A release of a free slot
+changes nothing but the ERROR register.
 
 4.4 Errors
 ----------
@@ -236,29 +364,40 @@ its owner-map fields cleared, before the next dispatch is decided.
 Protocol errors never change the register file or the allocation state. Each
 sets a sticky bit of the ERROR register, with the outcomes given in the
 interface specification. An operation on a free slot returns exactly one
-part, with opnd_part 0 and opnd_error set, whatever width the copy at the
-input still holds for the slot (Dawn-GRF design review, row R22).
+part, with opnd_part 0 and opnd_error set, whatever width the slot had
+before (Dawn-GRF design review, row R22).
 
 4.5 Clearing after reset
 ------------------------
 
-The owner maps are not reset. After each core reset, once the reset
-synchronizer releases, the allocator writes zero to every owner-map word, in
-all four banks at once, which takes 64 cycles. Every core handshake output
-stays low and the register port is not acknowledged until the clearing ends.
+The owner maps and the free map are not reset. After each core reset, once
+the reset synchronizer releases, the allocator runs the sequence of section
+4.2 over a run of the whole map with zero fields, which writes all 64 words
+of the four owner maps in 64 cycles. The sequence ends as the release of the
+whole map, which sets every free-map bit. Every core handshake output stays
+low until the clearing ends. op_ready and wb_ready rise one cycle after it,
+and the allocator and the register port take requests from that cycle on.
 
 5. Register port
 ================
 
 The register port crosses from rp_clk to clk by a four-phase level
-handshake. The rp_clk side (``grf_regport``) takes rp_req with rp_write,
-rp_addr and rp_wdata into registers, and it holds them and its request level
-until the access is acknowledged. The request level is synchronized into
-clk, where ``grf_regs`` makes the access from the held address and data and
+handshake. The rp_clk side (``grf_regport``) takes a request when rp_req is
+high while its own request level and the synchronized acknowledge are low.
+At that edge it raises its request level and loads rp_write, rp_addr and
+bits 9 to 0 of rp_wdata into registers that hold until the next request. No
+register has a writable bit above bit 9, so the write data cross as 10
+bits. The request level is synchronized into clk, where ``grf_regs`` copies
+the held fields once, at the start of the access, makes the access and
 raises its acknowledge level. The acknowledge is synchronized back to
-rp_clk. The held address and data must reach the clk registers within one
-clk period, because the synchronized request can arrive two clk edges after
-they change. The crossings are listed below.
+rp_clk, where rp_ack rises and rp_rdata is loaded from the clk-side hold
+register, and only then. rp_ack and the request level fall at the first
+rp_clk edge at which rp_req is low, and the rp_clk side takes a new request
+only once it has seen the synchronized acknowledge low as well.
+
+The held fields are copied at the earliest at the third clk edge after they
+change, and every path between the two clocks is bounded to one clk period.
+The crossings are listed below.
 
 .. table:: Register-port crossings
 
@@ -266,8 +405,8 @@ they change. The crossings are listed below.
    Signal                   Direction        Scheme
    ======================== ================ =====================================================
    request level            rp_clk to clk    two-flop synchronizer (``grf_sync``)
-   write, address, data     rp_clk to clk    loaded with the request level and held until the
-                                             acknowledge is seen
+   write, address, data     rp_clk to clk    loaded with the request level, held until the next
+                                             request, copied at the start of the access
    acknowledge level        clk to rp_clk    two-flop synchronizer (``grf_sync``)
    read data                clk to rp_clk    held in the clk-side hold register while the
                                              acknowledge is high
@@ -275,20 +414,19 @@ they change. The crossings are listed below.
    rp_rst_n                 pin to rp_clk    reset synchronizer (``grf_reset_sync``)
    ======================== ================ =====================================================
 
-rp_rdata is loaded from the hold register when rp_ack rises, and only then.
-rp_ack falls after rp_req has fallen, and the rp_clk side takes a new request
-only once it has seen the synchronized acknowledge low as well. A reset of
-either side alone therefore leaves the handshake recoverable.
+The clk side starts no access before the clearing of section 4.5 has ended.
+An OWNER_DATA read waits until the allocator's whole owner-map sequence has
+ended, including its last macro write, so it never sees a run half written.
 
-A core reset lowers the clk-side acknowledge and ends any access in
-progress. The rp_clk side still holds its request, so the access is made
-again once the owner maps have been cleared. Every register write is
-idempotent. The hold register has no reset, its clock gate is left out of
-the reset override and its load enable is low in reset, so data that were
-acknowledged before a core reset are not overwritten while they cross
-(Dawn-GRF design review, row R20). If the rp_clk side has already raised
-rp_ack when the repeated access is acknowledged, that second acknowledge is
-ignored.
+A core reset ends any access in progress, but it does not lower the clk-side
+acknowledge, which falls only when the synchronized request falls. An access
+acknowledged before the reset therefore completes, and its read data survive
+in the hold register. The hold register has no reset, its clock gate is left
+out of the reset override and its load enable is low in reset, so data that
+were acknowledged before a core reset are not overwritten while they cross
+(Dawn-GRF design review, row R20). An access that was not yet acknowledged
+is made again once the clearing ends, because the rp_clk side still holds
+its request. Every register write is idempotent.
 
 A register-port reset lowers the request level, and its synchronized copy
 falls in clk. The clk side then abandons an access that is still waiting,
@@ -338,7 +476,9 @@ A core reset drops every operation, write-back, dispatch and release in
 flight, clears the thread table, the error register and OWNER_SEL, and
 frees every granule. The register file keeps its contents, and a register
 reads undefined data until it is written. A register-port reset affects
-only ``grf_regport`` and the clk-side handling of section 5.
+only ``grf_regport`` and the clk-side handling of section 5. The clk-side
+acknowledge level of the register port has no reset and follows the
+synchronized request (section 5).
 
 6.3 Clock gates
 ---------------
@@ -393,21 +533,23 @@ are listed below.
    Module               Function
    ==================== ==================================================================
    dawn_grf             top level, port map and wiring only
-   grf_op_front         input register and skid, width copy for op_ready, thread-table
-                        lookup, part split, collector binding in order
-   grf_thread_table     16 entries of valid, width, base and size, with read ports for
-                        operations, write-backs, release and the register port
-   grf_alloc            free map, first-fit search, grant, release, owner-map sequencing
-                        and clearing
-   grf_owner_map        four owner-map macros with read-modify-write of 7-bit fields
-   grf_reloc            base, register, part and width to bank and row, with range check
-   grf_bank_arb         bank-conflict check, SRAM address, enable and write select
+   grf_op_front         input register and two skid entries, op_ready, lookup with
+                        relocation and range check, hazard compare, part split
+   grf_thread_table     16 entries of valid, width, base and register count
+   grf_alloc            input registers, free map, first-fit search, grant, release,
+                        owner-map sequence and clearing
+   grf_owner_map        four owner-map macros with read-modify-write of 7-bit fields,
+                        register-port reads after the allocator's sequence
+   grf_reloc            base, register, part and width to bank and row, with range
+                        check, for operations and write-backs
+   grf_bank_arb         collector binding in ring order, bank arbitration, SRAM address,
+                        enable and write select
    grf_collector        control of one operand collector
    grf_slice            data path of one 64-bit slice: bank read mux into every collector,
-                        operand storage, output register, write-back data and merge
-   grf_bank             four SRAM wrappers of one bank
-   grf_wb               write-back skid, write buffer, relocation, full and partial write
-                        sequencing, hazard compare
+                        operand storage, output register, write-back entry data and merge
+   grf_bank             four SRAM wrappers of one bank and the bank's clock gate
+   grf_wb               write-back pool of six entries, check and relocation, first
+                        priority, full and partial write sequencing
    grf_out              delivery of complete collectors to the operand outputs in order
    grf_regport          rp_clk side of the register port
    grf_regs             clk side of the register port, register map and owner-map read-back
@@ -416,10 +558,9 @@ are listed below.
 9. Size
 =======
 
-The block is planned at 48,000 placed instances, counting taps, buffers and
-the clock tree and leaving out fill. The estimate of the synthesized logic
-with four collectors is listed below, and it is checked at the first
-synthesis.
+The block was planned at 48,000 placed instances, counting taps, buffers and
+the clock tree and leaving out fill. The plan's estimate of the synthesized
+logic with four collectors is listed below.
 
 .. table:: Size estimate, four collectors
 
@@ -435,18 +576,45 @@ synthesis.
    total                                      7,800         22,000
    ========================================== ============= ========
 
-Placement adds about 18,000 instances to these 29,800 cells. The largest
-share is hold buffers, about five on each of the 1,328 SRAM inputs (the macro
-hold time is 50 ps typical), which is about 6,600. Taps, placement buffers
-and the clock tree make up the rest.
+The first synthesis of the full RTL with four collectors (run p1,
+``runs/p1_first_placement.rst``) gave the cell counts below.
+
+.. table:: First synthesis, four collectors
+
+   ============================== ============
+   Cells                          Count
+   ============================== ============
+   flip-flops                     7,846
+   clock gates                    152
+   reset-synchronizer cells       4
+   buffers inserted by ABC        5,777
+   other logic cells              29,874
+   SRAM macros                    20
+   total                          43,673
+   ============================== ============
+
+The flip-flops match the estimate, and the other logic exceeds it by about a
+third before the ABC buffers are counted. Placement in run p3 holds 49,176
+instances without fill, of which 7,162 are tap and end cells. Hold buffers
+are still to come with the clock tree, at about five on each of the 1,328
+SRAM inputs (the macro hold time is 50 ps typical).
 
 NUM_COLLECTORS sets the size. Each collector adds about 800 flip-flops and
-2,200 gates (768 bank-mux bits and its share of the output mux). After the
-first synthesis and placement, NUM_COLLECTORS is set between 2 and 6 to the
-value whose placed count comes nearest 48,000, among the values whose
-benches meet every throughput and latency limit. If no value reaches the
-planned size, the size in this section is corrected. Logic is never added or
-cut to reach it.
+2,200 gates (768 bank-mux bits and its share of the output mux). The rule is
+to set NUM_COLLECTORS between 2 and 6 to the value whose placed count comes
+nearest 48,000, among the values whose benches meet every throughput and
+latency limit, and to correct the planned size if no value reaches it.
+Logic is never added or cut to reach it.
+
+NUM_COLLECTORS stays 4. Three collectors give 0.835 operations per cycle in
+the cycle model, which holds a conflict-free collector for two cycles
+against three in the RTL (section 2.3), but the RTL's own workload run
+measures 0.77 with three, below the throughput limit of section 14. Four is
+therefore the smallest setting that meets the limit with margin, and five or
+six would move the placed count further above 48,000. The planned size is
+corrected to about 49,000 placed instances before the clock tree. Hold
+buffers and the clock tree will add to it, and the figure after routing will
+be recorded in runs/.
 
 10. Floorplan and clocking
 ==========================
@@ -456,7 +624,8 @@ cut to reach it.
 
 The outline is a rectangle with the east edge 1.4 times the north edge. The
 starting utilization is 46%, which is low because the crossbar is bound by
-wiring. The size of the outline is derived below.
+wiring. The floorplan script derives the outline from the synthesized cell
+area as listed below (run p1).
 
 .. table:: Outline
 
@@ -465,13 +634,13 @@ wiring. The size of the outline is derived below.
    ================================ ================================= ===============
    bank macros                      16 x 16.72 um x 42.00 um          11,236 um2
    owner-map macros                 4 x 14.63 um x 6.00 um            351 um2
-   standard cells                   estimate of section 9             about 6,000 um2
-   core area                        (11,587 + 6,000) / 0.46           about 38,230 um2
-   north edge                       square root of (38,230 / 1.4)     about 165 um
-   east edge                        1.4 x 165 um                      about 231 um
+   standard cells                   first synthesis                   6,126 um2
+   core area                        (11,587 + 6,126) / 0.46           38,507 um2
+   north edge                       square root of (38,507 / 1.4)     165.8 um
+   east edge                        1.4 x 165.8 um                    232.2 um
    ================================ ================================= ===============
 
-The outline is recomputed from the first placement and fixed at RTL freeze.
+The outline is fixed at RTL freeze.
 
 10.2 Stripes and macros
 -----------------------
@@ -489,9 +658,9 @@ the slices and whose columns are banks 0 to 3 from west to east. Every macro
 is mirrored (MY) so that its pins, which the macro has on its west side,
 face east. Each column has a channel of about 9 um on its east side for pin
 access and hold buffers. A stripe is a 42 um macro row and a channel of
-about 8 um, so the four stripes take 200 um of the 231 um core height and
-the spine gets about 31 um. The four columns with their channels take about
-103 um of the 165 um width, which leaves about 62 um at the east of each
+about 8 um, so the four stripes take 200 um of the 232 um core height and
+the spine gets about 32 um. The four columns with their channels take about
+103 um of the 166 um width, which leaves about 63 um at the east of each
 stripe for its slice logic. The spine holds the allocator, thread table,
 arbiter, collector control, register port and the four owner maps, so the
 SRAM addresses and collector enables cross at most two stripes. The Dawn-GRF
@@ -514,7 +683,7 @@ between lanes 3 and 4, beside the spine. The pin pitch is derived below.
    ===================================== ======================================= ============
    signals                               8 x 129 + 26                            1,058
    pins per layer                        1,058 / 2                               529
-   largest pitch per layer               231 um / 529                            0.437 um
+   largest pitch per layer               232 um / 529                            0.439 um
    common track grid of M4 and M6        multiple of 0.048 um and 0.064 um       0.192 um
    pitch per layer                       2 x 0.192 um                            0.384 um
    pins in turn on M4 and M6, edge pitch 0.384 um / 2                            0.192 um
@@ -562,52 +731,58 @@ A register-to-register path at clk has 1,111 ps less the 33 ps setup
 uncertainty, which is 1,078 ps. A port path has that time less its outside
 delay. The estimates below are at SS with the derates of section 6.1. The
 SRAM figures rest on a typical-only Liberty with a 10% derate, so they are
-estimates.
+estimates. The rows whose contents changed in the RTL give the placed
+result of run p3 with ideal clocks instead of an estimate.
 
 .. table:: Timing budget
 
-   ============== ======================================================= ============ =========================
-   Path           Contents                                                Needed       Available
-   ============== ======================================================= ============ =========================
-   relocate       register, 10-bit add, bank rotation, conflict check,    about 720 ps 1,078 ps
-                  row select, wire to the farthest macro, SRAM setup
-                  (55 ps derated)
-   read           SRAM clock to output (240 ps derated), up to 190 um of  about 600 ps 1,078 ps
+   ============== ======================================================= ============== =========================
+   Path           Contents                                                Needed         Available
+   ============== ======================================================= ============== =========================
+   lookup         thread-table read by slot, 10-bit add, bank rotation,   met (p3)       1,078 ps
+                  range check, compare with six write-back entries
+   relocate       registered bank and row, collector binding, conflict    7.53 ps short  1,078 ps
+                  check, row select, wire to the farthest macro, SRAM     (p3)
+                  setup (55 ps derated)
+   read           SRAM clock to output (240 ps derated), up to 190 um of  about 600 ps   1,078 ps
                   wire from bank 0 to the far collector, fan-out to
                   3 x NUM_COLLECTORS inputs, bank mux, setup
-   drive          collector, NUM_COLLECTORS to 1 mux, output register     about 250 ps 1,078 ps
-   allocator      each of the two search stages                           about 800 ps 1,078 ps
-   opnd\_, wb\_   register to pin or pin to register                      about 150 ps 1,078 - 390 = 688 ps
-   op\_           register to pin or pin to register                      about 150 ps 1,078 - 500 = 578 ps
-   disp\_, rel\_  register to pin or pin to register                      about 150 ps 1,078 - 610 = 468 ps
-   rp\_           register to pin or pin to register, at rp_clk           about 150 ps 10,000 - 33 - 4,000 = 5,967 ps
-   ============== ======================================================= ============ =========================
+   drive          collector, NUM_COLLECTORS to 1 mux, output register     about 250 ps   1,078 ps
+   allocator      search stages, dispatch and release decisions           met (p3)       1,078 ps
+   opnd\_, wb\_   register to pin or pin to register                      about 150 ps   1,078 - 390 = 688 ps
+   op\_           register to pin or pin to register                      about 150 ps   1,078 - 500 = 578 ps
+   disp\_, rel\_  pin to the allocator's input registers                  about 150 ps   1,078 - 610 = 468 ps
+   rp\_           register to pin or pin to register, at rp_clk           about 150 ps   10,000 - 33 - 4,000 = 5,967 ps
+   ============== ======================================================= ============== =========================
 
 Of the east inputs, opnd_ready has the largest load, since it holds the
 output registers and every complete collector. Long paths are fixed in the
 RTL until placed timing at SS, with scan flops, clock gates, OCV and
-uncertainty, is within 5% of the period.
+uncertainty, is within 5% of the period, which run p3 reaches. Its one
+failing endpoint is the chip enable of the bank 3, slice 3 macro.
 
 13. Test
 ========
 
 Full scan uses eight chains, each holding one eighth of the scanned
-flip-flops, about 975 with four collectors, and balanced within 5%. The
-chains are stitched by location after global placement. Flip-flops are
-swapped to SDFHx* by an odb script. SDFH has only a QN output, so every
-stage inverts, and a chain of odd length returns its input pattern inverted.
-The reset synchronizers are not scanned, and no chain ends on the first
-stage of a data synchronizer. The register-port flip-flops on rp_clk form the
-tail of chain 7 behind a lockup latch. Every clock gate has its test enable
-on scan_en. In the RTL, scan_en and the scan ports are present and scan_out
-is tied low, and the sign-off configuration lists them as inserted.
+flip-flops, and balanced within 5%. With four collectors the chains hold 980
+or 981 flip-flops each (run p1). The chains are stitched by location after
+global placement. Flip-flops are swapped to SDFHx* by an odb script. SDFH
+has only a QN output, so every stage inverts, and a chain of odd length
+returns its input pattern inverted. The reset synchronizers are not scanned,
+and no chain ends on the first stage of a data synchronizer. The
+register-port flip-flops on rp_clk form the tail of chain 7 behind a lockup
+latch. Every clock gate has its test enable on scan_en. In the RTL, scan_en
+and the scan ports are present and scan_out is tied low, and the sign-off
+configuration lists them as inserted.
 
 14. Verification
 ================
 
 A SystemVerilog reference model of allocation, relocation, storage and
-release is written before the RTL, and the self-checking testbench uses it
-as its scoreboard. The bench runs are listed below.
+release was written before the RTL, and the self-checking testbench uses it
+as its scoreboard. The bench runs are listed below. Every run passes on the
+RTL (Dawn-GRF testbench test plan).
 
 .. table:: Bench runs
 
@@ -618,7 +793,8 @@ as its scoreboard. The bench runs are listed below.
    latency        conflict-free latency, also after SIMD16 and SIMD32 operations, and
                   peak throughput
    workload       sustained throughput on the mixed workload, activity for power
-   hazards        reads of granules with write-backs in the skid, buffer or merge
+   hazards        reads of granules with write-backs in the pool or between the read
+                  and the write of a merge
    alloc          first fit, fragmentation, waiting dispatches and releases
    regport        every register, owner-map read-back
    reset_core     core reset alone, in mid-traffic, and an access in the first cycle
@@ -630,17 +806,18 @@ as its scoreboard. The bench runs are listed below.
    random         random traffic against the reference model
    ============== =====================================================================
 
-The figures and their limits are listed below.
+The figures, their limits and the results with four collectors and the
+reserve cycle unused are listed below.
 
 .. table:: Figures
 
-   ======================================= ========== ========= ==================================
-   Figure                                  Run        Limit     Sign-off name
-   ======================================= ========== ========= ==================================
-   SIMD8-equivalent operations per cycle   workload   0.8 min   bench_ops_per_cycle
-   peak operations per cycle               latency    1.0 min   bench_peak_ops_per_cycle
-   longest conflict-free SIMD8 latency     latency    5 max     bench_max_operand_latency_cycles
-   ======================================= ========== ========= ==================================
+   ======================================= ========== ========= ======== ==================================
+   Figure                                  Run        Limit     Result   Sign-off name
+   ======================================= ========== ========= ======== ==================================
+   SIMD8-equivalent operations per cycle   workload   0.8 min   0.832    bench_ops_per_cycle
+   peak operations per cycle               latency    1.0 min   1.000    bench_peak_ops_per_cycle
+   longest conflict-free SIMD8 latency     latency    5 max     4        bench_max_operand_latency_cycles
+   ======================================= ========== ========= ======== ==================================
 
 The workload run prints ``FIGURE ops_per_cycle`` over at least 5,000 cycles.
 Its mix is 16 threads of widths 8, 16 and 32 (8, 4 and 4 threads) that fill
@@ -650,15 +827,15 @@ uniform over each thread's count. One write-back follows each delivered part
 eight cycles later, with a random partial mask on a quarter of them. Only
 the latency run prints ``FIGURE operand_latency_cycles`` and ``FIGURE
 peak_ops_per_cycle``, the latter over a back-to-back stream of conflict-free
-three-source SIMD8 operations without write-backs. If NUM_COLLECTORS is not
-4, the four-collector throughput is also recorded in runs/.
+three-source SIMD8 operations without write-backs.
 
-The cycle model in ``model/cycle`` applies the rules of section 2 and
-measures throughput for each NUM_COLLECTORS before the RTL. Two small Murphi
-models in ``model/murphi`` check the dispatch, operation, write-back and
-release protocol, and the operand and write-back pipeline cycle by cycle,
-for ownership, data, order and deadlock. They run with ``make model``
-outside CI.
+The cycle model in ``model/cycle`` measured throughput for each
+NUM_COLLECTORS before the RTL, with the rules as planned (a collector held
+for two cycles, and every eligible write-back first while the buffer is
+full). Two small Murphi models in ``model/murphi`` check the dispatch,
+operation, write-back and release protocol, and the operand and write-back
+pipeline cycle by cycle, for ownership, data, order and deadlock. They run
+with ``make model`` outside CI.
 
 The project's own scripts cover a scan shift simulation through every chain,
 a four-state Icarus run in which no control output is unknown after reset,

@@ -25,6 +25,9 @@ module grf_op_front #(
   input  logic [15:0][1:0]           table_width,
   input  logic [15:0][9:0]           table_base,
   input  logic [15:0][7:0]           table_regs,
+  input  logic                       table_write,
+  input  logic [3:0]                 table_write_slot,
+  input  logic [1:0]                 table_write_width,
 
   // Unwritten write-backs
   input  logic [WB_ENTRIES-1:0]      wb_entry_valid,
@@ -162,6 +165,7 @@ module grf_op_front #(
   logic [3:0] owed;
   logic [3:0] remaining;
   logic       single_part;
+  logic       grant_here;
   logic       op_ready_q;
 
   logic [1:0] head_part;
@@ -174,7 +178,10 @@ module grf_op_front #(
   end
 
   assign remaining   = owed - {2'b00, head_part} - {3'b000, queue_valid[0]};
-  assign single_part = ~table_valid[op_slot] | table_width[op_slot] == 2'd0;
+  // An operation that enters at the edge of its slot's grant is on the new
+  // thread, so the width being written counts, not the table's old entry.
+  assign grant_here  = table_write & (table_write_slot == op_slot);
+  assign single_part = grant_here ? table_write_width == 2'd0 : ~table_valid[op_slot] | table_width[op_slot] == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
