@@ -219,6 +219,7 @@ module dawn_grf_tb;
   int           wb_edges      [$];
   int           wb_ready_falls  = 0;
   int           wb_ready_rises  = 0;
+  int           release_races   = 0;
   wb_item_t     last_wb;
   int           last_wb_edge    = 0;
 
@@ -452,7 +453,7 @@ module dawn_grf_tb;
       commit_write_back();
     end
     if (s.op_valid && s.op_ready) begin
-      commit_operation();
+      commit_operation(s);
     end
     commit_operands(s);
 
@@ -567,7 +568,23 @@ module dawn_grf_tb;
     last_wb_edge = cycle;
   endfunction
 
-  function automatic void commit_operation();
+  // An operation of an idle slot that enters while the slot's release has
+  // been pending since the previous edge. This is the edge at which the
+  // release would otherwise be decided.
+  function automatic bit release_race(input sample_t s, input int slot);
+    if (!(last_sample.rst_n && last_sample.rel_valid && !last_sample.rel_ready &&
+          last_sample.rel_slot == 4'(slot) && s.rel_valid && !s.rel_ready && s.rel_slot == 4'(slot))) begin
+      return 1'b0;
+    end
+    foreach (owed[index]) begin
+      if (owed[index].slot == slot) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void commit_operation(input sample_t s);
     op_item_t item;
     if (op_queue.size() == 0) begin
       miss("operation transfer with nothing queued");
@@ -580,6 +597,9 @@ module dawn_grf_tb;
                item.slot, item.tag, item.enable, item.source[0], item.source[1], item.source[2]);
     end
     op_edge[item.id] = cycle;
+    if (release_race(s, item.slot)) begin
+      release_races++;
+    end
     if (cycle <= op_blocked_until) begin
       miss($sformatf("operation %0d accepted while the parts of a wide operation still enter",
                      item.id));
@@ -1729,11 +1749,76 @@ module dawn_grf_tb;
   // --------------------------------------------------------------------------
   // alloc
   // --------------------------------------------------------------------------
+  // A release of an idle slot raced by operations of the slot. The first is
+  // aimed offset edges after the first edge that can take the release, and
+  // each chase aims one more at the edge after the slot's last part leaves.
+  task automatic release_against_operations(input int slot, input int offset, input int count,
+                                            input int spacing, input int chases, output bit exact);
+    int ids [$];
+    int release_id;
+    int decide_edge;
+    int accept_edge;
+    int regs;
+    int waited;
+    int others;
+
+    // A release pushed now is driven after the next edge and registered by
+    // the block at the one after, so the third edge is the first that can
+    // raise rel_ready
+    decide_edge = cycle + 3;
+    regs        = model.threads[slot].regs;
+    release_id  = push_release(slot);
+    accept_edge = decide_edge + offset;
+    for (int index = 0; index < count; index++) begin
+      ids.push_back(push_op(slot, 3'(1 + below(7)), below(regs), below(regs), below(regs), accept_edge));
+      accept_edge += 1 + below(spacing);
+    end
+
+    waited = 0;
+    while ((!rel_edge.exists(release_id) || op_queue.size() > 0 || owed.size() > 0) && waited < 500) begin
+      wait_cycles(1);
+      waited++;
+
+      // Chase the slot's last part out of the block
+      if (chases > 0 && !rel_edge.exists(release_id) && op_queue.size() == 0 && owed.size() > 0 &&
+          owed[0].slot == slot && now_sample.opnd_valid && now_sample.opnd_ready) begin
+        others = 0;
+        for (int index = 1; index < owed.size(); index++) begin
+          others += owed[index].slot == slot;
+        end
+        if (others == 0) begin
+          ids.push_back(push_op(slot, 3'(1 + below(7)), below(regs), below(regs), below(regs), cycle + 2));
+          chases--;
+        end
+      end
+    end
+    check(rel_edge.exists(release_id) && op_queue.size() == 0 && owed.size() == 0,
+          $sformatf("release of slot %0d or its operations not done in 500 cycles", slot));
+    if (!rel_edge.exists(release_id)) begin
+      exact = 1'b0;
+      return;
+    end
+
+    // Parts still owed at the release edge
+    foreach (ids[index]) begin
+      if (op_edge.exists(ids[index]) && op_edge[ids[index]] < rel_edge[release_id]) begin
+        check(op_done_edge.exists(ids[index]) && op_done_edge[ids[index]] < rel_edge[release_id],
+              $sformatf("release of slot %0d at edge %0d, operation %0d accepted at edge %0d had not left",
+                        slot, rel_edge[release_id], ids[index], op_edge[ids[index]]));
+      end
+    end
+    exact = op_edge.exists(ids[0]) && op_edge[ids[0]] == decide_edge;
+  endtask
+
   task automatic run_alloc();
     int id;
     int waited;
     int holes [11];
     int requests [17][2];
+    int offsets [8];
+    int races_before;
+    int exact_hits;
+    bit exact;
 
     // Fragmentation and first fit
     dispatch_now(0, 2'd0, 8);
@@ -1962,6 +2047,38 @@ module dawn_grf_tb;
     drain();
     check_free(0, 31);
     rp_expect(ADDR_ERROR);
+
+    // Releases raced by operations of their own slot, on every slot and
+    // width, with the lanes always ready or toggling
+    offsets      = '{0, -1, 0, 1, -2, 0, 2, -3};
+    races_before = release_races;
+    exact_hits   = 0;
+    for (int trial = 0; trial < 192; trial++) begin
+      int slot;
+      slot = trial % SLOTS;
+      dispatch_now(slot, 2'((trial / SLOTS) % 3), 1 + below(4));
+      fill_thread(slot);
+      drain();
+      if (trial % 2 == 0) begin
+        opnd_mode = OPND_HIGH;
+      end else begin
+        opnd_mode      = OPND_RANDOM;
+        opnd_ready_pct = 50;
+      end
+      release_against_operations(slot, offsets[trial % 8], 1 + below(5), trial % 3 == 0 ? 1 : 5,
+                                 trial % 4, exact);
+      if (exact && offsets[trial % 8] == 0) begin
+        exact_hits++;
+      end
+    end
+    drain();
+    $display("operations entered as their slot's release could be taken %0d times, %0d at its first edge",
+             release_races - races_before, exact_hits);
+    check(exact_hits >= 60, "operations rarely entered at the first edge that could take their slot's release");
+    check(release_races - races_before >= 180,
+          "operations rarely entered at an edge that could take their slot's release");
+    rp_expect(ADDR_ERROR);
+    rp_write_word(ADDR_ERROR, 32'h0000_01FF);
   endtask
 
   // --------------------------------------------------------------------------
