@@ -42,15 +42,69 @@ if {[llength $rp_flops] > $quota($last)} {
 }
 set quota($last) [expr {$quota($last) - [llength $rp_flops]}]
 
-# Each slab runs north on its west half and back south on its east half
+# Each slab runs north on its west half and back south on its east half.
+# Inside a half, flops behind one clock gate stay together, and the rest
+# snake east and west through bands one stitch band high, so that chain
+# neighbours share a clock leaf. Neighbours on different leaves are the
+# short QN-to-SI paths that need hold buffers once the tree is built.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    return [$net getName]
+}
+
+proc snake {entries band direction} {
+    set bands [dict create]
+    foreach entry $entries {
+        set row [expr {int([lindex $entry 2] / $band)}]
+        dict lappend bands $row $entry
+    }
+    set rows [lsort -integer [dict keys $bands]]
+    if {$direction eq "south"} { set rows [lsort -integer -decreasing $rows] }
+    set result {}
+    set east 1
+    foreach row $rows {
+        set line [lsort -real -index 1 [dict get $bands $row]]
+        if {!$east} { set line [lreverse $line] }
+        set result [concat $result $line]
+        set east [expr {!$east}]
+    }
+    return $result
+}
+
+proc half_order {entries band direction} {
+    set groups [dict create]
+    foreach entry $entries {
+        dict lappend groups [clock_group [lindex $entry 0]] $entry
+    }
+    set placed {}
+    foreach group [dict keys $groups] {
+        set members [dict get $groups $group]
+        set y 0.0
+        foreach entry $members { set y [expr {$y + [lindex $entry 2]}] }
+        lappend placed [list $group [expr {$y / [llength $members]}]]
+    }
+    if {$direction eq "north"} {
+        set placed [lsort -real -index 1 $placed]
+    } else {
+        set placed [lsort -real -decreasing -index 1 $placed]
+    }
+    set result {}
+    foreach item $placed {
+        set result [concat $result [snake [dict get $groups [lindex $item 0]] $band $direction]]
+    }
+    return $result
+}
+
+set stitch_band_dbu [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
 set sorted [lsort -real -index 1 $core_flops]
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set slab [lrange $sorted $start [expr {$start + $quota($chain) - 1}]]
     incr start $quota($chain)
     set half [expr {[llength $slab] / 2}]
-    set north [lsort -real -index 2 [lrange $slab 0 [expr {$half - 1}]]]
-    set south [lsort -real -decreasing -index 2 [lrange $slab $half end]]
+    set north [half_order [lrange $slab 0 [expr {$half - 1}]] $stitch_band_dbu north]
+    set south [half_order [lrange $slab $half end] $stitch_band_dbu south]
     set order($chain) {}
     foreach entry [concat $north $south] { lappend order($chain) [lindex $entry 0] }
 }
