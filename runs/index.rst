@@ -20,6 +20,7 @@ gives the tool's lines, the diagnosis and the fix that followed.
    p1    c0a8f93   place     -184.07   -4690.07  +15.7   -          -     18505    p1_first_placement.rst
    p2    4e87f50   place     -43.40    -227.39   -       -          -     18514    p2_release_inputs.rst
    p3    d6f3234   place     -7.53     -7.53     -       -          -     18499    p2_release_inputs.rst
+   p4    987451c   place     +17.96    0.0       -       -          -     18512    p4_head_placement.rst
    t1    d6f3234   cts       0.0       0.0       0.0     -          -     19660    t1_clock_tree_and_global_route.rst
    t1    d6f3234   groute    0.0       0.0       0.0     0          -     19729    t1_clock_tree_and_global_route.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -11,9 +11,9 @@ ASAP7 on the new SRAM release at 900 MHz (SS, 0.63 V, 100 C): each bank is
 rebanked on four fakeram_256x64 macros, with one fakeram7_64x28 owner map
 per bank, 20 macros in all.
 
-<img src="runs/img/p3_placed.png" width="240" alt="Placed dawn_grf, run p3">
+<img src="runs/img/p4_placed.png" width="240" alt="Placed dawn_grf, run p3">
 
-*Placed layout, run p3 (commit d6f3234): the 4 x 4 SRAM grid at the west,
+*Placed layout, run p4 (commit 987451c): the 4 x 4 SRAM grid at the west,
 the owner maps in the control spine, the collectors and lane pins at the
 east.*
 
