@@ -44,8 +44,16 @@ coverage 99.7% of lines and 99.5% of branches, mutants pass their bars),
 and the flow through placement with scan, within 5% of the period.
 
 Open: the clock tree, routing, final views, ECO and a whole sign-off run.
-The block is not signed off. RTL freeze is not declared. Open items stand
-in signoff/pending.
+The block is not signed off. Open items stand in signoff/pending.
+
+## RTL freeze
+
+The RTL is frozen at commit 79d88a4, the last commit that changed rtl/.
+The outline that the specification's 46% starting utilization gives at
+that size is fixed with it: die 167.994 x 234.360 um, core 165.834 x
+232.200 um (east edge 1.40 times the north edge), placed at 48% (run p4).
+A later RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Use
 
