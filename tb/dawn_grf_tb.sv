@@ -212,7 +212,6 @@ module dawn_grf_tb;
   int           op_done_edge  [int];
   int           disp_waiting   = 0;
   int           op_blocked_until = 0;
-  int           granted_edge  [SLOTS];
 
   int           parts_delivered = 0;
   int           wb_accepted     = 0;
@@ -496,7 +495,6 @@ module dawn_grf_tb;
     end else begin
       if (outcome == DISP_GRANT) begin
         model.grant(item.slot, item.width, item.regs, base);
-        granted_edge[item.slot] = cycle;
       end else begin
         miss($sformatf("dispatch slot %0d width %0d regs %0d granted, expected %s", item.slot,
                        item.width, item.regs, outcome == DISP_REFUSE ? "a refusal" : "it to wait"));
@@ -604,7 +602,7 @@ module dawn_grf_tb;
       miss($sformatf("operation %0d accepted while the parts of a wide operation still enter",
                      item.id));
     end
-    if (model.threads[item.slot].valid && cycle - granted_edge[item.slot] > 1) begin
+    if (model.threads[item.slot].valid) begin
       op_blocked_until = cycle + parts_of(model.threads[item.slot].width) - 1;
     end
     model.operation(cycle, item.id, item.slot, item.tag, item.enable, item.source, owed);
@@ -708,14 +706,7 @@ module dawn_grf_tb;
         !chance(wb_idle_pct)) begin
       wb_presented = 1'b1;
     end
-    wb_valid = wb_presented;
-    if (wb_presented) begin
-      wb_slot = wb_queue[0].slot[3:0];
-      wb_reg  = wb_queue[0].register_number[6:0];
-      wb_part = wb_queue[0].part[1:0];
-      wb_mask = wb_queue[0].mask;
-      wb_data = wb_queue[0].data;
-    end
+    present_write_back();
 
     // Lanes
     case (opnd_mode)
@@ -742,6 +733,17 @@ module dawn_grf_tb;
       op_src0   = op_queue[0].source[0][6:0];
       op_src1   = op_queue[0].source[1][6:0];
       op_src2   = op_queue[0].source[2][6:0];
+    end
+  endfunction
+
+  function automatic void present_write_back();
+    wb_valid = wb_presented;
+    if (wb_presented) begin
+      wb_slot = wb_queue[0].slot[3:0];
+      wb_reg  = wb_queue[0].register_number[6:0];
+      wb_part = wb_queue[0].part[1:0];
+      wb_mask = wb_queue[0].mask;
+      wb_data = wb_queue[0].data;
     end
   endfunction
 
@@ -827,14 +829,14 @@ module dawn_grf_tb;
     return mask;
   endfunction
 
-  // Sources for every part of which the three granules sit in three banks
-  function automatic void conflict_free_sources(input int slot, output int source [3]);
+  // Sources for every part of which the three granules sit in three banks,
+  // for a run that may not be granted yet
+  function automatic bit conflict_free_run(input int base, input bit [1:0] width, input int regs,
+                                           output int source [3]);
     int parts;
-    int regs;
     int banks;
     bit found;
-    parts = parts_of(model.threads[slot].width);
-    regs  = model.threads[slot].regs;
+    parts = parts_of(width);
     found = 1'b0;
     for (int attempt = 0; attempt < 500 && !found; attempt++) begin
       for (int k = 0; k < 3; k++) begin
@@ -844,14 +846,19 @@ module dawn_grf_tb;
       for (int part = 0; part < parts; part++) begin
         banks = 0;
         for (int k = 0; k < 3; k++) begin
-          banks |= 1 << bank_of(model.granule_of(slot, source[k], part));
+          banks |= 1 << bank_of(base + source[k] * parts + part);
         end
         if ($countones(banks) != 3) begin
           found = 1'b0;
         end
       end
     end
-    if (!found) begin
+    return found;
+  endfunction
+
+  function automatic void conflict_free_sources(input int slot, output int source [3]);
+    if (!conflict_free_run(model.threads[slot].base, model.threads[slot].width,
+                           model.threads[slot].regs, source)) begin
       miss($sformatf("no conflict-free sources in slot %0d", slot));
     end
   endfunction
@@ -1271,8 +1278,7 @@ module dawn_grf_tb;
   task automatic start_run();
     model = new();
     foreach (retiring[slot]) begin
-      retiring[slot]     = 1'b0;
-      granted_edge[slot] = -1000;
+      retiring[slot] = 1'b0;
     end
     wait (clocks_set);
     rst_n    = 1'b0;
@@ -1380,6 +1386,83 @@ module dawn_grf_tb;
   // --------------------------------------------------------------------------
   // latency
   // --------------------------------------------------------------------------
+  // A lead operation enters at the edge that grants grant_slot and a
+  // conflict-free SIMD8 operation is presented from the next edge on. When
+  // the lead is on the slot being granted, variant 1 puts source 2 at the new
+  // count and variant 2 adds a full write-back to source 0 at the same edge.
+  // The SIMD8 operation of variant 2 waits behind that write-back, so its
+  // latency is left out of the figure.
+  task automatic operation_at_grant(input int grant_slot, input bit [1:0] grant_width,
+                                    input int lead_slot, input int follow_slot, input int variant,
+                                    ref int measured [$], output bit hit);
+    int dispatch_id;
+    int lead_id;
+    int follow_id;
+    int regs;
+    int base;
+    int part;
+    int waited;
+    int accepted;
+    int source [3];
+    bit written;
+
+    regs        = grant_width == 2'd2 ? 6 : (grant_width == 2'd1 ? 8 : 12);
+    base        = model.first_fit(regs * parts_of(grant_width));
+    dispatch_id = push_dispatch(grant_slot, grant_width, regs);
+    lead_id     = -1;
+    follow_id   = -1;
+    written     = 1'b0;
+    accepted    = wb_accepted;
+
+    waited = 0;
+    do begin
+      @(sampled);
+      waited++;
+    end while (!(now_sample.disp_valid && now_sample.disp_ready) && waited < 300);
+
+    // Lead and write-back raised after the sample of the grant
+    if (now_sample.disp_ready && !now_sample.disp_error && now_sample.op_ready &&
+        op_queue.size() == 0 && wb_queue.size() == 0) begin
+      if (lead_slot != grant_slot) begin
+        if (model.threads[lead_slot].valid) begin
+          conflict_free_sources(lead_slot, source);
+        end else begin
+          source = '{0, 1, 2};
+        end
+      end else if (!conflict_free_run(base, grant_width, regs, source)) begin
+        miss($sformatf("no conflict-free sources in the run granted to slot %0d", grant_slot));
+      end
+      if (lead_slot == grant_slot && variant == 1) begin
+        source[2] = regs;
+      end
+      if (lead_slot == grant_slot && variant == 2 && now_sample.wb_ready) begin
+        part = below(parts_of(grant_width));
+        push_wb(grant_slot, source[0], part, 8'hFF, random_data());
+        wb_presented = 1'b1;
+        present_write_back();
+        written = 1'b1;
+      end
+      lead_id = push_op(lead_slot, 3'b111, source[0], source[1], source[2]);
+      op_presented = 1'b1;
+      present_operation();
+      resample();
+
+      conflict_free_sources(follow_slot, source);
+      follow_id = push_op(follow_slot, 3'b111, source[0], source[1], source[2]);
+      if (variant != 2) begin
+        measured.push_back(follow_id);
+      end
+    end
+
+    wait_cycles(2);
+    hit = lead_id >= 0 && disp_edge.exists(dispatch_id) && !disp_refused[dispatch_id] &&
+          op_edge.exists(lead_id) && op_edge[lead_id] == disp_edge[dispatch_id] &&
+          (variant != 2 || lead_slot != grant_slot ||
+           (written && wb_accepted == accepted + 1 && last_wb_edge == disp_edge[dispatch_id]));
+    drain(500);
+    release_now(grant_slot);
+  endtask
+
   task automatic run_latency();
     int measured [$];
     int source [3];
@@ -1388,6 +1471,11 @@ module dawn_grf_tb;
     int first_edge;
     int last_edge;
     int lead_slot;
+    int grant_slot;
+    int pairing;
+    int hits;
+    bit hit;
+    bit [1:0] grant_width;
     real peak;
 
     dispatch_now(0, 2'd0, 64);
@@ -1418,6 +1506,46 @@ module dawn_grf_tb;
       measured.push_back(push_op(0, 3'b111, source[0], source[1], source[2]));
       drain(500);
     end
+
+    // Multi-part operations at the edge of their own slot's grant
+    dispatch_now(3, 2'd0, 32);
+    fill_thread(3);
+    drain();
+    hits = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      grant_slot = 4 + trial % 12;
+      operation_at_grant(grant_slot, trial < 12 ? 2'd1 : 2'd2, grant_slot, trial % 2 == 0 ? 0 : 3,
+                         trial % 3, measured, hit);
+      hits += hit;
+    end
+    $display("operations at their own slot's grant: %0d of 24 met", hits);
+    check(hits >= 20, $sformatf("%0d of 24 operations met their slot's grant at one edge", hits));
+    rp_expect(ADDR_ERROR);
+    rp_write_word(ADDR_ERROR, 32'h0000_01FF);
+
+    // Operations on another slot, live or free, at the edge of a grant
+    hits = 0;
+    for (int trial = 0; trial < 27; trial++) begin
+      pairing    = trial % 9;
+      grant_slot = 4 + (trial + 5) % 12;
+      case (pairing)
+        0, 1: lead_slot = 2;
+        2, 3: lead_slot = 1;
+        4, 5: lead_slot = 0;
+        default: lead_slot = 4 + (trial + 11) % 12;
+      endcase
+      case (pairing)
+        0, 2, 6: grant_width = 2'd0;
+        1, 4, 7: grant_width = 2'd1;
+        default: grant_width = 2'd2;
+      endcase
+      operation_at_grant(grant_slot, grant_width, lead_slot, lead_slot == 0 ? 3 : 0, 0, measured, hit);
+      hits += hit;
+    end
+    $display("operations at another slot's grant: %0d of 27 met", hits);
+    check(hits >= 23, $sformatf("%0d of 27 operations met another slot's grant at one edge", hits));
+    rp_expect(ADDR_ERROR);
+    rp_write_word(ADDR_ERROR, 32'h0000_01FF);
 
     worst = 0;
     foreach (measured[index]) begin
