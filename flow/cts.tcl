@@ -237,6 +237,7 @@ detailed_placement
 # pins nearest the mean arrival at the flops. Balanced with the flops, the
 # SRAM inputs need hold buffers, but the relocate stage, which ends at those
 # inputs, keeps its whole cycle.
+
 # Column buffers at the centre of the clock inputs they drive
 set column_buffer BUFx12_ASAP7_75t_L
 set columns [dict create]
@@ -410,7 +411,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_scenes "cts: after repair"
 report_clocks
-report_cts
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_endpoints.rpt
 report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded > $out_dir/worst_path.rpt

@@ -10,13 +10,12 @@ set start [clock seconds]
 
 set_thread_count 8
 read_db build/groute/$design.odb
-set_estimates
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
 
 # ============================================================================
 # Detailed route
 # ============================================================================
-detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
-    -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
+detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log \
     -drc_report_iter_step 10 -verbose 1
 
 # ============================================================================

@@ -95,8 +95,7 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 # Detailed route and fill
 # ============================================================================
 set_thread_count 8
-detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
-    -output_drc $out_dir/drc.rpt -verbose 1
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 set channel [open $out_dir/drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel

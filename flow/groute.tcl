@@ -66,7 +66,6 @@ report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_e
 report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded > $out_dir/worst_path.rpt
 report_design_area
 
-save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true} $out_dir/congestion.png
 puts "groute: [expr {[clock seconds] - $start}] s"
 
 write_guides $out_dir/$design.guide
