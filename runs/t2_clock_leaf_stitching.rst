@@ -48,5 +48,11 @@ The tool's lines after the tree, before and after repair::
    ===================================== ============== ==============
 
 The remaining 5,395 buffers come close to the plan's allowance of about
-five hold buffers on each of the 1,328 SRAM inputs. Run t2 was not routed
-in this session; run t1 carries the old stitching through routing.
+five hold buffers on each of the 1,328 SRAM inputs.
+
+Global routing of t2 ended with no overflow (24.7% of the resources,
+700,299 um of wire). Before repair setup at SS missed by 48.3 ps and hold
+at FF by 12.2 ps; repair met both corners with 807 more hold buffers
+(design area 19,355 um2). Run t2 was not routed in detail in this
+session, because one detailed route takes about 24 GB and run t1 held
+that memory; t1 carries the old stitching through routing.
