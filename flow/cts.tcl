@@ -417,4 +417,6 @@ report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expan
 report_design_area
 puts "cts: [expr {[clock seconds] - $start}] s"
 
+# Clock and repair buffers came in after the last connect
+global_connect
 write_db $out_dir/$design.odb

@@ -68,5 +68,7 @@ report_design_area
 
 puts "groute: [expr {[clock seconds] - $start}] s"
 
+# Clock and repair buffers came in after the last connect
+global_connect
 write_guides $out_dir/$design.guide
 write_db $out_dir/$design.odb

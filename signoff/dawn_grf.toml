@@ -46,28 +46,38 @@ reason = "flops are swapped to scan flops and stitched into eight chains after g
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
+# Names are the flops' output nets in the flat netlist.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "rp_rst_n"]
-modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer; no mode bypasses it"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regport.rp_request_level"]
-reason = "request level of the four-phase register-port handshake, into clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.regs_ack_level"]
-reason = "acknowledge level of the four-phase register-port handshake, into rp_clk"
+from   = ["rp_request_level", "regs_ack_level"]
+reason = "request and acknowledge levels of the four-phase register-port handshake, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regport.rp_request_write", "u_regport.rp_request_addr", "u_regport.rp_request_wdata"]
+from   = ["rp_request_write", "rp_request_addr", "rp_request_wdata"]
+to     = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
 reason = "loaded at the edge that raises the request level and held until the acknowledge falls; captured on clk only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.regs_read_data"]
+from   = ["regs_read_data"]
+to     = ["rp_rdata"]
 reason = "loaded before the acknowledge level rises and held while it is high; captured on rp_clk only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch"]
+reason = "lockup latch ahead of the register-port flops at the tail of scan chain 7, so hold is met across the two clock trees in shift"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rp_wdata"]
+reason = "no register has a writable bit above bit 9, so rp_wdata[31:10] are ignored as the interface states"
