@@ -20,31 +20,28 @@ east.*
 ## Targets and results
 
 The table lists each target of the specification against the measured
-result, with the run and commit that produced it.
+result, with the run and commit that produced it. Runs are recorded in
+runs/index.rst.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | bench latency, d6f3234 |
-| Peak throughput | 1.0 op/cycle | 1.000 | bench latency, d6f3234 |
-| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | bench workload, d6f3234 |
-| Placed instances | about 48,000 | 49,176 (7,162 taps and end cells) | p3, d6f3234 |
-| Starting utilization | 46% | 46.0% (placed 48%) | p3, d6f3234 |
-| Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | -7.53 ps | p3, d6f3234 |
-| Setup and hold at SS and FF, routed, func and shift | no negative slack | not yet run | |
-| SLVT share | at most 25% | 0% at placement | p3, d6f3234 |
-| Scan | eight chains, balanced within 5% | 8 chains of 980/981 | p3, d6f3234 |
+| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | bench latency, 8f135de |
+| Peak throughput | 1.0 op/cycle | 1.000 | bench latency, 8f135de |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | bench workload, 8f135de |
+| Coverage | 90% of lines and branches | 99.66% and 99.49% | signoff --only coverage, 8f135de |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30, 18/20 | signoff --only mutants, 8f135de |
+| Placed instances | about 48,000 | 49,169 placed; 56,841 cells after global route (5,395 + 807 hold buffers) | p4, 987451c; t2, fc368c6 |
+| Starting utilization | 46% | 46.0% (48% placed, 50% after the tree) | p4, t2 |
+| Outline | east edge 1.4 x north | core 165.834 x 232.200 um (1.40) | p4, 987451c |
+| Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +17.96 ps | p4, 987451c |
+| Setup and hold at SS and FF after global route, func | no negative slack | 0.0 ps after repair, no overflow | t2, fc368c6 |
+| Setup and hold, extracted, func and shift | no negative slack | not yet run | |
+| SLVT share | at most 25% | 0.1% after global route | t2, fc368c6 |
+| Scan | eight chains, balanced within 5% | 8 chains of 983/984 | t2, fc368c6 |
+| Clock skew at SS | reported | clk 350 to 476 ps insertion, 126 ps skew | t1, d6f3234 |
 | Static IR drop | 2% of VDD per rail | not yet run | |
-| Withdrawn fakeram7_256x256 | in no view | absent from the kit copy | kit.sh |
-
-## Status
-
-Closed: the specification, interface and memory map (doc/), the protocol
-models (make model), the full RTL with its testbench (all eleven runs pass,
-coverage 99.7% of lines and 99.5% of branches, mutants pass their bars),
-and the flow through placement with scan, within 5% of the period.
-
-Open: the clock tree, routing, final views, ECO and a whole sign-off run.
-The block is not signed off. Open items stand in signoff/pending.
+| Withdrawn fakeram7_256x256 | in no view | absent from kit copy, netlist and databases to global route; final views not built | s1 |
+| Four-state reset check | no unknown control output | 6,600 checks pass | s1 |
 
 ## RTL freeze
 
