@@ -124,3 +124,80 @@ models).
          the input may say SIMD32 while the cleared table
          says SIMD8.
    ===== ================================================== ======== ============================================== ==================================
+
+2. Implementation changes
+=========================
+
+The architecture changed in seven points during implementation, and the
+Dawn-GRF block specification describes each of them:
+
+* (a) the write-back skid and write buffer are one pool of six entries whose
+  data never move, and while the pool holds four or more entries only the
+  oldest takes first priority
+* (b) a collector is held at least three cycles, bound at E2, captured at
+  E3, unloaded at E4 and bindable again from E5
+* (c) the granule add and bank rotation are made in lookup, and a part that
+  waits on a write-back stays in lookup
+* (d) the allocator registers every dispatch and release field before it
+  decides, and it masks a release with a late compare of the slot of the
+  entering operation (op_enter)
+* (e) op_ready is computed from the thread table and the width being
+  granted at the same edge, with no separate width copy
+* (f) the clk-side acknowledge of the register port is held through a core
+  reset and falls only when the synchronized request falls
+* (g) the write after a partial-write merge competes for its bank like any
+  write, with a new count of 16 lost cycles
+
+These changes were reviewed by working concrete cases through them cycle by
+cycle against the RTL: same-edge collisions, resets in mid-traffic, a full
+pool, back-pressure, starvation bounds, throughput, the five-cycle latency
+limit and the port budgets. Every bench run passes on the reviewed RTL. The
+one fault found is listed below.
+
+.. table:: Review of the implementation changes
+
+   ===== ================================================== ======== ============================================== ==================================
+   No.   Failing case                                       Severity Fix, or reason for none                        Covered by
+   ===== ================================================== ======== ============================================== ==================================
+   R23   Change (f). rst_n falls just before the clk edge   minor    Access completion no longer takes              not covered. RTL simulation has
+         at which a register-port read completes. The                core_reset_n as a term; the synchronous reset  no path delays, and reset_core
+         acknowledge flip-flop and the clock-gate enable             of access_active ends an access at the first   asserts rst_n only between 30% and
+         of the read-data hold register both depend on               edge in reset. The acknowledge and the hold    75% of a clk period. The fix
+         core_reset_n, which asserts asynchronously, and             register's load then come from one signal      removes the second path by
+         they reach it by different paths. The acknowledge           that changes only at clock edges, and a read   construction (grf_regs.sv,
+         can therefore be set while the hold register does           that completes as the reset asserts is         access_pending)
+         not load, or while its gate latch goes                      acknowledged with its own data.
+         metastable. The acknowledge is held through the
+         reset, so rp_ack rises with the previous read's
+         word on rp_rdata.
+   ===== ================================================== ======== ============================================== ==================================
+
+No fault was found in change (a). The oldest entry can be blocked only by an
+older entry to its granule, so under first priority it reaches its bank
+within a cycle, or within three cycles with a merge read, and an entry is
+taken again only after the edge at which its data reach the macros.
+
+No fault was found in change (b). A conflict-free stream binds the four
+collectors at E2, E3, E4 and E5 and finds the first one free again at E5,
+so the peak stays at one part a cycle, a part that loses one read costs no
+bubble, and the latency is four cycles.
+
+No fault was found in change (c). A part compares by name in its first
+lookup cycle with every entry, including one still in its check cycle, and
+two unwritten write-backs to one granule always share a name, so every entry
+that blocks one it waits for is also urgent for it.
+
+No fault was found in change (d). An operation of the slot that enters at
+the decision edge masks the release, one that enters at the release edge
+reads the cleared table, no edge lies between the two, and disp_ready still
+rises in cycle 2 for a refusal and in cycle 7 + c for a grant.
+
+No fault was found in change (e). The width used for the entering operation
+equals its part count in every case except an operation accepted at its
+slot's release edge, which returns one part while op_ready stays low for one
+more cycle than needed, and that costs a cycle but breaks no limit.
+
+No fault was found in change (g). While the merged entry is unwritten, every
+later write-back to its granule stays blocked and every new part that reads
+it waits by name, so the second count of 16 only lengthens the finite wait
+of a release behind it.

@@ -90,7 +90,10 @@ module grf_regs (
   logic access_complete;
 
   assign owner_access       = ~access_write & (access_addr == 8'h04);
-  assign access_pending     = request_sync & access_active & ~regs_ack_level & core_reset_n;
+  // No term of core_reset_n here: it falls asynchronously, and the
+  // acknowledge and the hold register's gate must see one completion. The
+  // synchronous reset of access_active ends an access at the first edge.
+  assign access_pending     = request_sync & access_active & ~regs_ack_level;
   assign access_complete    = access_pending & (~owner_access | owner_reading);
   assign owner_read_request = access_pending & owner_access & ~owner_reading;
 
@@ -194,8 +197,7 @@ module grf_regs (
   end
 
   // The hold register has no reset and its clock is not forced on in reset,
-  // so read data already acknowledged survives a core reset. Its enable
-  // includes core_reset_n through access_pending.
+  // so read data already acknowledged survives a core reset.
   grf_clock_gate u_hold_clock_gate (
     .clk         (clk),
     .enable      (access_complete & ~access_write),
