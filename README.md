@@ -47,11 +47,11 @@ runs/index.rst.
 
 The RTL was frozen at commit 79d88a4. One change followed, with its
 reason written in the commit: commit 4385844 (review row R23, a core
-reset racing a register-port read). The outline that the specification's 46% starting utilization gives at
-that size is fixed with it: die 167.994 x 234.360 um, core 165.834 x
-232.200 um (east edge 1.40 times the north edge), placed at 48% (run p4).
-A later RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+reset racing a register-port read). The outline that the specification's
+46% starting utilization gives at that size is fixed with it: die
+167.994 x 234.360 um, core 165.834 x 232.200 um (east edge 1.40 times the
+north edge), placed at 48% (run p4). A later RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
 
 ## Use
 
