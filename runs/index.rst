@@ -25,4 +25,5 @@ gives the tool's lines, the diagnosis and the fix that followed.
    t1    d6f3234   groute    0.0       0.0       0.0     0          -     19729    t1_clock_tree_and_global_route.rst
    t2    fc368c6   cts       0.0       0.0       0.0     -          -     19293    t2_clock_leaf_stitching.rst
    t2    fc368c6   groute    0.0       0.0       0.0     0          -     19355    t2_clock_leaf_stitching.rst
+   s1    fc368c6   groute    -         -         -       -          -     19355    s1_partial_signoff_t2.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================
