@@ -68,3 +68,20 @@ The hold-buffer count is a weakness. Stitching each chain in clock-leaf
 order (flops of one clock gate or leaf buffer next to each other) is the
 fix to try in the next placement; it is not done yet. Shift mode was not
 repaired separately in this run.
+
+5. Detailed route
+=================
+
+Detailed routing of t1 started from the global-route database on seven
+threads and took about 24 GB. The router's counts after its first
+passes were::
+
+   [INFO DRT-0199]   Number of violations = 22576.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 4099.
+
+The run was still in its second optimization pass, about 70 minutes in,
+when the work of this pass was landed, so no routed database, GDS, views
+or whole sign-off run exists from it. A first attempt stopped at once on
+a stale set_estimates call (ORD-0013), which the committed droute.tcl no
+longer has.
