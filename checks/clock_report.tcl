@@ -34,8 +34,13 @@ if {!$routed} {
 set corners {SS FF}
 read_scenes func $corners
 set_estimates
+# Extraction alone leaves the timer on its estimates, so the parasitics go
+# through a SPEF file
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx/rcx_patterns.rules
+file mkdir build/checks
+write_spef build/checks/clock_report.spef
+foreach corner $corners { read_spef -corner $corner build/checks/clock_report.spef }
 set ::clock_tree_built 1
 read_mode_sdc func
 sta::worst_slack_cmd max

@@ -88,5 +88,6 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_SS.spef
 eco: $(ECO)
 $(ECO): $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef $(STAMPS)/eco.sum
 	mkdir -p $(BUILD)/eco
-	$(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	ECO_MODE=func $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_func.log flow/eco.tcl
+	ECO_MODE=shift $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_shift.log flow/eco.tcl
 	$(STREAM) -rd def_file=$(BUILD)/eco/$(DESIGN).def -rd out=$(BUILD)/eco/$(DESIGN).gds

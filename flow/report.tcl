@@ -15,10 +15,13 @@ set_estimates
 set_wire_rc -clock -layer M5
 
 # Routed stages are extracted, the others estimated from placement or the
-# global routes
+# global routes. Extraction alone leaves the timer on its estimates, so the
+# parasitics go through a SPEF file.
 if {$stage in {droute final eco}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx/rcx_patterns.rules
+    write_spef $out_dir/report.spef
+    foreach corner {SS FF} { read_spef -corner $corner $out_dir/report.spef }
 } elseif {$stage eq "groute"} {
     estimate_parasitics -global_routing
 } else {

@@ -10,9 +10,7 @@ Every run that decided something is listed below, newest last. Slacks are
 in ps at SS in mode func, with ideal clocks until the clock tree is built.
 Area is the design area that OpenROAD reports (cells and macros). A dash
 means that the stage did not produce the figure. The record of each run
-gives the tool's lines, the diagnosis and the fix that followed. A DRC
-count marked * is the router's count after its first optimization pass,
-in a run that had not finished.
+gives the tool's lines, the diagnosis and the fix that followed. 
 
 .. table:: Runs
 
@@ -25,7 +23,8 @@ in a run that had not finished.
    p4    987451c   place     +17.96    0.0       -       -          -     18512    p4_head_placement.rst
    t1    d6f3234   cts       0.0       0.0       0.0     -          -     19660    t1_clock_tree_and_global_route.rst
    t1    d6f3234   groute    0.0       0.0       0.0     0          -     19729    t1_clock_tree_and_global_route.rst
-   t1    d6f3234   droute    -         -         -       -          4099*  -        t1_clock_tree_and_global_route.rst
+   t1    d6f3234   droute    -         -         -       -          0     -        t1_clock_tree_and_global_route.rst
+   s2    d6f3234   final     +8.4      -         -33.3   0          0     -        s2_t1_signoff.rst
    t2    fc368c6   cts       0.0       0.0       0.0     -          -     19293    t2_clock_leaf_stitching.rst
    t2    fc368c6   groute    0.0       0.0       0.0     0          -     19355    t2_clock_leaf_stitching.rst
    s1    fc368c6   groute    -         -         -       -          -     19355    s1_partial_signoff_t2.rst

@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# clock_unrouted.def  Two flops on a clock net with no wires
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

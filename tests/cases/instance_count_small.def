@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# instance_count_small.def  Three placed cells, far below the planned size
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# vt_share_slvt.def  Four cells, half of them SLVT
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -35,11 +35,13 @@ runs/index.rst.
 | Outline | east edge 1.4 x north | core 165.834 x 232.200 um (1.40) | p4, 987451c |
 | Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +17.96 ps | p4, 987451c |
 | Setup and hold at SS and FF after global route, func | no negative slack | 0.0 ps after repair, no overflow | t2, fc368c6 |
-| Setup and hold, extracted, func and shift | no negative slack | not yet run | |
+| Setup and hold, extracted, func and shift | no negative slack | setup +8.4 ps; hold -3.6 (func SS), -5.3 (func FF), -33.3 ps (shift SS) | s2 on t1, d6f3234 |
+| Detailed route, DRC, LVS | no violation | 0 router violations; drc and lvs pass | s2 on t1, d6f3234 |
+| Power on the workload | reported | 87.4 mW (74.7 mW macros) | s2 on t1, d6f3234 |
 | SLVT share | at most 25% | 0.1% after global route | t2, fc368c6 |
 | Scan | eight chains, balanced within 5% | 8 chains of 983/984 | t2, fc368c6 |
 | Clock skew at SS | reported | clk 350 to 476 ps insertion, 126 ps skew | t1, d6f3234 |
-| Static IR drop | 2% of VDD per rail | not yet run | |
+| Static IR drop | 2% of VDD per rail | 0.78% (5.5 mV) | s2 on t1, d6f3234 |
 | Withdrawn fakeram7_256x256 | in no view | absent from kit copy, netlist and databases to global route; final views not built | s1 |
 | Four-state reset check | no unknown control output | 6,600 checks pass | s1 |
 
