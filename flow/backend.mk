@@ -21,8 +21,8 @@ VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_p
 
 TIMED := /usr/bin/time -f "%e s, %M kB"
 
-SOURCES_cts    := flow/cts.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
-SOURCES_groute := flow/groute.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
+SOURCES_cts    := flow/cts.tcl flow/cts_shift.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
+SOURCES_groute := flow/groute.tcl flow/report.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
 SOURCES_droute := flow/droute.tcl $(SETTINGS)
 SOURCES_final  := flow/final.tcl flow/stream.py $(SETTINGS)
 SOURCES_views  := flow/views.tcl flow/liberty_view.tcl flow/sdc_view.tcl $(SETTINGS) $(SDC)
@@ -40,11 +40,13 @@ cts: $(CTS)
 $(CTS): $(PLACE) $(STAMPS)/cts.sum
 	mkdir -p $(BUILD)/cts
 	$(TIMED) $(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
+	$(TIMED) $(OPENROAD) -log $(BUILD)/cts/cts_shift.log flow/cts_shift.tcl
 
 groute: $(GROUTE)
 $(GROUTE): $(CTS) $(STAMPS)/groute.sum
 	mkdir -p $(BUILD)/groute
 	$(TIMED) $(OPENROAD) -log $(BUILD)/groute/groute.log flow/groute.tcl
+	REPORT_STAGE=groute REPORT_MODE=shift $(OPENROAD) -log $(BUILD)/groute/report_shift.log flow/report.tcl
 
 droute: $(DROUTE)
 $(DROUTE): $(GROUTE) $(STAMPS)/droute.sum

@@ -386,6 +386,75 @@ if {$rp_mean < $core_mean} {
 detailed_placement
 
 # ============================================================================
+# Far clock sinks
+# ============================================================================
+# Sink clustering leaves a few registers far from the buffer of their leaf:
+# on the t2 tree one operand capture flop of each collector sat 100 um from
+# its leaf buffer and the scan lockup latch 85 um from its own, and those
+# clock pins reached 75 to 95 ps of slew at the slow corner against the
+# sign-off limit of 60 ps. Each sink further than the reach below from its
+# leaf driver gets a buffer beside it, shared with the far sinks of the same
+# leaf that lie within the reach of the first.
+set leaf_reach_um 40.0
+set far_buffer BUFx4_ASAP7_75t_L
+
+proc iterm_um {iterm} {
+    lassign [pin_center $iterm] x y
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc distance_um {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set at [iterm_um $iterm]
+    if {[distance_um $at [iterm_um $driver]] > $leaf_reach_um} {
+        dict lappend far_sinks [$net getName] [list $pin $at]
+    }
+}
+set far_buffers 0
+dict for {net_name sinks} $far_sinks {
+    while {[llength $sinks]} {
+        set first [lindex [lindex $sinks 0] 1]
+        set group {}
+        set rest {}
+        foreach sink $sinks {
+            if {[distance_um [lindex $sink 1] $first] <= $leaf_reach_um} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set sinks $rest
+        set x 0.0
+        set y 0.0
+        set pins {}
+        foreach sink $group {
+            lappend pins [lindex $sink 0]
+            set x [expr {$x + [lindex [lindex $sink 1] 0] / [llength $group]}]
+            set y [expr {$y + [lindex [lindex $sink 1] 1] / [llength $group]}]
+        }
+        incr far_buffers
+        insert_buffer -buffer_cell $far_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_far_buffer$far_buffers -net_name clock_far$far_buffers
+        puts [format "cts: %d far sinks of %s buffered at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match clock_far_buffer* [$inst getName]]} continue
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+}
+puts "cts: $far_buffers buffers for far clock sinks"
+detailed_placement
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 # The port delays follow the built tree once the constraints are read again.
@@ -410,6 +479,7 @@ check_placement -verbose
 # ============================================================================
 estimate_parasitics -placement
 report_scenes "cts: after repair"
+report_clock_pin_slews "cts: clock pins"
 report_clocks
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_endpoints.rpt
@@ -417,6 +487,7 @@ report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expan
 report_design_area
 puts "cts: [expr {[clock seconds] - $start}] s"
 
-# Clock and repair buffers came in after the last connect
+# Clock and repair buffers came in after the last connect. The shift pass
+# (cts_shift.tcl) reads this database and writes the stage's own.
 global_connect
-write_db $out_dir/$design.odb
+write_db $out_dir/${design}_func.odb

@@ -47,8 +47,11 @@ report_scenes "groute: before repair"
 # Timing repair
 # ============================================================================
 set hold_margin 10
+# Routed slews came out up to 18% over the global-route estimate on run t1
+# (a 130-load net reached 0.376 ns at SS against the 0.32 ns limit), so the
+# slew and capacitance limits are repaired with margins here.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
 detailed_placement
@@ -60,6 +63,7 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 # ============================================================================
 estimate_parasitics -global_routing
 report_scenes "groute: after repair"
+report_clock_pin_slews "groute: clock pins"
 report_clocks
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold_endpoints.rpt

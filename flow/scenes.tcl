@@ -58,6 +58,24 @@ proc report_scenes {title} {
     }
 }
 
+# Worst slew at the register and latch clock pins, against the sign-off limit
+# of 60 ps, which is judged at TT. The flow sees SS and FF only, so SS stands
+# in as the bound from above.
+proc report_clock_pin_slews {title {count 5}} {
+    sta::worst_slack_cmd max
+    set rows {}
+    foreach pin [all_registers -clock_pins] {
+        lappend rows [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+    set rows [lsort -real -decreasing -index 0 $rows]
+    set over 0
+    foreach row $rows { if {[lindex $row 0] > 60.0} { incr over } }
+    puts "\n$title: $over of [llength $rows] register clock pins over 60 ps"
+    foreach row [lrange $rows 0 [expr {$count - 1}]] {
+        puts [format "  %7.1f ps  %s" {*}$row]
+    }
+}
+
 proc report_clocks {} {
     foreach scene [get_scenes *] {
         report_clock_skew -setup -scenes $scene
