@@ -107,7 +107,7 @@ floorplan-check: $(PLACE)
 # Sign-off
 # ============================================================================
 # The project's own scripts cover what the sign-off command does not measure
-checks: $(ECO) views
+checks: $(ECO_GDS) views
 	FLOORPLAN_DB=$(ECO) $(OPENROAD) checks/floorplan_check.tcl
 	CHECK_DB=$(ECO) $(OPENROAD) checks/instance_count.tcl
 	CHECK_DB=$(ECO) $(OPENROAD) checks/vt_share.tcl
@@ -116,7 +116,7 @@ checks: $(ECO) views
 	bash checks/scan_shift.sh $(BUILD)/views/$(DESIGN).v
 	bash checks/four_state.sh
 
-signoff: $(ECO) views
+signoff: $(ECO_GDS) views
 	$(SIGNOFF)
 	$(MAKE) checks
 

@@ -15,6 +15,7 @@ if [ $# -gt 0 ]; then
 else
     required=(build/kit build/synth/$design.v
               build/final/$design.def build/final/$design.gds
+              build/eco/$design.def build/eco/$design.gds
               build/views/$design.v build/views/${design}_power.v build/views/$design.lef
               build/views/$design.gds build/views/${design}_func.sdc build/views/${design}_shift.sdc)
     for corner in SS TT FF; do

@@ -10,6 +10,7 @@ DROUTE := $(BUILD)/droute/$(DESIGN).odb
 FINAL  := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 ECO    := $(BUILD)/eco/$(DESIGN).odb
+ECO_GDS := $(BUILD)/eco/$(DESIGN).gds
 VIEWS  := $(BUILD)/views
 
 VIEW_CORNERS := SS TT FF
@@ -31,7 +32,7 @@ SOURCES_eco    := flow/eco.tcl flow/scenes.tcl flow/stream.py $(SETTINGS) $(SDC)
 STREAM = klayout -b -r flow/stream.py -rd tech=$(BUILD)/kit/klayout/asap7.lyt \
          -rd design=$(DESIGN) -rd cell_gds="$(wildcard $(BUILD)/kit/gds/*.gds)"
 
-.PHONY: cts groute droute final views eco
+.PHONY: cts groute droute final eco views
 
 # ============================================================================
 # Clock tree and routing
@@ -65,16 +66,30 @@ $(FINAL_GDS): $(FINAL)
 	$(STREAM) -rd def_file=$(BUILD)/final/$(DESIGN).def -rd out=$@
 
 # ============================================================================
+# ECO on the routed database
+# ============================================================================
+# The ECO stage makes the signed database: with nothing to repair it writes
+# the final one again, so sign-off and the views always read build/eco.
+eco: $(ECO) $(ECO_GDS)
+$(ECO): $(FINAL) $(STAMPS)/eco.sum
+	mkdir -p $(BUILD)/eco
+	ECO_MODE=func $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_func.log flow/eco.tcl
+	ECO_MODE=shift $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_shift.log flow/eco.tcl
+
+$(ECO_GDS): $(ECO)
+	$(STREAM) -rd def_file=$(BUILD)/eco/$(DESIGN).def -rd out=$@
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
+$(VIEWS)/$(DESIGN).gds: $(ECO_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN).lef \
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(FINAL) $(STAMPS)/views.sum
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(ECO) $(STAMPS)/views.sum
 	mkdir -p $(VIEWS)
 	$(OPENROAD) -log $(VIEWS)/views.log flow/views.tcl
 
@@ -83,13 +98,3 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_SS.spef
 	VIEW_MODE=$* $(OPENROAD) -log $(VIEWS)/sdc_$*.log flow/sdc_view.tcl
-
-# ============================================================================
-# ECO on the routed database
-# ============================================================================
-eco: $(ECO)
-$(ECO): $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef $(STAMPS)/eco.sum
-	mkdir -p $(BUILD)/eco
-	ECO_MODE=func $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_func.log flow/eco.tcl
-	ECO_MODE=shift $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_shift.log flow/eco.tcl
-	$(STREAM) -rd def_file=$(BUILD)/eco/$(DESIGN).def -rd out=$(BUILD)/eco/$(DESIGN).gds

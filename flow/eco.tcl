@@ -35,19 +35,19 @@ set block [ord::get_db_block]
 # ============================================================================
 # Parasitics
 # ============================================================================
-# The functional pass takes sign-off's extraction when it is newer than the
-# final database, else the hand-off views'. The shift pass takes the
-# extraction that the functional pass wrote after its routing.
+# The functional pass extracts the final database with the kit's rules, the
+# shift pass reads the extraction that the functional pass wrote after its
+# routing. Extraction leaves the timer on its estimates, so the parasitics go
+# through a SPEF file. The rules have one corner, so both scenes read it.
+if {$mode eq "func"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx/rcx_patterns.rules
+    set spef $out_dir/${design}_final.spef
+    write_spef $spef
+} else {
+    set spef $out_dir/${design}_func.spef
+}
 foreach corner {SS FF} {
-    if {$mode eq "func"} {
-        set spef build/views/${design}_$corner.spef
-        set signoff_spef build/signoff/$design/parasitics/$corner.spef
-        if {[file exists $signoff_spef] && [file mtime $signoff_spef] > [file mtime $in_db]} {
-            set spef $signoff_spef
-        }
-    } else {
-        set spef $out_dir/${design}_func.spef
-    }
     puts "eco: $corner parasitics from $spef"
     read_spef -corner $corner $spef
 }
@@ -56,13 +56,21 @@ report_scenes "eco: $mode mode before repair"
 # ============================================================================
 # Repair
 # ============================================================================
-# The parasitics are extracted here, so the hold margin is half that of
-# the stages that work on estimates
-set hold_margin 5
+# The parasitics are extracted here, so the margin covers only the gap to
+# sign-off's timing: on run t1 this pass read -2.8 ps of hold at FF where
+# sign-off read -5.3 ps, and -3.6 ps at SS as sign-off did.
+set hold_margin 8
 set setup_failing [expr {$mode eq "func" && [sta::worst_slack_cmd max] < 0.0}]
 set hold_failing  [expr {[sta::worst_slack_cmd min] < 0.0}]
-if {!$setup_failing && !$hold_failing} {
-    puts "eco: $mode mode meets setup and hold, nothing to repair"
+# Slew and capacitance limits are the same in both modes, so the functional
+# pass repairs them
+set slew_failing 0
+if {$mode eq "func"} {
+    set slew_failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+if {!$setup_failing && !$hold_failing && !$slew_failing} {
+    puts "eco: $mode mode meets setup, hold, slew and capacitance, nothing to repair"
 }
 
 proc net_pins {} {
@@ -80,7 +88,7 @@ proc net_pins {} {
 }
 
 set violations 0
-if {$setup_failing || $hold_failing} {
+if {$setup_failing || $hold_failing || $slew_failing} {
     remove_fillers
     set before_pins [net_pins]
     set before_masters [dict create]
@@ -89,6 +97,7 @@ if {$setup_failing || $hold_failing} {
     }
 
     global_route -start_incremental
+    if {$slew_failing} { repair_design -slew_margin 10 -cap_margin 5 }
     if {$setup_failing} { repair_timing -setup -verbose }
     if {$hold_failing} { repair_timing -hold -hold_margin $hold_margin -verbose }
 

@@ -14,6 +14,17 @@ read_scenes func {SS FF}
 set ::clock_tree_built 1
 read_mode_sdc func
 release_scan_enable
+
+# Input hold margin. On run t1 the lane write data missed hold at FF by up
+# to 5.3 ps after extraction (43 endpoints into entry_data) with the 10 ps
+# margin below, which the scan chains need to stay free of buffers. The
+# input ports' minimum delays are therefore taken 12 ps further below the
+# specification's 0 here, in the flow only; the SDC itself is unchanged.
+set port_hold_margin 12
+foreach {ports outside} [list $::dispatch_inputs $::clk_outside $::operation_inputs $::clk_outside \
+                              $::lane_inputs $::clk_outside $::register_inputs $::rp_clk_outside] {
+    set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $ports
+}
 set_estimates
 set_dont_use $dont_use
 

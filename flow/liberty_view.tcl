@@ -8,7 +8,7 @@ set out_dir build/views
 set corner $::env(VIEW_CORNER)
 file mkdir $out_dir/work
 
-read_db build/final/$design.odb
+read_db build/eco/$design.odb
 foreach lib [concat $cell_libs($corner) $macro_libs] { read_liberty $lib }
 read_spef $out_dir/${design}_$corner.spef
 

@@ -7,7 +7,7 @@ source flow/load.tcl
 set out_dir build/views
 file mkdir $out_dir
 
-read_db build/final/$design.odb
+read_db build/eco/$design.odb
 foreach lib [concat $cell_libs(SS) $macro_libs] { read_liberty $lib }
 
 # ============================================================================

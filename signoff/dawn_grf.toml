@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/synth/dawn_grf.v"
-odb   = "build/final/dawn_grf.odb"
-gds   = "build/final/dawn_grf.gds"
+odb   = "build/eco/dawn_grf.odb"
+gds   = "build/eco/dawn_grf.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
