@@ -21,7 +21,7 @@ else
     for corner in SS TT FF; do
         required+=(build/views/${design}_$corner.lib build/views/${design}_$corner.spef)
     done
-    mapfile -t swept < <(find build/kit build/synth build/floorplan build/place build/cts build/groute \
+    mapfile -t swept < <(find build/kit build/kit_eco build/synth build/floorplan build/place build/cts build/groute \
                               build/droute build/final build/views build/eco -type f \
                               \( -name '*.v' -o -name '*.def' -o -name '*.lef' -o -name '*.lib' \
                                  -o -name '*.gds' -o -name '*.spef' -o -name '*.sdc' -o -name '*.odb' \) 2>/dev/null)

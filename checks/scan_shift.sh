@@ -23,9 +23,10 @@ if ! tclsh checks/scan_chains.tcl "$netlist" $work/scan_chains.svh $chains; then
 fi
 
 # The kit ships RVT models only, so each flavour gets a renamed copy under
-# build/. Flop and latch outputs get 50 ps there, because the clock buffers
-# have no delay and would otherwise race the shifted data.
-for flavour in L SL; do
+# build/ (RVT itself, which the ECO may use, keeps its names). Flop and latch
+# outputs get 50 ps there, because the clock buffers have no delay and would
+# otherwise race the shifted data.
+for flavour in L SL R; do
     for group in AO INVBUF OA SIMPLE SEQ; do
         sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
             -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.05 (\2, /' \

@@ -11,6 +11,7 @@ FINAL  := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 ECO    := $(BUILD)/eco/$(DESIGN).odb
 ECO_GDS := $(BUILD)/eco/$(DESIGN).gds
+KIT_ECO := $(BUILD)/kit_eco/manifest.txt
 VIEWS  := $(BUILD)/views
 
 VIEW_CORNERS := SS TT FF
@@ -26,8 +27,9 @@ SOURCES_cts    := flow/cts.tcl flow/cts_shift.tcl flow/scenes.tcl $(SETTINGS) $(
 SOURCES_groute := flow/groute.tcl flow/report.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
 SOURCES_droute := flow/droute.tcl $(SETTINGS)
 SOURCES_final  := flow/final.tcl flow/stream.py $(SETTINGS)
-SOURCES_views  := flow/views.tcl flow/liberty_view.tcl flow/sdc_view.tcl $(SETTINGS) $(SDC)
-SOURCES_eco    := flow/eco.tcl flow/scenes.tcl flow/stream.py $(SETTINGS) $(SDC)
+SOURCES_views  := flow/views.tcl flow/liberty_view.tcl flow/sdc_view.tcl flow/eco_kit.tcl $(SETTINGS) $(SDC)
+SOURCES_eco    := flow/eco.tcl flow/eco_kit.tcl flow/scenes.tcl flow/stream.py $(SETTINGS) $(SDC)
+SOURCES_kit_eco := flow/kit_eco.sh
 
 STREAM = klayout -b -r flow/stream.py -rd tech=$(BUILD)/kit/klayout/asap7.lyt \
          -rd design=$(DESIGN) -rd cell_gds="$(wildcard $(BUILD)/kit/gds/*.gds)"
@@ -70,14 +72,22 @@ $(FINAL_GDS): $(FINAL)
 # ============================================================================
 # The ECO stage makes the signed database: with nothing to repair it writes
 # the final one again, so sign-off and the views always read build/eco.
+# Metal-free: cells swap to a twin of another threshold voltage, whose RVT
+# views are copied apart from the kit that every earlier stage reads.
+$(KIT_ECO): $(STAMPS)/kit_eco.sum
+	flow/kit_eco.sh $(BUILD)/kit_eco
+
 eco: $(ECO) $(ECO_GDS)
-$(ECO): $(FINAL) $(STAMPS)/eco.sum
+$(ECO): $(FINAL) $(KIT_ECO) $(STAMPS)/eco.sum
 	mkdir -p $(BUILD)/eco
 	ECO_MODE=func $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_func.log flow/eco.tcl
 	ECO_MODE=shift $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_shift.log flow/eco.tcl
 
 $(ECO_GDS): $(ECO)
-	$(STREAM) -rd def_file=$(BUILD)/eco/$(DESIGN).def -rd out=$@
+	klayout -b -r flow/stream.py -rd tech=$(BUILD)/kit/klayout/asap7.lyt -rd design=$(DESIGN) \
+	    -rd cell_gds="$$(echo $(BUILD)/kit/gds/*.gds $(BUILD)/kit_eco/gds/*.gds)" \
+	    -rd extra_lef="$$(echo $(CURDIR)/$(BUILD)/kit_eco/lef/*.lef)" \
+	    -rd def_file=$(BUILD)/eco/$(DESIGN).def -rd out=$@
 
 # ============================================================================
 # Hand-off views

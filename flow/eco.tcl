@@ -1,17 +1,25 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing ECO on the routed database
+# eco.tcl  Metal-free timing ECO on the routed database
 # ----------------------------------------------------------------------------
+# The last setup and hold misses are mended by swapping cells for their twins
+# of another threshold voltage, which share footprint and pins: SLVT for a
+# setup path, RVT for a hold path. No wire moves, so the routed database
+# stays clean and its extraction stays valid. A detailed route of the whole
+# block after a buffer ECO took as long as the first route and was not used.
+#
+# The functional pass reads the final database and extracts it. The shift
+# pass follows on the functional pass's database and extraction for hold
+# alone, because only the shift mode times the register-port crossings in
+# phase, and one session holds one mode.
 
 source flow/load.tcl
+source flow/eco_kit.tcl
 source flow/scenes.tcl
 
 set out_dir build/eco
 file mkdir $out_dir
 set start [clock seconds]
 
-# The functional pass repairs setup and hold from the final database. The
-# shift pass follows it for hold alone, because only the shift mode times the
-# register-port crossings in phase, and one session holds one mode.
 set mode func
 if {[info exists ::env(ECO_MODE)]} { set mode $::env(ECO_MODE) }
 if {$mode eq "func"} {
@@ -23,152 +31,151 @@ if {$mode eq "func"} {
 }
 
 read_db $in_db
+read_eco_layouts
 read_scenes $mode {SS FF}
 set ::clock_tree_built 1
 read_mode_sdc $mode
-if {$mode eq "func"} { release_scan_enable }
 set_estimates
-set_dont_use $dont_use
-
-set block [ord::get_db_block]
 
 # ============================================================================
 # Parasitics
 # ============================================================================
-# The functional pass extracts the final database with the kit's rules, the
-# shift pass reads the extraction that the functional pass wrote after its
-# routing. Extraction leaves the timer on its estimates, so the parasitics go
-# through a SPEF file. The rules have one corner, so both scenes read it.
+# Extraction leaves the timer on its estimates, so the parasitics go through
+# a SPEF file. The kit's rules have one corner, so both scenes read it.
+set spef $out_dir/$design.spef
 if {$mode eq "func"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx/rcx_patterns.rules
-    set spef $out_dir/${design}_final.spef
     write_spef $spef
-} else {
-    set spef $out_dir/${design}_func.spef
 }
-foreach corner {SS FF} {
-    puts "eco: $corner parasitics from $spef"
-    read_spef -corner $corner $spef
-}
-report_scenes "eco: $mode mode before repair"
+foreach corner {SS FF} { read_spef -corner $corner $spef }
+report_scenes "eco: $mode mode before the swaps"
 
 # ============================================================================
-# Repair
+# Candidates
 # ============================================================================
-# The parasitics are extracted here, so the margin covers only the gap to
-# sign-off's timing: on run t1 this pass read -2.8 ps of hold at FF where
-# sign-off read -5.3 ps, and -3.6 ps at SS as sign-off did.
-set hold_margin 8
-set setup_failing [expr {$mode eq "func" && [sta::worst_slack_cmd max] < 0.0}]
-set hold_failing  [expr {[sta::worst_slack_cmd min] < 0.0}]
-# Slew and capacitance limits are the same in both modes, so the functional
-# pass repairs them
-set slew_failing 0
-if {$mode eq "func"} {
-    set slew_failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-}
-if {!$setup_failing && !$hold_failing && !$slew_failing} {
-    puts "eco: $mode mode meets setup, hold, slew and capacitance, nothing to repair"
+# Cells of the given flavour that have a twin of the target flavour. A
+# register counts too: most hold misses at FF are scan links from a flop's
+# QN straight into the next SI, where the launching flop is the only cell.
+# Clock-network cells, latches and clock gates are never swapped. Cells are
+# the timer's instances throughout.
+proc twin {cell from to} {
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_$from $master]} { return "" }
+    if {[regexp {^(DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $master]} { return "" }
+    set name [regsub "_ASAP7_75t_$from\$" $master "_ASAP7_75t_$to"]
+    set cells [get_lib_cells -quiet */$name]
+    if {![llength $cells]} { return "" }
+    return [lindex $cells 0]
 }
 
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set members {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend members "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+# A cell that drives a clock net; a register's own clock input does not count
+proc on_clock_network {cell} {
+    foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+# Cells of the data path of a path end, nearest the endpoint first
+proc path_cells {path_end} {
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cells [linsert $cells 0 [get_cells -of_objects $pin]]
+    }
+    return $cells
+}
+
+# Worst slack through any pin of the cell: its outputs for the paths it
+# drives, its inputs for a register's own setup or hold
+proc cell_slack {cell side} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ni {input output}} continue
+        set worst [expr {min($worst, [get_property $pin slack_$side])}]
+    }
+    return $worst
+}
+
+# ============================================================================
+# Swaps
+# ============================================================================
+# side min: hold misses, swapped to RVT while each cell keeps the setup guard.
+# side max: setup misses, swapped to SLVT while each cell keeps the hold guard.
+# Rounds repeat until no end is left under the margin or nothing can move.
+proc swap_paths {side margin guard from to} {
+    set other [expr {$side eq "min" ? "max" : "min"}]
+    set swaps 0
+    for {set round 1} {$round <= 6} {incr round} {
+        set ends [find_timing_paths -path_delay $side -group_path_count 5000 \
+                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+        if {![llength $ends]} break
+        # A swap rebuilds the timing graph around the cell, which leaves the
+        # path ends stale, so their endpoints and cells are read first
+        set work {}
+        foreach path_end $ends {
+            lappend work [list [get_property $path_end endpoint] [path_cells $path_end]]
         }
-        dict set pins [$net getName] [lsort $members]
-    }
-    return $pins
-}
-
-set violations 0
-if {$setup_failing || $hold_failing || $slew_failing} {
-    remove_fillers
-    set before_pins [net_pins]
-    set before_masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set before_masters [$inst getName] [[$inst getMaster] getName]
-    }
-
-    global_route -start_incremental
-    if {$slew_failing} { repair_design -slew_margin 10 -cap_margin 5 }
-    if {$setup_failing} { repair_timing -setup -verbose }
-    if {$hold_failing} { repair_timing -hold -hold_margin $hold_margin -verbose }
-
-    # Cells that kept their name, master and place stay where they are, so
-    # detailed placement moves only the new and resized ones.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {![dict exists $before_masters $name]} continue
-        if {[dict get $before_masters $name] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-
-    # Every net whose pins changed or moved is routed again. The resizer has
-    # already dropped the wires of the nets it split.
-    set changed 0
-    dict for {name members} [net_pins] {
-        if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $members} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
-    puts "eco: [expr {[llength [$block getInsts]] - [dict size $before_masters]}] cells added, $changed nets to route"
-    global_route -end_incremental -congestion_report_file $out_dir/congestion_$mode.rpt
-
-    # ========================================================================
-    # Detailed route and fill
-    # ========================================================================
-    set_thread_count 8
-    detailed_route -output_drc $out_dir/drc_$mode.rpt -verbose 1
-    set channel [open $out_dir/drc_$mode.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {[$net getWire] eq "NULL"} { incr violations }
-    }
-    puts "eco: $violations violations and unrouted nets after $out_dir/drc_$mode.rpt"
-
-    set fill_cells {}
-    foreach flavour {L SL} {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${cell}_ASAP7_75t_$flavour
+        set moved 0
+        set stuck 0
+        foreach item $work {
+            lassign $item end_pin cells
+            if {[get_property $end_pin slack_$side] >= $margin} continue
+            set mended 0
+            foreach cell $cells {
+                if {[on_clock_network $cell]} continue
+                set target [twin $cell $from $to]
+                if {$target eq ""} continue
+                if {[cell_slack $cell $other] < $guard} continue
+                set old [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
+                replace_cell $cell $target
+                if {[cell_slack $cell $other] < 0.0} {
+                    replace_cell $cell $old
+                    continue
+                }
+                incr swaps
+                incr moved
+                if {[get_property $end_pin slack_$side] >= $margin} {
+                    set mended 1
+                    break
+                }
+            }
+            if {!$mended} {
+                incr stuck
+                set masters {}
+                foreach cell $cells { lappend masters [get_property $cell ref_name] }
+                puts [format "eco:   not mended: %s (%.1f ps) through %s" [get_full_name $end_pin] \
+                          [get_property $end_pin slack_$side] [join $masters " "]]
+            }
         }
+        puts "eco: $side round $round, [llength $work] ends under $margin ps, $moved swaps, $stuck ends not mended"
+        if {!$moved} break
     }
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
+    return $swaps
 }
+
+set hold_margin  5.0
+set setup_margin 0.0
+set swaps 0
+if {$mode eq "func" && 1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
+    incr swaps [swap_paths max $setup_margin 10.0 L SL]
+}
+if {1e12 * [sta::worst_slack_cmd min] < $hold_margin} {
+    incr swaps [swap_paths min $hold_margin 40.0 L R]
+}
+puts "eco: $mode mode, $swaps cells swapped"
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left (a metal-free ECO does not mend them)"
 
 # ============================================================================
 # Results
 # ============================================================================
-if {$violations} {
-    write_db $out_dir/${result}_failed.odb
-    error "eco: $violations routing violations or unrouted nets"
-}
+report_scenes "eco: $mode mode after the swaps"
+report_checks -path_delay max -group_path_count 10 -format end > $out_dir/setup_$mode.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $out_dir/hold_$mode.rpt
 write_db  $out_dir/$result.odb
-write_def $out_dir/$result.def
-
-# Extraction drops the router's patches, so it follows the writes. It
-# leaves the timer on its estimates, so the parasitics go through a SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx/rcx_patterns.rules
-write_spef $out_dir/$result.spef
-foreach corner {SS FF} { read_spef -corner $corner $out_dir/$result.spef }
-report_scenes "eco: $mode mode after repair, extracted"
+if {$mode ne "func"} { write_def $out_dir/$result.def }
 puts "eco: $mode pass [expr {[clock seconds] - $start}] s"

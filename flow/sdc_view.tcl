@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/eco_kit.tcl
 
 set out_dir build/views
 set mode $::env(VIEW_MODE)

@@ -8,8 +8,19 @@ import pya
 
 technology = pya.Technology()
 technology.load(tech)
+options = technology.load_layout_options
+
+# The ECO stage may bring RVT cells, whose LEF the kit's set-up does not list.
+# Without it the DEF reader makes empty stand-ins, whose flipped placements
+# would land off their sites.
+extra = globals().get("extra_lef", "")
+if extra:
+    config = options.lefdef_config
+    config.lef_files = list(config.lef_files) + extra.split()
+    options.lefdef_config = config
+
 layout = pya.Layout()
-layout.read(def_file, technology.load_layout_options)
+layout.read(def_file, options)
 top = layout.cell(design)
 
 # Cells read from LEF hold only pins and outlines. They are emptied and the
