@@ -19,19 +19,21 @@ Verilator 5 and rumur (Debian package ``rumur``), installs nothing, stops
 with a message when either is missing, and exits non-zero when any check
 fails.
 
-The models and their run times on the 15-core project machine are listed
-below. rumur runs with eight threads, and a whole run takes about 95 s.
+The models are listed below with the figures of the run of
+``model/run.sh`` after the D7 change, on the 15-core project machine while
+other jobs shared it. rumur runs with eight threads, and the whole run took
+102 s.
 
 .. table:: Models
 
    ======================================= ======================================== ================ ========
    File                                    Covers                                   States           Time
    ======================================= ======================================== ================ ========
-   ``model/cycle/grf_cycle_model.sv``,     operand and write-back pipeline, cycle   (simulation)     15 s
+   ``model/cycle/grf_cycle_model.sv``,     operand and write-back pipeline, cycle   (simulation)     13 s
    ``model/cycle/grf_cycle_top.sv``        by cycle, with the mixed workload
-   ``model/murphi/protocol.m``             dispatch, operation, write-back and      1,272,294        20 s
+   ``model/murphi/protocol.m``             dispatch, operation, write-back and      1,272,294        19 s
                                            release messages, allocator and tables
-   ``model/murphi/pipeline.m``             operand and write-back pipeline, cycle   6,159,224        58 s
+   ``model/murphi/pipeline.m``             operand and write-back pipeline, cycle   6,353,132        62 s
                                            by cycle, at reduced sizes
    ======================================= ======================================== ================ ========
 
@@ -52,9 +54,11 @@ relocation takes a collector and a freed collector can be taken at the edge
 at which it drains, so a conflict-free part holds its collector for two
 cycles. Write-backs wait in a two-entry skid and a four-entry write buffer.
 A write-back with a half-written slice reads, then writes two cycles later.
-The earlier rules of design review row R1 are run for comparison: every
-eligible write-back ahead of every read, and a collector taken as the part
-leaves lookup, which holds it for three cycles.
+Unlike decision D7, the model gives first priority to every eligible
+write-back while the write buffer is full. The earlier rules of design
+review row R1 are run for comparison: every eligible write-back ahead of
+every read, and a collector taken as the part leaves lookup, which holds it
+for three cycles.
 
 2.2 Workload
 ------------
@@ -283,6 +287,14 @@ write-backs to one granule, and op_ready computed from the state after the
 edge. Each gave a counterexample within seconds (C4 to C7). No deadlock was
 found under back-pressure.
 
+First priority from a full write buffer goes to the oldest entry alone, as
+in the RTL (decision D7). Every check passes with it, and the model has
+6,353,132 states against 6,159,224 when every eligible entry had first
+priority. A copy of the model without any first priority from a full buffer
+also passes every check, because the starvation bound alone limits the
+wait at these sizes. The rule therefore matters only for throughput, which
+this model does not measure.
+
 4.4 Left out
 ------------
 
@@ -291,7 +303,9 @@ and one read serving two sources of a part are not covered. There is no
 dispatch, release or error, which ``protocol.m`` covers, and every granule
 belongs to one live register, so comparing by slot, register and part is
 the same as comparing by granule. Zero masks are not modelled. Starvation is
-checked at a bound of two lost cycles.
+checked at a bound of two lost cycles. A full buffer gives first priority
+in the same cycle, whereas the RTL takes the pool level from the cycle
+before.
 
 5. Decisions
 ============
@@ -320,9 +334,10 @@ it stands, and the others make its text exact.
          nothing.
    D6    Every slice that a write-back writes is written at one edge, including
          the whole slices of a write-back that also merges a slice.
-   D7    While the write buffer is full, every eligible entry has first priority.
-         The bank cycles lost by an entry count only while it is eligible, that
-         is, with no earlier unwritten write-back to its granule.
+   D7    While the write buffer is full, only its oldest entry has first priority,
+         also while it is between its read and its write and cannot use it. The
+         bank cycles lost by an entry count only while it is eligible, that is,
+         with no earlier unwritten write-back to its granule.
    D8    op_ready and wb_ready are computed from the state after the edge. A
          ready computed from the state before it needs one more free entry (C7).
    ===== ==========================================================================

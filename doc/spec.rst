@@ -149,9 +149,9 @@ that follows the merge can again lose 16 cycles before it takes first
 priority. A stream of reads to one bank therefore cannot hold a write-back
 back indefinitely, and a release that waits for it completes.
 
-Decision D7 gives first priority to every eligible entry while the buffer is
-full. The RTL gives it to the oldest entry alone, which the workload run
-measured at 0.83 operations per cycle, against 0.81 with every entry. The
+Decision D7 gives first priority to the oldest entry alone while the buffer
+is full. The workload run measured 0.83 operations per cycle with this rule,
+against 0.81 when every eligible entry had first priority. The
 pool level is taken from the cycle before to keep the entry count out of the
 arbitration path, which delays first priority by one cycle.
 

@@ -323,11 +323,13 @@ begin
   -- Bank arbitration
   ------------------------------------------------------------------------------
 
+  -- A full buffer gives first priority to its oldest entry alone, also while
+  -- that entry is between its read and its write and cannot take it.
   full := buffer_count = WB_BUFFER;
   for i: buffer_t do
     won[i]    := false;
     wanted[i] := wb_eligible(i);
-    urgent[i] := wanted[i] & (full | read_waits_for(i) | buffer[i].lost >= STARVE_LIMIT);
+    urgent[i] := wanted[i] & ((full & i = 0) | read_waits_for(i) | buffer[i].lost >= STARVE_LIMIT);
   end;
 
   capture(reloc);
