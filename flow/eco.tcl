@@ -107,24 +107,26 @@ proc cell_slack {cell side} {
 # side min: hold misses, swapped to RVT while each cell keeps the setup guard.
 # side max: setup misses, swapped to SLVT while each cell keeps the hold guard.
 # Rounds repeat until no end is left under the margin or nothing can move.
-proc swap_paths {side margin guard from to} {
+proc swap_paths {side margin port_margin guard from to} {
     set other [expr {$side eq "min" ? "max" : "min"}]
     set swaps 0
     for {set round 1} {$round <= 6} {incr round} {
         set ends [find_timing_paths -path_delay $side -group_path_count 5000 \
-                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+                      -endpoint_path_count 1 -slack_max [expr {max($margin, $port_margin)}] -sort_by_slack]
         if {![llength $ends]} break
         # A swap rebuilds the timing graph around the cell, which leaves the
         # path ends stale, so their endpoints and cells are read first
         set work {}
         foreach path_end $ends {
-            lappend work [list [get_property $path_end endpoint] [path_cells $path_end]]
+            set end_margin $margin
+            if {[[get_property $path_end startpoint] is_top_level_port]} { set end_margin $port_margin }
+            lappend work [list [get_property $path_end endpoint] [path_cells $path_end] $end_margin]
         }
         set moved 0
         set stuck 0
         foreach item $work {
-            lassign $item end_pin cells
-            if {[get_property $end_pin slack_$side] >= $margin} continue
+            lassign $item end_pin cells end_margin
+            if {[get_property $end_pin slack_$side] >= $end_margin} continue
             set mended 0
             foreach cell $cells {
                 if {[on_clock_network $cell]} continue
@@ -139,7 +141,7 @@ proc swap_paths {side margin guard from to} {
                 }
                 incr swaps
                 incr moved
-                if {[get_property $end_pin slack_$side] >= $margin} {
+                if {[get_property $end_pin slack_$side] >= $end_margin} {
                     set mended 1
                     break
                 }
@@ -152,21 +154,24 @@ proc swap_paths {side margin guard from to} {
                           [get_property $end_pin slack_$side] [join $masters " "]]
             }
         }
-        puts "eco: $side round $round, [llength $work] ends under $margin ps, $moved swaps, $stuck ends not mended"
+        puts "eco: $side round $round, [llength $work] ends under their margin, $moved swaps, $stuck ends not mended"
         if {!$moved} break
     }
     return $swaps
 }
 
-set hold_margin  5.0
-set setup_margin 0.0
+# Sign-off times one corner a session, and its port delays then refer to a
+# register chosen at that corner. With both corners loaded here they refer
+# to one chosen at SS, and on run t1 sign-off read lane-input hold at FF
+# 9 ps worse than this pass did. Paths from an input port get that much more.
+set hold_margin       5.0
+set port_hold_margin 15.0
+set setup_margin      0.0
 set swaps 0
 if {$mode eq "func" && 1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
-    incr swaps [swap_paths max $setup_margin 10.0 L SL]
+    incr swaps [swap_paths max $setup_margin $setup_margin 10.0 L SL]
 }
-if {1e12 * [sta::worst_slack_cmd min] < $hold_margin} {
-    incr swaps [swap_paths min $hold_margin 40.0 L R]
-}
+incr swaps [swap_paths min $hold_margin $port_hold_margin 40.0 L R]
 puts "eco: $mode mode, $swaps cells swapped"
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left (a metal-free ECO does not mend them)"
 
