@@ -20,6 +20,15 @@ if {[file extension $layout] eq ".def"} {
 }
 set block [ord::get_db_block]
 
+# A database from the ECO stage holds RVT cells, whose timing views the kit
+# copy for the ECO provides
+foreach lib [[ord::get_db] getLibs] {
+    if {[string match *_R_* [$lib getName]]} {
+        source flow/eco_kit.tcl
+        break
+    }
+}
+
 # ============================================================================
 # Routing and parasitics
 # ============================================================================
