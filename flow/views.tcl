@@ -26,6 +26,12 @@ write_verilog -remove_cells [concat $fill_cells $tap_cells] $out_dir/$design.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out_dir/${design}_power.v
 
 # ============================================================================
+# Layout picture
+# ============================================================================
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $out_dir/$design.png
+
+# ============================================================================
 # Abstract
 # ============================================================================
 write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
