@@ -59,11 +59,11 @@ report_scenes "eco: $mode mode before the swaps"
 # QN straight into the next SI, where the launching flop is the only cell.
 # Clock-network cells, latches and clock gates are never swapped. Cells are
 # the timer's instances throughout.
-proc twin {cell from to} {
+proc twin {cell flavours to} {
     set master [get_property $cell ref_name]
-    if {![string match *_ASAP7_75t_$from $master]} { return "" }
+    if {![regexp "^(.*)_ASAP7_75t_([join $flavours |])\$" $master -> base]} { return "" }
     if {[regexp {^(DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $master]} { return "" }
-    set name [regsub "_ASAP7_75t_$from\$" $master "_ASAP7_75t_$to"]
+    set name ${base}_ASAP7_75t_$to
     set cells [get_lib_cells -quiet */$name]
     if {![llength $cells]} { return "" }
     return [lindex $cells 0]
@@ -106,6 +106,7 @@ proc cell_slack {cell side} {
 # ============================================================================
 # side min: hold misses, swapped to RVT while each cell keeps the setup guard.
 # side max: setup misses, swapped to SLVT while each cell keeps the hold guard.
+# The flavours to swap from are a list.
 # Rounds repeat until no end is left under the margin or nothing can move.
 proc swap_paths {side margin port_margin guard from to} {
     set other [expr {$side eq "min" ? "max" : "min"}]
@@ -171,7 +172,9 @@ set swaps 0
 if {$mode eq "func" && 1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
     incr swaps [swap_paths max $setup_margin $setup_margin 10.0 L SL]
 }
-incr swaps [swap_paths min $hold_margin $port_hold_margin 40.0 L R]
+# Hold repair at global route leaves SLVT input buffers on some port paths,
+# so those swap to RVT as well
+incr swaps [swap_paths min $hold_margin $port_hold_margin 40.0 {L SL} R]
 puts "eco: $mode mode, $swaps cells swapped"
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left (a metal-free ECO does not mend them)"
 
