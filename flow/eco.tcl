@@ -7,10 +7,10 @@
 # stays clean and its extraction stays valid. A detailed route of the whole
 # block after a buffer ECO took as long as the first route and was not used.
 #
-# The functional pass reads the final database and extracts it. The shift
-# pass follows on the functional pass's database and extraction for hold
-# alone, because only the shift mode times the register-port crossings in
-# phase, and one session holds one mode.
+# The functional pass reads the final database and its extraction. The shift
+# pass follows on the functional pass's database for hold alone, because
+# only the shift mode times the register-port crossings in phase, and one
+# session holds one mode.
 
 source flow/load.tcl
 source flow/eco_kit.tcl
@@ -40,15 +40,11 @@ set_estimates
 # ============================================================================
 # Parasitics
 # ============================================================================
-# Extraction leaves the timer on its estimates, so the parasitics go through
-# a SPEF file. The kit's rules have one corner, so both scenes read it.
-set spef $out_dir/$design.spef
-if {$mode eq "func"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_dir/rcx/rcx_patterns.rules
-    write_spef $spef
-}
-foreach corner {SS FF} { read_spef -corner $corner $spef }
+# The final stage's extraction serves both passes, since a swap moves no
+# wire. Extracting here would drop the router's patches from the database
+# that this stage writes. The kit's rules have one corner, so both scenes
+# read the same file.
+foreach corner {SS FF} { read_spef -corner $corner build/final/$design.spef }
 report_scenes "eco: $mode mode before the swaps"
 
 # ============================================================================
@@ -175,8 +171,46 @@ if {$mode eq "func" && 1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
 # Hold repair at global route leaves SLVT input buffers on some port paths,
 # so those swap to RVT as well
 incr swaps [swap_paths min $hold_margin $port_hold_margin 40.0 {L SL} R]
+# ============================================================================
+# Slews
+# ============================================================================
+# A pin over the slew limit gets its driver swapped to SLVT, whose output
+# edge is faster for the same load. Long nets of the placement's repair
+# buffers came out up to 0.387 ns at SS against 0.32 ns on run t3.
+# The limit is the kit's default max_transition, which sign-off applies too
+proc swap_slew_drivers {limit guard} {
+    set swaps 0
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slew_max] <= $limit} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [get_cells -of_objects $driver]
+        }
+    }
+    foreach cell [lsort -unique $drivers] {
+        if {[on_clock_network $cell]} continue
+        set target [twin $cell {L} SL]
+        if {$target eq ""} continue
+        if {[cell_slack $cell min] < $guard} continue
+        set old [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
+        replace_cell $cell $target
+        if {[cell_slack $cell min] < 0.0} {
+            replace_cell $cell $old
+            continue
+        }
+        incr swaps
+    }
+    return $swaps
+}
+
+if {$mode eq "func" && [sta::max_slew_violation_count]} {
+    set slew_swaps [swap_slew_drivers 320.0 10.0]
+    puts "eco: $slew_swaps slew drivers swapped"
+    incr swaps $slew_swaps
+}
 puts "eco: $mode mode, $swaps cells swapped"
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left (a metal-free ECO does not mend them)"
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left"
 
 # ============================================================================
 # Results

@@ -30,4 +30,14 @@ global_connect
 # ============================================================================
 write_db  $out_dir/$design.odb
 write_def $out_dir/$design.def
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+# Extraction drops the router's patches from the database in memory, so it
+# follows the writes. The ECO stage times the swaps on this extraction,
+# which they do not change.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx/rcx_patterns.rules
+write_spef $out_dir/$design.spef
 puts "final: [expr {[clock seconds] - $start}] s"
