@@ -28,4 +28,9 @@ gives the tool's lines, the diagnosis and the fix that followed.
    t2    fc368c6   cts       0.0       0.0       0.0     -          -     19293    t2_clock_leaf_stitching.rst
    t2    fc368c6   groute    0.0       0.0       0.0     0          -     19355    t2_clock_leaf_stitching.rst
    s1    fc368c6   groute    -         -         -       -          -     19355    s1_partial_signoff_t2.rst
+   t3    21e3cbd   cts       0.0       0.0       0.0     -          -     19254    t3_frozen_rtl_route.rst
+   t3    21e3cbd   groute    0.0       0.0       0.0     0          -     19444    t3_frozen_rtl_route.rst
+   t3    21e3cbd   droute    -         -         -       -          0     -        t3_frozen_rtl_route.rst
+   t3    21e3cbd   eco       0.0       0.0       -11.5   -          0     -        t3_frozen_rtl_route.rst
+   s3    21e3cbd   eco       +0.09     -         -11.3   -          0     -        s3_t3_signoff.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -11,11 +11,41 @@ ASAP7 on the new SRAM release at 900 MHz (SS, 0.63 V, 100 C): each bank is
 rebanked on four fakeram_256x64 macros, with one fakeram7_64x28 owner map
 per bank, 20 macros in all.
 
-<img src="runs/img/p4_placed.png" width="240" alt="Placed dawn_grf, run p3">
+<img src="runs/img/t3_routed.png" width="320" alt="Routed dawn_grf, run t3">
 
-*Placed layout, run p4 (commit 987451c): the 4 x 4 SRAM grid at the west,
-the owner maps in the control spine, the collectors and lane pins at the
-east.*
+*Routed and mended layout, run t3 (commit 21e3cbd): the 4 x 4 SRAM grid at
+the west, the owner maps in the control spine, the collectors and lane
+pins at the east.*
+
+## Status
+
+The frozen RTL has been taken to GDS (run t3) and the whole sign-off has
+run on it in both modes at SS, TT and FF (run s3, commit 21e3cbd, build of
+that commit). Every check passes except two, which stand in
+signoff/pending, so the verdict with that list is SIGNOFF OPEN, not
+signed off:
+
+* slack: hold misses of 9.5 to 14.2 ps on 4 to 6 endpoints (wb_slot into
+  u_op_front.wb_entry_slot), in both modes. Setup is met by 0.09 ps.
+* electrical: 6 pins over the 0.32 ns slew limit at SS, at most 0.337 ns.
+
+Both need buffers, and so a new detailed route, which the metal-free ECO
+stage does not make. The project's own checks all passed on the same
+database and views.
+
+Known weaknesses, each written down where it was found:
+
+* Two control mutants survive (grf_wb.sv:232, write order only, and
+  grf_bank_arb.sv:182, the bank clock enable in reset, power only).
+* Lines 174 and 175 of grf_alloc.sv are not covered.
+* The cycle model still gives first priority to every eligible write-back
+  while the write buffer is full. The RTL and the Murphi model give it to
+  the oldest entry alone (doc/models.rst).
+* The sign-off DRC deck ran on 82 of the die's 408 windows, drawn at
+  random (run s3).
+* Run t3's shift-mode hold pass used a 15 ps margin and added 2,131
+  buffers, mostly on scan links, and its input hold margin at global route
+  did not cover the wb_slot paths (runs/t3_frozen_rtl_route.rst).
 
 ## Targets and results
 
@@ -25,25 +55,27 @@ runs/index.rst.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | bench latency, 8f135de |
-| Peak throughput | 1.0 op/cycle | 1.000 | bench latency, 8f135de |
-| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | bench workload, 8f135de |
-| Coverage | 90% of lines and branches | 99.66% and 99.49% | signoff --only coverage, 8f135de |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30, 18/20 | signoff --only mutants, 8f135de |
-| Placed instances | about 48,000 | 49,169 placed; 56,841 cells after global route (5,395 + 807 hold buffers) | p4, 987451c; t2, fc368c6 |
-| Starting utilization | 46% | 46.0% (48% placed, 50% after the tree) | p4, t2 |
-| Outline | east edge 1.4 x north | core 165.834 x 232.200 um (1.40) | p4, 987451c |
-| Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +17.96 ps | p4, 987451c |
-| Setup and hold at SS and FF after global route, func | no negative slack | 0.0 ps after repair, no overflow | t2, fc368c6 |
-| Setup and hold, extracted, func and shift | no negative slack | setup +8.4 ps; hold -3.6 (func SS), -5.3 (func FF), -33.3 ps (shift SS) | s2 on t1, d6f3234 |
-| Detailed route, DRC, LVS | no violation | 0 router violations; drc and lvs pass | s2 on t1, d6f3234 |
-| Power on the workload | reported | 87.4 mW (74.7 mW macros) | s2 on t1, d6f3234 |
-| SLVT share | at most 25% | 0.1% after global route | t2, fc368c6 |
-| Scan | eight chains, balanced within 5% | 8 chains of 983/984 | t2, fc368c6 |
-| Clock skew at SS | reported | clk 350 to 476 ps insertion, 126 ps skew | t1, d6f3234 |
-| Static IR drop | 2% of VDD per rail | 0.78% (5.5 mV) | s2 on t1, d6f3234 |
-| Withdrawn fakeram7_256x256 | in no view | absent from kit copy, netlist and databases to global route; final views not built | s1 |
-| Four-state reset check | no unknown control output | 6,600 checks pass | s1 |
+| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | s3, 21e3cbd |
+| Peak throughput | 1.0 op/cycle | 1.000 | s3, 21e3cbd |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | s3, 21e3cbd |
+| Coverage | 90% of lines and branches | 99.66% and 99.49% | s3, 21e3cbd |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30, 18/20 | s3, 21e3cbd |
+| Placed instances | about 48,000 | 49,091 placed; 58,509 cells and 20 macros signed (1.22) | t3, s3, 21e3cbd |
+| Starting utilization | 46% | 46.0% (50.5% in the signed database) | s3, 21e3cbd |
+| Outline | east edge 1.4 x north | core 165.78 x 232.20 um (1.401) | s3, 21e3cbd |
+| Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +56.66 ps | t3, 21e3cbd |
+| Setup and hold at SS and FF after global route, func | no negative slack | 0.0 ps after repair, no overflow | t3, 21e3cbd |
+| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +0.09 ps; hold -11.3 (SS), -9.5 (TT), -14.2 ps (FF), open | s3, 21e3cbd |
+| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc and lvs pass | t3, s3, 21e3cbd |
+| Slew and capacitance | 0.32 ns, Liberty limits | 6 pins over 0.32 ns at SS (0.337 ns), open | s3, 21e3cbd |
+| Clock-pin slew | at most 60 ps at TT | 38.7 ps | s3, 21e3cbd |
+| Power on the workload | reported | 87.58 mW at TT | s3, 21e3cbd |
+| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% | s3, 21e3cbd |
+| SLVT share | at most 25% | 0.1% (62 cells; 186 RVT from the ECO) | s3 own checks, 21e3cbd |
+| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | s3 own checks, 21e3cbd |
+| Clock skew and insertion at SS | reported | clk 397.6 to 490.8 ps (93.2 ps), rp_clk 429.4 to 432.3 ps | s3 own checks, 21e3cbd |
+| Withdrawn fakeram7_256x256 | in no view | absent from all 106 views and databases | s3 own checks, 21e3cbd |
+| Four-state reset check | no unknown control output | 6,600 checks pass | s3 own checks, 21e3cbd |
 
 ## RTL freeze
 
@@ -69,17 +101,28 @@ commit bb8d67c it passed all three steps in 15 min 7 s. Other targets:
 | Target | Does |
 |---|---|
 | make place | kit set-up, synthesis, floorplan, power grid, placement with scan |
-| make cts groute droute final | clock tree, routing, fill and GDS |
-| make views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
-| make eco | scripted ECO on the routed database |
-| make signoff | the whole sign-off run and the project's own checks |
+| make cts groute droute final | clock tree (and a shift-mode hold pass), routing, fill, extraction and GDS |
+| make eco | metal-free ECO on the routed database (threshold-voltage swaps), the signed database and its GDS |
+| make views | from the ECO database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, layout picture |
+| make checks | the project's own checks on the signed database and views |
+| make signoff | the whole sign-off run and then make checks |
 | make model | the cycle model and the two Murphi models (needs rumur) |
+
+From a clean checkout `make signoff` remakes every stage. On this
+machine with eight threads, detailed routing took 7,941 s and 25.7 GB
+(run t3), the other stages together about 45 minutes, and the whole
+sign-off run 16 minutes at -j 10 (run s3).
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
 Icarus Verilog, KLayout and, for make model, the Debian package rumur.
 The ASAP7 platform is read from $FLOW_HOME/platforms/asap7 and copied at
-run time to build/kit without the withdrawn shape.
+run time to build/kit without the withdrawn shape. The RVT views that the
+ECO may use are copied apart to build/kit_eco.
+
+Sign-off reads build/eco/dawn_grf.odb and its GDS. Its open items stand
+in signoff/pending, and runs/signoff.csv holds the figures of run s3 that
+its record check compares against.
 
 ## Contents
 
@@ -95,4 +138,3 @@ run time to build/kit without the withdrawn shape.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, memory map, design review, models |
 | runs/ | the run table and the record of each run |
-| eco/ | RTL or test patches of an ECO, when one is made |
