@@ -172,6 +172,97 @@ if {$mode eq "func" && 1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
 # so those swap to RVT as well
 incr swaps [swap_paths min $hold_margin $port_hold_margin 40.0 {L SL} R]
 # ============================================================================
+# Capture clocks
+# ============================================================================
+# A hold miss with no data cell left to swap is mended from the clock side:
+# the buffers and the gate that clock the capturing register swap to SLVT,
+# which brings its edge earlier, and then the register itself swaps to SLVT
+# or RVT, whose hold times differ. Every register below a clock cell moves
+# with it, so a swap stands only if the worst setup slack stays at its
+# floor and hold gets no more failing ends and less total miss.
+
+# Cells up the clock network from a register's clock pin, nearest first
+proc clock_cells {clock_pin depth} {
+    set cells {}
+    set net [get_nets -quiet -of_objects $clock_pin]
+    for {set level 0} {$level < $depth && [llength $net]} {incr level} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            set input CLK
+        } elseif {[string match BUF* $master]} {
+            set input A
+        } else {
+            break
+        }
+        lappend cells $cell
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "name == $input"]]
+    }
+    return $cells
+}
+
+proc hold_state {} {
+    set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0]
+    return [list [llength $ends] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+}
+
+proc swap_capture_clocks {depth margin} {
+    set swaps 0
+    set setup_floor [expr {min(0.0, 1e12 * [sta::worst_slack_cmd max])}]
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack]
+    set work {}
+    foreach path_end $ends {
+        set end_pin [get_property $path_end endpoint]
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $end_pin] -filter "name == CLK"]
+        lappend work [list $end_pin [clock_cells $clock_pin $depth]]
+    }
+    # The capturing register itself is tried last, in both other flavours,
+    # since its hold time differs between them
+    foreach item $work {
+        lassign $item end_pin cells
+        set register [get_cells -of_objects $end_pin]
+        set trials {}
+        foreach cell $cells { lappend trials [list $cell SL] }
+        lappend trials [list $register SL] [list $register R]
+        foreach trial $trials {
+            lassign $trial cell flavour
+            if {[get_property $end_pin slack_min] >= $margin} break
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+            set target [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$flavour] 0]
+            if {$target eq ""} continue
+            lassign [hold_state] count before
+            set end_before [get_property $end_pin slack_min]
+            replace_cell $cell $target
+            lassign [hold_state] new_count after
+            set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+            if {$setup < $setup_floor || $new_count > $count || $after < $before
+                || [get_property $end_pin slack_min] <= $end_before} {
+                replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            incr swaps
+            puts [format "eco:   %s to %s for %s: %d ends, %.1f ps of hold miss" \
+                      [get_full_name $cell] $flavour [get_full_name $end_pin] $new_count $after]
+        }
+    }
+    return $swaps
+}
+
+# Each pass tries every cell once, nearest the register first, up through
+# the branch delay buffers that the clock tree stage put ahead of the gates
+set clock_margin 2.0
+for {set pass 1} {$pass <= 4 && 1e12 * [sta::worst_slack_cmd min] < $clock_margin} {incr pass} {
+    set clock_swaps [swap_capture_clocks 8 $clock_margin]
+    puts "eco: pass $pass, $clock_swaps capture clock cells swapped"
+    incr swaps $clock_swaps
+    if {!$clock_swaps} break
+}
+
+# ============================================================================
 # Slews
 # ============================================================================
 # A pin over the slew limit gets its driver swapped to SLVT, whose output
