@@ -253,10 +253,10 @@ proc swap_capture_clocks {depth margin} {
 }
 
 # Each pass tries every cell once, nearest the register first, up through
-# the branch delay buffers that the clock tree stage put ahead of the gates
+# the branch delay buffers and into the trunk, twelve cells at most
 set clock_margin 2.0
 for {set pass 1} {$pass <= 4 && 1e12 * [sta::worst_slack_cmd min] < $clock_margin} {incr pass} {
-    set clock_swaps [swap_capture_clocks 8 $clock_margin]
+    set clock_swaps [swap_capture_clocks 12 $clock_margin]
     puts "eco: pass $pass, $clock_swaps capture clock cells swapped"
     incr swaps $clock_swaps
     if {!$clock_swaps} break
