@@ -86,3 +86,8 @@ The floorplan check passed its nine targets on the same database (core
 east pins lane-major, eight chains of 983 and 984 flops). The clock
 report gives clk 397.6 to 490.8 ps of insertion at SS (93.2 ps of skew
 over 7,815 registers) and rp_clk 429.4 to 432.3 ps.
+
+A second whole run on the same database with the shortened open list
+gave SIGNOFF OPEN (27 passed, slack and electrical open, record passed
+against runs/signoff.csv). The ECO was extended afterwards to mend the
+hold misses from the clock side, see run s4.

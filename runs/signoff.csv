@@ -7,10 +7,10 @@ dawn_grf,core_area_um2,38494.1
 dawn_grf,die_area_um2,39358.4
 dawn_grf,excepted_endpoints,124
 dawn_grf,exceptions,11
-dawn_grf,hold_slack_ns,-0.014231
+dawn_grf,hold_slack_ns,0.001866
 dawn_grf,max_delays_ns,11.111
 dawn_grf,period_ns,1.111
-dawn_grf,power_mw,87.581
+dawn_grf,power_mw,87.599
 dawn_grf,setup_slack_ns,9.4e-05
 dawn_grf,synth_cells,43432
 dawn_grf,timed_endpoints,44139

@@ -31,8 +31,9 @@ of the same footprint (SLVT on setup paths, RVT on hold paths, SLVT on the
 driver of a slow edge), so no wire moves and no new route is needed.
 
 The run was made in one build folder from commit 9674c56 onwards, stage
-by stage as the scripts landed. Its database and views are those of commit
-21e3cbd, whose scripts remake every stage unchanged. Eight threads.
+by stage as the scripts landed, eight threads. Routing and fill are those
+of commit 21e3cbd. The signed database and its views are those of commit
+a326625, whose scripts remake every stage unchanged.
 
 3. Result
 =========
@@ -48,7 +49,8 @@ by stage as the scripts landed. Its database and views are those of commit
    groute       0.0 ps       0.0 ps       534 s        no overflow, 693,988 um
    droute       -            -            7,941 s      0 violations, 25.7 GB
    final        -            -            5 s          91,239 fill and decap cells
-   eco          0.0 ps       -11.5 ps     180 s        222 swaps, see below
+   eco          0.0 ps       -11.5 ps     180 s        222 swaps (commit 21e3cbd)
+   eco          0.0 ps       0.0 ps       310 s        490 swaps (commit a326625)
    ============ ============ ============ ============ ============================
 
 At FF after global route the repair left -3.0 ps on one entry_data input,
@@ -69,13 +71,30 @@ The ECO's lines on the extracted database::
      FF           0.0 ps         0.0 ps     -14.7 ps       -54.5 ps
    eco: shift mode, 44 cells swapped
 
-The remaining hold misses run from the input port wb_slot through one
+The remaining hold misses ran from the input port wb_slot through one
 buffer into u_op_front.wb_entry_slot, whose clock comes 40 ps after the
 register that the port delays refer to (it sits behind the clock gate of
-write-back entry 3). The one buffer on each path is RVT already and setup
-has 537 ps to spare there, so only a buffer mends them, which needs a new
-route. The signed database holds 58,529 cells without fill (1.22 times the
-planned 48,000), 186 of them RVT and 62 SLVT.
+write-back entry 3). The one buffer on each path was RVT already, and
+sign-off read them at -9.5 to -14.2 ps (run s3).
+
+The ECO was then extended to the capture side (commits d08eecd and
+a326625): the buffers and gate that clock the capturing register, up to
+twelve cells up the branch, swap to SLVT, and then the register itself to
+SLVT or RVT. A swap stands only if setup keeps its floor, no further hold
+end fails and the total hold miss falls. The lines of that ECO::
+
+   eco: pass 1, 17 capture clock cells swapped
+   eco: pass 2, 1 capture clock cells swapped
+   eco: func mode, 194 cells swapped
+   eco: func mode after the swaps
+     SS           0.0 ps         0.0 ps       0.0 ps         0.0 ps
+     FF           0.0 ps         0.0 ps       0.0 ps         0.0 ps
+   eco: shift mode, 296 cells swapped
+
+The earlier capture edges moved some scan links into hold misses in mode
+shift, which the shift pass mended by RVT swaps. The signed database
+holds 58,529 cells without fill (1.22 times the planned 48,000), 432 of
+them RVT and 86 SLVT.
 
 4. Weaknesses
 =============

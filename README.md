@@ -13,25 +13,25 @@ per bank, 20 macros in all.
 
 <img src="runs/img/t3_routed.png" width="320" alt="Routed dawn_grf, run t3">
 
-*Routed and mended layout, run t3 (commit 21e3cbd): the 4 x 4 SRAM grid at
-the west, the owner maps in the control spine, the collectors and lane
+*Routed layout, run t3 (routing of commit 21e3cbd): the 4 x 4 SRAM grid
+at the west, the owner maps in the control spine, the collectors and lane
 pins at the east.*
 
 ## Status
 
-The frozen RTL has been taken to GDS (run t3) and the whole sign-off has
-run on it in both modes at SS, TT and FF (run s3, commit 21e3cbd, build of
-that commit). Every check passes except two, which stand in
-signoff/pending, so the verdict with that list is SIGNOFF OPEN, not
-signed off:
+The frozen RTL has been taken to GDS (run t3), mended by the metal-free
+ECO, and the whole sign-off has run on it in both modes at SS, TT and FF
+(run s4, commit a326625, build of that commit). Its verdict is SIGNOFF
+OPEN, not signed off: every check passes except one, which stands in
+signoff/pending.
 
-* slack: hold misses of 9.5 to 14.2 ps on 4 to 6 endpoints (wb_slot into
-  u_op_front.wb_entry_slot), in both modes. Setup is met by 0.09 ps.
-* electrical: 6 pins over the 0.32 ns slew limit at SS, at most 0.337 ns.
+* electrical: 6 pins over the 0.32 ns slew limit at SS, at most 0.337 ns,
+  on long nets of placement repair buffers. A buffer, and so a new
+  detailed route, is needed. The metal-free ECO cannot change a driver's
+  size.
 
-Both need buffers, and so a new detailed route, which the metal-free ECO
-stage does not make. The project's own checks all passed on the same
-database and views.
+Setup is met by 0.09 ps at SS and hold by 1.9 ps at FF. The project's own
+checks all passed on the same database and views.
 
 Known weaknesses, each written down where it was found:
 
@@ -42,10 +42,16 @@ Known weaknesses, each written down where it was found:
   while the write buffer is full. The RTL and the Murphi model give it to
   the oldest entry alone (doc/models.rst).
 * The sign-off DRC deck ran on 82 of the die's 408 windows, drawn at
-  random (run s3).
-* Run t3's shift-mode hold pass used a 15 ps margin and added 2,131
-  buffers, mostly on scan links, and its input hold margin at global route
-  did not cover the wb_slot paths (runs/t3_frozen_rtl_route.rst).
+  random (runs s3 and s4).
+* Run t3's shift-mode hold pass after the tree used a 15 ps margin and
+  added 2,131 buffers, mostly on scan links, and its input hold margin at
+  global route did not cover the wb_slot paths, which the ECO then had to
+  mend from the clock side (runs/t3_frozen_rtl_route.rst). Neither script
+  has been changed since, so that the committed flow remakes the signed
+  database.
+* The capture-side swaps brought the write-back slot registers' clocks
+  49.0 ps ahead of the mean at SS, against the port skew limit of 55.6 ps,
+  and left 1.9 ps of hold at FF (run s4).
 
 ## Targets and results
 
@@ -55,27 +61,27 @@ runs/index.rst.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | s3, 21e3cbd |
-| Peak throughput | 1.0 op/cycle | 1.000 | s3, 21e3cbd |
-| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | s3, 21e3cbd |
-| Coverage | 90% of lines and branches | 99.66% and 99.49% | s3, 21e3cbd |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30, 18/20 | s3, 21e3cbd |
-| Placed instances | about 48,000 | 49,091 placed; 58,509 cells and 20 macros signed (1.22) | t3, s3, 21e3cbd |
-| Starting utilization | 46% | 46.0% (50.5% in the signed database) | s3, 21e3cbd |
-| Outline | east edge 1.4 x north | core 165.78 x 232.20 um (1.401) | s3, 21e3cbd |
+| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | s4, a326625 |
+| Peak throughput | 1.0 op/cycle | 1.000 | s4, a326625 |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | s4, a326625 |
+| Coverage | 90% of lines and branches | 99.66% and 99.49% | s4, a326625 |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30, 18/20 | s4, a326625 |
+| Placed instances | about 48,000 | 49,091 placed; 58,509 cells and 20 macros signed (1.22) | t3, s4, a326625 |
+| Starting utilization | 46% | 46.0% (50.5% in the signed database) | s4, a326625 |
+| Outline | east edge 1.4 x north | core 165.78 x 232.20 um (1.401) | s4, a326625 |
 | Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +56.66 ps | t3, 21e3cbd |
 | Setup and hold at SS and FF after global route, func | no negative slack | 0.0 ps after repair, no overflow | t3, 21e3cbd |
-| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +0.09 ps; hold -11.3 (SS), -9.5 (TT), -14.2 ps (FF), open | s3, 21e3cbd |
-| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc and lvs pass | t3, s3, 21e3cbd |
-| Slew and capacitance | 0.32 ns, Liberty limits | 6 pins over 0.32 ns at SS (0.337 ns), open | s3, 21e3cbd |
-| Clock-pin slew | at most 60 ps at TT | 38.7 ps | s3, 21e3cbd |
-| Power on the workload | reported | 87.58 mW at TT | s3, 21e3cbd |
-| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% | s3, 21e3cbd |
-| SLVT share | at most 25% | 0.1% (62 cells; 186 RVT from the ECO) | s3 own checks, 21e3cbd |
-| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | s3 own checks, 21e3cbd |
-| Clock skew and insertion at SS | reported | clk 397.6 to 490.8 ps (93.2 ps), rp_clk 429.4 to 432.3 ps | s3 own checks, 21e3cbd |
-| Withdrawn fakeram7_256x256 | in no view | absent from all 106 views and databases | s3 own checks, 21e3cbd |
-| Four-state reset check | no unknown control output | 6,600 checks pass | s3 own checks, 21e3cbd |
+| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +0.09 ps (SS); hold +5.4 (SS), +4.1 (TT), +1.9 ps (FF) | s4, a326625 |
+| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | t3, s4, a326625 |
+| Slew and capacitance | 0.32 ns, Liberty limits | 6 pins over 0.32 ns at SS (0.337 ns), open | s4, a326625 |
+| Clock-pin slew | at most 60 ps at TT | 38.7 ps; port skew 49.0 ps (limit 55.6) | s4, a326625 |
+| Power on the workload | reported | 87.60 mW at TT | s4, a326625 |
+| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% | s4, a326625 |
+| SLVT share | at most 25% | 0.2% (86 cells; 432 RVT from the ECO) | s4 own checks, a326625 |
+| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | s4 own checks, a326625 |
+| Clock skew and insertion at SS | reported | clk 358.5 to 461.6 ps (103.1 ps), rp_clk 429.4 to 432.3 ps | s4 own checks, a326625 |
+| Withdrawn fakeram7_256x256 | in no view | absent from all 106 views and databases | s4 own checks, a326625 |
+| Four-state reset check | no unknown control output | 6,600 checks pass | s4 own checks, a326625 |
 
 ## RTL freeze
 
@@ -111,7 +117,7 @@ commit bb8d67c it passed all three steps in 15 min 7 s. Other targets:
 From a clean checkout `make signoff` remakes every stage. On this
 machine with eight threads, detailed routing took 7,941 s and 25.7 GB
 (run t3), the other stages together about 45 minutes, and the whole
-sign-off run 16 minutes at -j 10 (run s3).
+sign-off run 16 to 19 minutes at -j 10 (runs s3 and s4).
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
@@ -121,7 +127,7 @@ run time to build/kit without the withdrawn shape. The RVT views that the
 ECO may use are copied apart to build/kit_eco.
 
 Sign-off reads build/eco/dawn_grf.odb and its GDS. Its open items stand
-in signoff/pending, and runs/signoff.csv holds the figures of run s3 that
+in signoff/pending, and runs/signoff.csv holds the figures of run s4 that
 its record check compares against.
 
 ## Contents
