@@ -11,6 +11,14 @@ odb   = "build/eco/dawn_grf.odb"
 gds   = "build/eco/dawn_grf.gds"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Power is judged on the workload run in mode func at TT, the defaults. The
+# drop is fed at the block's own supply pins on M9 (10 for VDD, 11 for VSS),
+# also the default, because the bumps of the top are not known to the block;
+# the top adds its own drop to it. The macro powers are the specification's.
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

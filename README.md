@@ -31,7 +31,14 @@ signoff/pending.
   size.
 
 Setup is met by 0.09 ps at SS and hold by 1.9 ps at FF. The project's own
-checks all passed on the same database and views.
+checks all passed on the same database and views. Power (87.60 mW) is the
+workload's at TT in mode func, and the IR drop is fed at the block's own
+M9 supply pins, as written in signoff/dawn_grf.toml.
+
+The build was made stage by stage in one folder while the scripts
+landed, and the content checksums of every stage's sources in it equal
+those of commit a326625. One `make signoff` from an empty build folder,
+about three and a half hours, has not been run.
 
 Known weaknesses, each written down where it was found:
 
