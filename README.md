@@ -109,7 +109,8 @@ The test command, also run by CI (.ci/run), is:
 It runs `signoff run signoff/dawn_grf.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with the floorplan check, and
 `signoff run --early` on the placed database. From a clean clone of
-commit bb8d67c it passed all three steps in 15 min 7 s. Other targets:
+commit 3b99007, with an empty HOME, it passed all three steps in
+13 min 42 s. Other targets:
 
 | Target | Does |
 |---|---|
