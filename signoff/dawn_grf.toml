@@ -89,3 +89,18 @@ reason = "lockup latch ahead of the register-port flops at the tail of scan chai
 what   = "unread_input"
 names  = ["rp_wdata"]
 reason = "no register has a writable bit above bit 9, so rp_wdata[31:10] are ignored as the interface states"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"

@@ -35,6 +35,11 @@ checks all passed on the same database and views. Power (87.60 mW) is the
 workload's at TT in mode func, and the IR drop is fed at the block's own
 M9 supply pins, as written in signoff/dawn_grf.toml.
 
+The LEF abstract, the Liberty of each corner and the SDC of each mode
+of that build are committed under views/, and sign-off's rebuilt check
+compares them with the ones just built (it passed alone on this build,
+`signoff run --only rebuilt`, after run s4).
+
 The build was made stage by stage in one folder while the scripts
 landed, and the content checksums of every stage's sources in it equal
 those of commit a326625. One `make signoff` from an empty build folder,
@@ -152,3 +157,4 @@ its record check compares against.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, memory map, design review, models |
 | runs/ | the run table and the record of each run |
+| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode of run s4 |
