@@ -62,3 +62,12 @@ brought the write-back slot registers' clocks earlier::
    PASS no_withdrawn_shape: 106 views hold no fakeram7_256x256
    PASS scan_shift: 8 chains shift their pattern through
    PASS four_state: 6600 checks, no unknown control output
+
+After the views were committed under views/ with three [[rebuilt]]
+entries (commit 9513368), a whole run on the same build without
+--record ended::
+
+   SIGNOFF OPEN dawn_grf (not signed off): 29 passed; open: electrical;
+   not applicable: frozen, antenna, levels, faults
+
+rebuilt passed 6 of 6 and record 18 of 18 against runs/signoff.csv.

@@ -37,8 +37,9 @@ M9 supply pins, as written in signoff/dawn_grf.toml.
 
 The LEF abstract, the Liberty of each corner and the SDC of each mode
 of that build are committed under views/, and sign-off's rebuilt check
-compares them with the ones just built (it passed alone on this build,
-`signoff run --only rebuilt`, after run s4).
+compares them with the ones just built. A whole run on the same build
+at commit 9513368 then gave SIGNOFF OPEN with 29 checks passed, rebuilt
+and record (against runs/signoff.csv) among them, and electrical open.
 
 The build was made stage by stage in one folder while the scripts
 landed, and the content checksums of every stage's sources in it equal
