@@ -116,9 +116,9 @@ checks: $(ECO_GDS) views
 	bash checks/scan_shift.sh $(BUILD)/views/$(DESIGN).v
 	bash checks/four_state.sh
 
+# The own checks run whatever the verdict, and the rule fails if either does
 signoff: $(ECO_GDS) views
-	$(SIGNOFF)
-	$(MAKE) checks
+	$(SIGNOFF); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps
