@@ -22,7 +22,7 @@ else
         required+=(build/views/${design}_$corner.lib build/views/${design}_$corner.spef)
     done
     mapfile -t swept < <(find build/kit build/kit_eco build/synth build/floorplan build/place build/cts build/groute \
-                              build/droute build/final build/views build/eco -type f \
+                              build/droute build/final build/eco_buffer build/views build/eco -type f \
                               \( -name '*.v' -o -name '*.def' -o -name '*.lef' -o -name '*.lib' \
                                  -o -name '*.gds' -o -name '*.spef' -o -name '*.sdc' -o -name '*.odb' \) 2>/dev/null)
 fi

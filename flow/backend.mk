@@ -9,6 +9,7 @@ GROUTE := $(BUILD)/groute/$(DESIGN).odb
 DROUTE := $(BUILD)/droute/$(DESIGN).odb
 FINAL  := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+ECO_BUFFER := $(BUILD)/eco_buffer/$(DESIGN).odb
 ECO    := $(BUILD)/eco/$(DESIGN).odb
 ECO_GDS := $(BUILD)/eco/$(DESIGN).gds
 KIT_ECO := $(BUILD)/kit_eco/manifest.txt
@@ -28,13 +29,14 @@ SOURCES_groute := flow/groute.tcl flow/report.tcl flow/scenes.tcl $(SETTINGS) $(
 SOURCES_droute := flow/droute.tcl $(SETTINGS)
 SOURCES_final  := flow/final.tcl flow/stream.py $(SETTINGS)
 SOURCES_views  := flow/views.tcl flow/liberty_view.tcl flow/sdc_view.tcl flow/eco_kit.tcl $(SETTINGS) $(SDC)
+SOURCES_eco_buffer := flow/eco_buffer.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
 SOURCES_eco    := flow/eco.tcl flow/eco_kit.tcl flow/scenes.tcl flow/stream.py $(SETTINGS) $(SDC)
 SOURCES_kit_eco := flow/kit_eco.sh
 
 STREAM = klayout -b -r flow/stream.py -rd tech=$(BUILD)/kit/klayout/asap7.lyt \
          -rd design=$(DESIGN) -rd cell_gds="$(wildcard $(BUILD)/kit/gds/*.gds)"
 
-.PHONY: cts groute droute final eco views
+.PHONY: cts groute droute final eco_buffer eco views
 
 # ============================================================================
 # Clock tree and routing
@@ -77,8 +79,15 @@ $(FINAL_GDS): $(FINAL)
 $(KIT_ECO): $(STAMPS)/kit_eco.sum
 	flow/kit_eco.sh $(BUILD)/kit_eco
 
+# Nets over the slew limit first get a buffer and a detailed route of the
+# touched nets; the swaps then read that database and its new extraction.
+eco_buffer: $(ECO_BUFFER)
+$(ECO_BUFFER): $(FINAL) $(STAMPS)/eco_buffer.sum
+	mkdir -p $(BUILD)/eco_buffer
+	$(TIMED) $(OPENROAD) -log $(BUILD)/eco_buffer/eco_buffer.log flow/eco_buffer.tcl
+
 eco: $(ECO) $(ECO_GDS)
-$(ECO): $(FINAL) $(KIT_ECO) $(STAMPS)/eco.sum
+$(ECO): $(ECO_BUFFER) $(KIT_ECO) $(STAMPS)/eco.sum
 	mkdir -p $(BUILD)/eco
 	ECO_MODE=func $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_func.log flow/eco.tcl
 	ECO_MODE=shift $(TIMED) $(OPENROAD) -log $(BUILD)/eco/eco_shift.log flow/eco.tcl

@@ -4,8 +4,9 @@
 # The last setup and hold misses are mended by swapping cells for their twins
 # of another threshold voltage, which share footprint and pins: SLVT for a
 # setup path, RVT for a hold path. No wire moves, so the routed database
-# stays clean and its extraction stays valid. A detailed route of the whole
-# block after a buffer ECO took as long as the first route and was not used.
+# stays clean and its extraction stays valid. Nets that need a buffer get it
+# in the buffer ECO before this stage (eco_buffer.tcl), whose database and
+# extraction this stage reads.
 #
 # The functional pass reads the final database and its extraction. The shift
 # pass follows on the functional pass's database for hold alone, because
@@ -23,7 +24,7 @@ set start [clock seconds]
 set mode func
 if {[info exists ::env(ECO_MODE)]} { set mode $::env(ECO_MODE) }
 if {$mode eq "func"} {
-    set in_db  build/final/$design.odb
+    set in_db  build/eco_buffer/$design.odb
     set result ${design}_func
 } else {
     set in_db  $out_dir/${design}_func.odb
@@ -40,11 +41,11 @@ set_estimates
 # ============================================================================
 # Parasitics
 # ============================================================================
-# The final stage's extraction serves both passes, since a swap moves no
+# The buffer ECO's extraction serves both passes, since a swap moves no
 # wire. Extracting here would drop the router's patches from the database
 # that this stage writes. The kit's rules have one corner, so both scenes
 # read the same file.
-foreach corner {SS FF} { read_spef -corner $corner build/final/$design.spef }
+foreach corner {SS FF} { read_spef -corner $corner build/eco_buffer/$design.spef }
 report_scenes "eco: $mode mode before the swaps"
 
 # ============================================================================
