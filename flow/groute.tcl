@@ -25,6 +25,13 @@ foreach {ports outside} [list $::dispatch_inputs $::clk_outside $::operation_inp
                               $::lane_inputs $::clk_outside $::register_inputs $::rp_clk_outside] {
     set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $ports
 }
+# wb_slot feeds the write-back entries' slot registers behind their clock
+# gate, whose clock came 40 ps after the register that the port delays
+# refer to on run t3 (that register is chosen afresh in every session).
+# Sign-off then read their hold at -9.5 to -14.2 ps (run s3), which the ECO
+# had to mend from the clock side. Their setup slack is over 500 ps, so
+# those four ports get the gate's 40 ps on top.
+set_input_delay {*}$::clk_outside -min [expr {-$port_hold_margin - 40}] [get_ports {wb_slot[*]}]
 set_estimates
 set_dont_use $dont_use
 
@@ -60,9 +67,14 @@ report_scenes "groute: before repair"
 set hold_margin 10
 # Routed slews came out up to 18% over the global-route estimate on run t1
 # (a 130-load net reached 0.376 ns at SS against the 0.32 ns limit), so the
-# slew and capacitance limits are repaired with margins here.
+# slew and capacitance limits are repaired with margins here. On run t3 a
+# margin of 20% was not enough: an INVx1 driving 100 um of wire to four
+# placement buffers read 0.246 ns on this estimate and 0.387 ns on the
+# final extraction (wire capacitance 16.6 fF estimated, 26.9 fF extracted),
+# and after the ECO six pins stayed over the limit (run s4). With 40% the
+# repair aims at 0.192 ns, which covers that ratio of 1.57.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
 detailed_placement
