@@ -19,21 +19,23 @@ Verilator 5 and rumur (Debian package ``rumur``), installs nothing, stops
 with a message when either is missing, and exits non-zero when any check
 fails.
 
-The models are listed below with the figures of the run of
-``model/run.sh`` after the D7 change, on the 15-core project machine while
-other jobs shared it. rumur runs with eight threads, and the whole run took
-102 s.
+The models are listed below with the figures of the run
+``MODEL_BUILD_DIR=build/model-d7 bash model/run.sh``, made after the cycle
+model took up decision D7, on the 15-core project machine while
+place-and-route runs shared it. rumur ran with eight threads, and the whole
+run took 115 s. The cycle model's time includes its Verilator build (8 s),
+and the Murphi times are those of the search alone.
 
 .. table:: Models
 
    ======================================= ======================================== ================ ========
    File                                    Covers                                   States           Time
    ======================================= ======================================== ================ ========
-   ``model/cycle/grf_cycle_model.sv``,     operand and write-back pipeline, cycle   (simulation)     13 s
+   ``model/cycle/grf_cycle_model.sv``,     operand and write-back pipeline, cycle   (simulation)     14 s
    ``model/cycle/grf_cycle_top.sv``        by cycle, with the mixed workload
-   ``model/murphi/protocol.m``             dispatch, operation, write-back and      1,272,294        19 s
+   ``model/murphi/protocol.m``             dispatch, operation, write-back and      1,272,294        22 s
                                            release messages, allocator and tables
-   ``model/murphi/pipeline.m``             operand and write-back pipeline, cycle   6,353,132        62 s
+   ``model/murphi/pipeline.m``             operand and write-back pipeline, cycle   6,353,132        69 s
                                            by cycle, at reduced sizes
    ======================================= ======================================== ================ ========
 
@@ -54,11 +56,11 @@ relocation takes a collector and a freed collector can be taken at the edge
 at which it drains, so a conflict-free part holds its collector for two
 cycles. Write-backs wait in a two-entry skid and a four-entry write buffer.
 A write-back with a half-written slice reads, then writes two cycles later.
-Unlike decision D7, the model gives first priority to every eligible
-write-back while the write buffer is full. The earlier rules of design
-review row R1 are run for comparison: every eligible write-back ahead of
-every read, and a collector taken as the part leaves lookup, which holds it
-for three cycles.
+While the write buffer is full, only its oldest entry has first priority
+from that cause (decision D7). No younger entry takes it while the oldest is
+between its read and its write. The earlier rules of design review row R1
+are run for comparison: every eligible write-back ahead of every read, and a
+collector taken as the part leaves lookup, which holds it for three cycles.
 
 2.2 Workload
 ------------
@@ -79,9 +81,9 @@ delivered in order and every accepted write-back was written.
 2.3 Results
 -----------
 
-The results below come from ``make model`` (five seeds per setting, one run
-is ``Vgrf_cycle_top +NUM_COLLECTORS=4 +rules=plan +seed=1``). The figure is
-SIMD8-equivalent operations per cycle.
+The results below come from the run of section 1 (five seeds per setting,
+one run is ``Vgrf_cycle_top +NUM_COLLECTORS=4 +rules=plan +seed=1``). The
+figure is SIMD8-equivalent operations per cycle.
 
 .. table:: Mixed workload throughput
 
@@ -89,14 +91,14 @@ SIMD8-equivalent operations per cycle.
    NUM_COLLECTORS   Specified rules              Earlier rules
                     (mean, min to max)           (mean, min to max)
    ================ ============================ ============================
-   2                0.743 (0.739 to 0.747)       0.507 (0.503 to 0.510)
-   3                0.835 (0.827 to 0.839)       0.650 (0.647 to 0.655)
-   4                0.872 (0.864 to 0.876)       0.740 (0.735 to 0.742)
-   5                0.897 (0.891 to 0.901)       0.797 (0.794 to 0.799)
-   6                0.919 (0.912 to 0.924)       0.837 (0.832 to 0.841)
+   2                0.754 (0.750 to 0.758)       0.507 (0.503 to 0.510)
+   3                0.852 (0.845 to 0.856)       0.650 (0.647 to 0.655)
+   4                0.878 (0.866 to 0.883)       0.740 (0.735 to 0.742)
+   5                0.879 (0.874 to 0.882)       0.797 (0.794 to 0.799)
+   6                0.876 (0.874 to 0.878)       0.837 (0.832 to 0.841)
    ================ ============================ ============================
 
-With four collectors the specified rules reach 0.864 to 0.876, above the
+With four collectors the specified rules reach 0.866 to 0.883, above the
 specification's 0.8. The earlier rules give 0.735 to 0.742, the low end of
 the 0.74 to 0.77 of row R1. A back-to-back stream of conflict-free
 three-source operations of widths 8, 16 and 32 gives 1.000 parts a cycle
@@ -106,7 +108,39 @@ with a SIMD8 latency of four cycles, also after SIMD16 and SIMD32 operations.
 Because a conflict-free part holds its collector for two cycles, two
 collectors sustain one part a cycle on the peak stream. The bound of 2/3 of
 a part a cycle for two collectors (row R6) applies to the earlier rules
-only. Three collectors also pass 0.8 in the model, with a margin of 0.03.
+only. Three collectors also pass 0.8 in the model, with a margin of 0.045 on
+the lowest seed.
+
+The table below compares the specified rules before and after the model took
+up decision D7. Before it, every eligible entry of a full buffer had first
+priority. The stall figure is the mean number of the 20,000 measured cycles
+in which the lanes held opnd_ready low, rounded to whole cycles. The earlier
+rules give every eligible write-back first priority in any case, and their
+results are the same in both runs, seed for seed.
+
+.. table:: Specified rules before and after decision D7
+
+   ================ ============== ============== ============== ==============
+   NUM_COLLECTORS   Every eligible Oldest entry   Stall cycles,  Stall cycles,
+                    entry (mean)   (mean)         before         after
+   ================ ============== ============== ============== ==============
+   2                0.743          0.754          0              0
+   3                0.835          0.852          0              90
+   4                0.872          0.878          0              623
+   5                0.897          0.879          5              1,260
+   6                0.919          0.876          8              1,812
+   ================ ============== ============== ============== ==============
+
+The specification quotes 0.81 with every eligible entry and 0.83 with the
+oldest entry alone for the RTL workload run. With two to four collectors the
+model moves the same way, but at four collectors by 0.006 against the
+RTL's 0.02. With five and six collectors it moves the other way, by 0.018
+and 0.043, and the specified rules no longer gain from a fifth or sixth
+collector. At six collectors about half as many write-backs win a bank by
+first priority as before (5,237 against 11,522 a run), more write-backs
+wait for wb_ready, and the lanes hold opnd_ready low in about 9% of the
+cycles. The model also stays above the RTL at four collectors (0.878
+against 0.83), and this run does not explain that difference.
 
 2.4 Left out
 ------------
@@ -114,7 +148,8 @@ only. Three collectors also pass 0.8 in the model, with a margin of 0.03.
 The model has no allocator timing (a dispatch is decided in one cycle),
 release, errors, register port, resets or owner maps. The hazard compare
 works on slot, register and part as specified, and the data themselves are
-not modelled.
+not modelled. A full buffer gives first priority in the same cycle, whereas
+the RTL takes the pool level from the cycle before.
 
 3. Protocol model
 =================

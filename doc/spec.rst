@@ -832,7 +832,8 @@ three-source SIMD8 operations without write-backs.
 The cycle model in ``model/cycle`` measured throughput for each
 NUM_COLLECTORS before the RTL, with the rules as planned (a collector held
 for two cycles, and every eligible write-back first while the buffer is
-full). Two small Murphi models in ``model/murphi`` check the dispatch,
+full). It now gives first priority from a full buffer to the oldest entry
+alone, as decision D7 does. Two small Murphi models in ``model/murphi`` check the dispatch,
 operation, write-back and release protocol, and the operand and write-back
 pipeline cycle by cycle, for ownership, data, order and deadlock. They run
 with ``make model`` outside CI.

@@ -322,9 +322,11 @@ module grf_cycle_model (
     wb_urgent   = '0;
     buffer_full = buffer_count == WB_BUFFER;
 
+    // Only entry 0, the oldest, takes first priority from a full buffer.
+    // While it merges it cannot use it, and no younger entry takes it instead.
     for (int e = 0; e < buffer_count; e++) begin
       wb_wanted[e] = wb_eligible(e);
-      wb_urgent[e] = wb_wanted[e] && (early_rules || buffer_full || read_waits_for(wb_buffer[e].id)
+      wb_urgent[e] = wb_wanted[e] && (early_rules || (buffer_full && e == 0) || read_waits_for(wb_buffer[e].id)
                                       || wb_buffer[e].lost >= STARVE_LIMIT);
     end
 
