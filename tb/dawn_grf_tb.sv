@@ -1639,6 +1639,43 @@ module dawn_grf_tb;
   // --------------------------------------------------------------------------
   // hazards
   // --------------------------------------------------------------------------
+  // An older full write-back W1 and a younger mixed write-back W2 wait for
+  // one bank behind a stream of single-source reads of it, until an
+  // operation that reads W1's register gives W1 first priority. W2 goes to
+  // the same bank, or to the bank opposite as the reference. The bank must
+  // serve W1 before W2's merge read in both cases, so that operation leaves
+  // at the same distance from its acceptance edge.
+  task automatic write_ahead_of_merge(input int bank, input int reads, input bit same_bank,
+                                      input bit [7:0] mask, output bit met, output int latency);
+    int in_bank [$];
+    int opposite [$];
+    int read_ids [$];
+    int start;
+    int first;
+    int op_id;
+
+    registers_in_bank(0, 0, bank, in_bank);
+    registers_in_bank(0, 0, (bank + 2) % 4, opposite);
+    start = cycle + 3;
+    first = wb_accepted;
+    push_wb(0, in_bank[0], 0, 8'hFF, random_data(), start);
+    push_wb(0, same_bank ? in_bank[1] : opposite[0], 0, mask, random_data(), start + 1);
+    for (int index = 0; index < reads; index++) begin
+      read_ids.push_back(push_op(0, 3'b001, in_bank[2 + index], 0, 0, start + index));
+    end
+    op_id = push_op(0, 3'b001, in_bank[0], 0, 0, start + reads);
+    drain(500);
+
+    // Planned edges
+    met = wb_edges.size() >= first + 2 && wb_edges[first] == start &&
+          wb_edges[first + 1] == start + 1 && op_edge.exists(op_id) &&
+          op_edge[op_id] == start + reads && op_done_edge.exists(op_id);
+    foreach (read_ids[index]) begin
+      met &= op_edge.exists(read_ids[index]) && op_edge[read_ids[index]] == start + index;
+    end
+    latency = met ? op_done_edge[op_id] - op_edge[op_id] : -1;
+  endtask
+
   task automatic run_hazards();
     int same_edge_hits;
     int next_edge_hits;
@@ -1869,6 +1906,34 @@ module dawn_grf_tb;
     end
     $display("mixed then full write-backs at consecutive edges %0d times", hits);
     check(hits >= 12, "mixed and full write-backs did not meet at consecutive edges");
+
+    // An older write-back and a younger merge read in one bank, every bank
+    hits = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      bit [7:0] mask;
+      bit       met_alone;
+      bit       met_shared;
+      int       alone;
+      int       shared;
+      mask = mixed_mask();
+      write_ahead_of_merge(trial % 4, 2 + trial / 4, 1'b0, mask, met_alone, alone);
+      write_ahead_of_merge(trial % 4, 2 + trial / 4, 1'b1, mask, met_shared, shared);
+      if (trace) begin
+        $display("bank %0d, %0d reads: read of the older write-back after %0d and %0d edges",
+                 trial % 4, 2 + trial / 4, alone, shared);
+      end
+
+      // The reference operation must have waited for W1, or W1 was already
+      // written when it was looked up and the trial shows nothing
+      if (met_alone && met_shared && alone > 4) begin
+        hits++;
+        check(shared == alone,
+              $sformatf("bank %0d: a younger partial write-back moved the older write-back's reader from %0d to %0d edges",
+                        trial % 4, alone, shared));
+      end
+    end
+    $display("older write-back ahead of a younger merge read in one bank met as planned %0d times", hits);
+    check(hits >= 12, "older write-back and younger merge read in one bank rarely met as planned");
 
     read_all_live();
     drain();
@@ -2207,6 +2272,52 @@ module dawn_grf_tb;
           "operations rarely entered at an edge that could take their slot's release");
     rp_expect(ADDR_ERROR);
     rp_write_word(ADDR_ERROR, 32'h0000_01FF);
+
+    // A release of an idle slot presented zero, one or two edges after a
+    // dispatch that starts a search, so that it is decided while the
+    // allocator is idle, sets the search up or searches. The released run is
+    // the first fit for the dispatch, which fits nowhere below the next
+    // live run.
+    offsets = '{1, 0, 1, 2, 1, 0, 1, 2};
+    for (int trial = 0; trial < 12; trial++) begin
+      int held;
+      int blocker;
+      int dispatched;
+      int size;
+      int release_id;
+      int pushed;
+      held       = (3 * trial) % SLOTS;
+      blocker    = (held + 1) % SLOTS;
+      dispatched = (held + 2) % SLOTS;
+      size       = (4 + trial) << (trial % 3);
+      dispatch_now(held, 2'(trial % 3), 4 + trial);
+      dispatch_now(blocker, 2'd0, 1);
+      wait_cycles(40);
+
+      id = push_dispatch(dispatched, 2'((trial + 1) % 3), size >> ((trial + 1) % 3));
+      wait_cycles(offsets[trial % 8]);
+      pushed     = cycle;
+      release_id = push_release(held);
+      wait_decided(id, 500);
+
+      // The release pushed now is registered at the second edge and decided
+      // in the cycle after, whatever the search is doing
+      check(rel_edge.exists(release_id) && rel_edge[release_id] == pushed + 4,
+            $sformatf("release of slot %0d behind a dispatch by %0d edges: taken at edge %0d instead of %0d",
+                      held, offsets[trial % 8],
+                      rel_edge.exists(release_id) ? rel_edge[release_id] : -1, pushed + 4));
+      check(disp_edge.exists(id) && rel_edge.exists(release_id) && disp_edge[id] > rel_edge[release_id],
+            $sformatf("dispatch to slot %0d decided before the release that it waits for", dispatched));
+      check(model.threads[dispatched].valid && model.threads[dispatched].base == 0,
+            $sformatf("dispatch to slot %0d was not given the released run", dispatched));
+      rp_expect(ADDR_THREAD + 8'(dispatched));
+      check_free(0, 0);
+
+      release_now(blocker);
+      release_now(dispatched);
+      drain();
+    end
+    check_free(0, 31);
   endtask
 
   // --------------------------------------------------------------------------
