@@ -115,6 +115,7 @@ checks: $(ECO_GDS) views
 	bash checks/no_withdrawn_shape.sh
 	bash checks/scan_shift.sh $(BUILD)/views/$(DESIGN).v
 	bash checks/four_state.sh
+	bash checks/macro_clock_gate.sh
 
 # The own checks run whatever the verdict, and the rule fails if either does
 signoff: $(ECO_GDS) views
