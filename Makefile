@@ -23,7 +23,7 @@ FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE     := $(BUILD)/place/$(DESIGN).odb
 GLOBAL    := $(BUILD)/place/$(DESIGN)_global.odb
 
-.PHONY: all kit synth floorplan place ci ci-flow ci-signoff early floorplan-check \
+.PHONY: all kit synth floorplan place ci ci-flow ci-signoff ci-checks early floorplan-check \
         bench model checks signoff clean-flow FORCE
 
 all: place
@@ -98,7 +98,12 @@ ci-signoff:
 early: $(GLOBAL)
 	$(SIGNOFF) --early $(GLOBAL) --out $(BUILD)/signoff-early
 
-ci: ci-signoff ci-flow early
+# The own checks that read the RTL alone
+ci-checks:
+	bash checks/four_state.sh
+	bash checks/macro_clock_gate.sh
+
+ci: ci-signoff ci-flow early ci-checks
 
 floorplan-check: $(PLACE)
 	FLOORPLAN_DB=$(PLACE) $(OPENROAD) checks/floorplan_check.tcl
