@@ -111,16 +111,20 @@ floorplan-check: $(PLACE)
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The project's own scripts cover what the sign-off command does not measure
-checks: $(ECO_GDS) views
-	FLOORPLAN_DB=$(ECO) $(OPENROAD) checks/floorplan_check.tcl
-	CHECK_DB=$(ECO) $(OPENROAD) checks/instance_count.tcl
-	CHECK_DB=$(ECO) $(OPENROAD) checks/vt_share.tcl
-	CHECK_DB=$(ECO) $(OPENROAD) checks/clock_report.tcl
-	bash checks/no_withdrawn_shape.sh
-	bash checks/scan_shift.sh $(BUILD)/views/$(DESIGN).v
-	bash checks/four_state.sh
-	bash checks/macro_clock_gate.sh
+# The project's own scripts cover what the sign-off command does not measure.
+# Every one runs, and the rule fails if any did. The final stage's GDS is
+# among the files that no_withdrawn_shape reads.
+checks: $(ECO_GDS) $(FINAL_GDS) views
+	@status=0; \
+	FLOORPLAN_DB=$(ECO) $(OPENROAD) checks/floorplan_check.tcl || status=1; \
+	CHECK_DB=$(ECO) $(OPENROAD) checks/instance_count.tcl || status=1; \
+	CHECK_DB=$(ECO) $(OPENROAD) checks/vt_share.tcl || status=1; \
+	CHECK_DB=$(ECO) $(OPENROAD) checks/clock_report.tcl || status=1; \
+	bash checks/no_withdrawn_shape.sh || status=1; \
+	bash checks/scan_shift.sh $(BUILD)/views/$(DESIGN).v || status=1; \
+	bash checks/four_state.sh || status=1; \
+	bash checks/macro_clock_gate.sh || status=1; \
+	exit $$status
 
 # The own checks run whatever the verdict, and the rule fails if either does
 signoff: $(ECO_GDS) views
