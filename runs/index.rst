@@ -35,4 +35,5 @@ gives the tool's lines, the diagnosis and the fix that followed.
    s3    21e3cbd   eco       +0.09     -         -11.3   -          0     -        s3_t3_signoff.rst
    t3    a326625   eco       0.0       0.0       0.0     -          0     -        t3_frozen_rtl_route.rst
    s4    a326625   eco       +0.09     -         +5.4    -          0     -        s4_t3_eco_signoff.rst
+   c1    3191c2e   eco       +0.09     -         +5.4    -          0     -        c1_clean_make_signoff.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -19,49 +19,53 @@ pins at the east.*
 
 ## Status
 
-The frozen RTL has been taken to GDS (run t3), mended by the metal-free
-ECO, and the whole sign-off has run on it in both modes at SS, TT and FF
-(run s4, commit a326625, build of that commit). Its verdict is SIGNOFF
-OPEN, not signed off: every check passes except one, which stands in
-signoff/pending.
+The frozen RTL has been taken to GDS and through the whole sign-off in
+both modes at SS, TT and FF. One `make signoff` from a clean checkout of
+commit 3191c2e, in an empty build folder, remade every stage in 3 h 36 min
+(run c1). Its detailed route is byte for byte that of run t3, and its
+verdict is the one of run s4, SIGNOFF OPEN, not signed off: 28 checks
+pass, rebuilt (the committed views) and record (runs/signoff.csv) among
+them, and one stands in signoff/pending.
 
-* electrical: 6 pins over the 0.32 ns slew limit at SS, at most 0.337 ns,
-  on long nets of placement repair buffers. A buffer, and so a new
-  detailed route, is needed. The metal-free ECO cannot change a driver's
-  size.
+* electrical: 6 pins over the 0.32 ns slew limit at SS, at most 0.337 ns
+  (place4801/A), on one net where an INVx1 drives 100 um of wire to four
+  placement repair buffers. A buffer, and so a new detailed route, is
+  needed. The metal-free ECO cannot change a driver's size.
 
-Setup is met by 0.09 ps at SS and hold by 1.9 ps at FF. The project's own
-checks all passed on the same database and views. Power (87.60 mW) is the
-workload's at TT in mode func, and the IR drop is fed at the block's own
-M9 supply pins, as written in signoff/dawn_grf.toml.
+Setup is met by 0.09 ps at SS and hold by 1.9 ps at FF (run s4, equal in
+run c1). Power (87.60 mW) is the workload's at TT in mode func, and the IR
+drop is fed at the block's own M9 supply pins, as written in
+signoff/dawn_grf.toml. The project's own checks all passed on the c1
+build, after commit edc6fea made make checks build the final-stage GDS
+that one of them reads (runs/c1_clean_make_signoff.rst).
 
-The LEF abstract, the Liberty of each corner and the SDC of each mode
-of that build are committed under views/, and sign-off's rebuilt check
-compares them with the ones just built. A whole run on the same build
-at commit 9513368 then gave SIGNOFF OPEN with 29 checks passed, rebuilt
-and record (against runs/signoff.csv) among them, and electrical open.
-
-The build was made stage by stage in one folder while the scripts
-landed, and the content checksums of every stage's sources in it equal
-those of commit a326625. One `make signoff` from an empty build folder,
-about three and a half hours, has not been run.
+The flow has changed since the signed build, so the figures of this
+README come from the build of commit 3191c2e (stage scripts of a326625)
+unless a row says otherwise. Commit 517de7e repairs slews at global route
+with a 40% margin, which covers the ratio between the estimate and the
+extraction on the failing net, and gives the wb_slot inputs 40 ps more
+hold margin. Commit 88bb9c7 adds a buffer ECO on the routed database
+ahead of the swaps, for a slew miss that an SLVT driver cannot mend. A
+clean build of 517de7e is being routed. Until it lands, its results are
+not claimed.
 
 Known weaknesses, each written down where it was found:
 
-* Two control mutants survive (grf_wb.sv:232, write order only, and
-  grf_bank_arb.sv:182, the bank clock enable in reset, power only).
-* Lines 174 and 175 of grf_alloc.sv are not covered.
-* The cycle model still gives first priority to every eligible write-back
-  while the write buffer is full. The RTL and the Murphi model give it to
-  the oldest entry alone (doc/models.rst).
+* Control mutant 105 of the sign-off draw (grf_bank_arb.sv:182, the bank
+  clock enable in reset) survives, because it changes only the macro
+  clocks, which the ports do not show. The own check macro_clock_gate
+  catches it on the RTL (tests/cases/macro_clock_gate_always_on.sv).
+* The buffer ECO's detailed route re-routes the whole block: tried once
+  on run t3's database, it was stopped eight minutes into the first pass
+  at 19 GB. It has not yet run to its end.
+* The cycle model stays above the RTL on the mixed workload (0.878
+  against 0.832 with four collectors), and with decision D7 it no longer
+  gains from a fifth or sixth collector (doc/models.rst).
 * The sign-off DRC deck ran on 82 of the die's 408 windows, drawn at
-  random (runs s3 and s4).
+  random (runs s3, s4 and c1).
 * Run t3's shift-mode hold pass after the tree used a 15 ps margin and
-  added 2,131 buffers, mostly on scan links, and its input hold margin at
-  global route did not cover the wb_slot paths, which the ECO then had to
-  mend from the clock side (runs/t3_frozen_rtl_route.rst). Neither script
-  has been changed since, so that the committed flow remakes the signed
-  database.
+  added 2,131 buffers, mostly on scan links (runs/t3_frozen_rtl_route.rst).
+  The script has not been changed.
 * The capture-side swaps brought the write-back slot registers' clocks
   49.0 ps ahead of the mean at SS, against the port skew limit of 55.6 ps,
   and left 1.9 ps of hold at FF (run s4).
@@ -113,25 +117,28 @@ The test command, also run by CI (.ci/run), is:
     make ci
 
 It runs `signoff run signoff/dawn_grf.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with the floorplan check, and
-`signoff run --early` on the placed database. From a clean clone of
-commit 3b99007, with an empty HOME, it passed all three steps in
-13 min 42 s. Other targets:
+the flow through global placement with the floorplan check,
+`signoff run --early` on the placed database, and the own checks that
+read the RTL alone (four_state, macro_clock_gate). From a clean clone of
+commit f82cba9, with an empty HOME, it passed all four steps in 899 s.
+Other targets:
 
 | Target | Does |
 |---|---|
 | make place | kit set-up, synthesis, floorplan, power grid, placement with scan |
 | make cts groute droute final | clock tree (and a shift-mode hold pass), routing, fill, extraction and GDS |
-| make eco | metal-free ECO on the routed database (threshold-voltage swaps), the signed database and its GDS |
+| make eco_buffer | buffer ECO on the routed database for a slew miss that an SLVT driver cannot mend, with its own detailed route and extraction; passes the final database on when nothing needs a buffer |
+| make eco | metal-free ECO (threshold-voltage swaps) on the buffer ECO's database, the signed database and its GDS |
 | make views | from the ECO database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, layout picture |
 | make checks | the project's own checks on the signed database and views |
 | make signoff | the whole sign-off run and then make checks |
 | make model | the cycle model and the two Murphi models (needs rumur) |
 
 From a clean checkout `make signoff` remakes every stage. On this
-machine with eight threads, detailed routing took 7,941 s and 25.7 GB
-(run t3), the other stages together about 45 minutes, and the whole
-sign-off run 16 to 19 minutes at -j 10 (runs s3 and s4).
+machine with eight threads it took 3 h 36 min for commit 3191c2e (run
+c1): detailed routing 8,436 s and 26.9 GB, the sign-off run 27 minutes,
+and the other stages about 45 minutes, with other runs sharing the
+machine (a second route during the last 40 minutes).
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
