@@ -81,8 +81,8 @@ runs/index.rst.
 | Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | s4, a326625 |
 | Peak throughput | 1.0 op/cycle | 1.000 | s4, a326625 |
 | Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | s4, a326625 |
-| Coverage | 90% of lines and branches | 99.66% and 99.49% | s4, a326625 |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30, 18/20 | s4, a326625 |
+| Coverage | 90% of lines and branches | 100.0% and 100.0% | b1, edc6fea |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | b1, edc6fea |
 | Placed instances | about 48,000 | 49,091 placed; 58,509 cells and 20 macros signed (1.22) | t3, s4, a326625 |
 | Starting utilization | 46% | 46.0% (50.5% in the signed database) | s4, a326625 |
 | Outline | east edge 1.4 x north | core 165.78 x 232.20 um (1.401) | s4, a326625 |
