@@ -81,10 +81,13 @@ $(KIT_ECO): $(STAMPS)/kit_eco.sum
 
 # Nets over the slew limit first get a buffer and a detailed route of the
 # touched nets; the swaps then read that database and its new extraction.
+# With nothing to buffer the stage copies the final files, which keep their
+# dates, so the outputs are touched to stay newer than the stage's stamp.
 eco_buffer: $(ECO_BUFFER)
 $(ECO_BUFFER): $(FINAL) $(STAMPS)/eco_buffer.sum
 	mkdir -p $(BUILD)/eco_buffer
 	$(TIMED) $(OPENROAD) -log $(BUILD)/eco_buffer/eco_buffer.log flow/eco_buffer.tcl
+	touch $@ $(BUILD)/eco_buffer/$(DESIGN).spef
 
 eco: $(ECO) $(ECO_GDS)
 $(ECO): $(ECO_BUFFER) $(KIT_ECO) $(STAMPS)/eco.sum
