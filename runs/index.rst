@@ -36,4 +36,8 @@ gives the tool's lines, the diagnosis and the fix that followed.
    t3    a326625   eco       0.0       0.0       0.0     -          0     -        t3_frozen_rtl_route.rst
    s4    a326625   eco       +0.09     -         +5.4    -          0     -        s4_t3_eco_signoff.rst
    c1    3191c2e   eco       +0.09     -         +5.4    -          0     -        c1_clean_make_signoff.rst
+   t4    517de7e   groute    -2.0      -2.0      0.0     0          -     19484    t4_slew_margin_route.rst
+   t4    517de7e   droute    -         -         -       -          0     -        t4_slew_margin_route.rst
+   t4    517de7e   eco       0.0       0.0       0.0     -          0     -        t4_slew_margin_route.rst
+   s5    c7c89f4   eco       +0.78     -         +4.0    -          0     -        t4_slew_margin_route.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -11,64 +11,71 @@ ASAP7 on the new SRAM release at 900 MHz (SS, 0.63 V, 100 C): each bank is
 rebanked on four fakeram_256x64 macros, with one fakeram7_64x28 owner map
 per bank, 20 macros in all.
 
-<img src="runs/img/t3_routed.png" width="320" alt="Routed dawn_grf, run t3">
+<img src="runs/img/t4_routed.png" width="320" alt="Routed dawn_grf, run t4">
 
-*Routed layout, run t3 (routing of commit 21e3cbd): the 4 x 4 SRAM grid
+*Routed layout, run t4 (clean build of commit 517de7e): the 4 x 4 SRAM grid
 at the west, the owner maps in the control spine, the collectors and lane
 pins at the east.*
 
 ## Status
 
 The frozen RTL has been taken to GDS and through the whole sign-off in
-both modes at SS, TT and FF. One `make signoff` from a clean checkout of
-commit 3191c2e, in an empty build folder, remade every stage in 3 h 36 min
-(run c1). Its detailed route is byte for byte that of run t3, and its
-verdict is the one of run s4, SIGNOFF OPEN, not signed off: 28 checks
-pass, rebuilt (the committed views) and record (runs/signoff.csv) among
-them, and one stands in signoff/pending.
+both modes at SS, TT and FF. The signed database is the clean build of
+commit 517de7e (run t4), and the whole sign-off ran on it at commit
+c7c89f4 (run s5), whose stage sources are the same. Its verdict is
+SIGNOFF OPEN, not signed off: 28 checks pass, rebuilt (the views
+committed under views/) among them, and one stands in signoff/pending.
 
-* electrical: 6 pins over the 0.32 ns slew limit at SS, at most 0.337 ns
-  (place4801/A), on one net where an INVx1 drives 100 um of wire to four
-  placement repair buffers. A buffer, and so a new detailed route, is
-  needed. The metal-free ECO cannot change a driver's size.
+* electrical: 3 pins over the 0.32 ns slew limit at FF, by at most
+  0.09 ps (_64812_/A1, 0.320091 ns). All three are loads of net5363, a
+  BUFx5 driving 78 loads that the ECO had already made SLVT. At SS they
+  read 0.313 ns. The net needs its loads split by a buffer, and any
+  buffer costs a new detailed route of the whole block (2 h 19 min).
 
-Setup is met by 0.09 ps at SS and hold by 1.9 ps at FF (run s4, equal in
-run c1). Power (87.60 mW) is the workload's at TT in mode func, and the IR
-drop is fed at the block's own M9 supply pins, as written in
-signoff/dawn_grf.toml. The project's own checks all passed on the c1
-build, after commit edc6fea made make checks build the final-stage GDS
-that one of them reads (runs/c1_clean_make_signoff.rst).
+Setup is met by 0.78 ps at SS and hold by 4.0 ps at FF. Power (87.62 mW)
+is the workload's at TT in mode func, and the IR drop (0.74%) is fed at
+the block's own M9 supply pins, as written in signoff/dawn_grf.toml.
+runs/signoff.csv holds the figures of run s5 for the record check. The
+project's own checks all passed on the t4 build and its views.
 
-The flow has changed since the signed build, so the figures of this
-README come from the build of commit 3191c2e (stage scripts of a326625)
-unless a row says otherwise. Commit 517de7e repairs slews at global route
-with a 40% margin, which covers the ratio between the estimate and the
-extraction on the failing net, and gives the wb_slot inputs 40 ps more
-hold margin. Commit 88bb9c7 adds a buffer ECO on the routed database
-ahead of the swaps, for a slew miss that an SLVT driver cannot mend. A
-clean build of 517de7e is being routed. Until it lands, its results are
-not claimed.
+Run t4 repaired slews at global route with a 40% margin in place of 20%,
+after the six pins at SS of runs s4 and c1 (0.337 ns, one net of an
+INVx1) had been traced to a global-route estimate 36% below the
+extraction (runs/t4_slew_margin_route.rst). It also gave the wb_slot
+inputs 40 ps more hold margin at global route. Those six pins now pass,
+and the fast corner shows the three above instead.
+
+One `make signoff` from a clean checkout of commit 3191c2e, in an empty
+build folder, remade every stage of the earlier flow in 3 h 36 min (run
+c1). Its detailed route was byte for byte that of run t3, and its
+verdict was that of run s4 (SIGNOFF OPEN, 28 passed, electrical open),
+with rebuilt and record passed (runs/c1_clean_make_signoff.rst). Run t4
+was also built from a clean clone, with `make groute` and then `make
+signoff`, whose sign-off was stopped after the views to commit them
+first.
 
 Known weaknesses, each written down where it was found:
 
+* The setup slack at SS is 0.78 ps and the port skew of clk in mode func
+  at SS 49.8 ps against the limit of 55.6 ps (run s5). The capture-side
+  swaps of the ECO bring some port registers' clocks early.
+* The buffer ECO judges slews at SS alone, and declines a net of more
+  than 16 loads or under 100 ps of setup slack, which left net5363 to
+  the swaps (run t4). Its detailed route re-routes the whole block: tried
+  once on run t3's database, it was stopped eight minutes into the first
+  pass at 19 GB, and it has not yet run to its end.
 * Control mutant 105 of the sign-off draw (grf_bank_arb.sv:182, the bank
   clock enable in reset) survives, because it changes only the macro
   clocks, which the ports do not show. The own check macro_clock_gate
   catches it on the RTL (tests/cases/macro_clock_gate_always_on.sv).
-* The buffer ECO's detailed route re-routes the whole block: tried once
-  on run t3's database, it was stopped eight minutes into the first pass
-  at 19 GB. It has not yet run to its end.
 * The cycle model stays above the RTL on the mixed workload (0.878
   against 0.832 with four collectors), and with decision D7 it no longer
   gains from a fifth or sixth collector (doc/models.rst).
 * The sign-off DRC deck ran on 82 of the die's 408 windows, drawn at
-  random (runs s3, s4 and c1).
-* Run t3's shift-mode hold pass after the tree used a 15 ps margin and
-  added 2,131 buffers, mostly on scan links (runs/t3_frozen_rtl_route.rst).
-  The script has not been changed.
-* The capture-side swaps brought the write-back slot registers' clocks
-  49.0 ps ahead of the mean at SS, against the port skew limit of 55.6 ps,
-  and left 1.9 ps of hold at FF (run s4).
+  random (runs s4, c1 and s5).
+* The shift-mode hold pass after the tree uses a 15 ps margin and adds
+  2,131 buffers, mostly on scan links (runs t3 and t4). The script has
+  not been changed.
 
 ## Targets and results
 
@@ -78,27 +85,28 @@ runs/index.rst.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | s4, a326625 |
-| Peak throughput | 1.0 op/cycle | 1.000 | s4, a326625 |
-| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | s4, a326625 |
-| Coverage | 90% of lines and branches | 100.0% and 100.0% | b1, edc6fea |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | b1, edc6fea |
-| Placed instances | about 48,000 | 49,091 placed; 58,509 cells and 20 macros signed (1.22) | t3, s4, a326625 |
-| Starting utilization | 46% | 46.0% (50.5% in the signed database) | s4, a326625 |
-| Outline | east edge 1.4 x north | core 165.78 x 232.20 um (1.401) | s4, a326625 |
+| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | s5, c7c89f4 |
+| Peak throughput | 1.0 op/cycle | 1.000 | s5, c7c89f4 |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | s5, c7c89f4 |
+| Coverage | 90% of lines and branches | 100.0% and 100.0% | b1, edc6fea; s5, c7c89f4 |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | b1, edc6fea; s5, c7c89f4 |
+| Placed instances | about 48,000 | 49,091 placed; 58,788 cells and 20 macros signed (1.22) | t4 own checks, 517de7e |
+| Starting utilization | 46% | 46.0% (50.6% in the signed database) | t4 own checks, 517de7e |
+| Outline | east edge 1.4 x north | core 165.78 x 232.20 um (1.401) | t4 own checks, 517de7e |
 | Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +56.66 ps | t3, 21e3cbd |
-| Setup and hold at SS and FF after global route, func | no negative slack | 0.0 ps after repair, no overflow | t3, 21e3cbd |
-| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +0.09 ps (SS); hold +5.4 (SS), +4.1 (TT), +1.9 ps (FF) | s4, a326625 |
-| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | t3, s4, a326625 |
-| Slew and capacitance | 0.32 ns, Liberty limits | 6 pins over 0.32 ns at SS (0.337 ns), open | s4, a326625 |
-| Clock-pin slew | at most 60 ps at TT | 38.7 ps; port skew 49.0 ps (limit 55.6) | s4, a326625 |
-| Power on the workload | reported | 87.60 mW at TT | s4, a326625 |
-| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% | s4, a326625 |
-| SLVT share | at most 25% | 0.2% (86 cells; 432 RVT from the ECO) | s4 own checks, a326625 |
-| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | s4 own checks, a326625 |
-| Clock skew and insertion at SS | reported | clk 358.5 to 461.6 ps (103.1 ps), rp_clk 429.4 to 432.3 ps | s4 own checks, a326625 |
-| Withdrawn fakeram7_256x256 | in no view | absent from all 106 views and databases | s4 own checks, a326625 |
-| Four-state reset check | no unknown control output | 6,600 checks pass | s4 own checks, a326625 |
+| Setup and hold at SS and FF after global route, func | no negative slack | setup -2.0 ps (one endpoint), FF hold -0.1 ps after repair, no overflow | t4, 517de7e |
+| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +0.78 ps (SS); hold +8.6 (SS), +7.8 (TT), +4.0 ps (FF) | s5, c7c89f4 |
+| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | t4, s5, c7c89f4 |
+| Slew and capacitance | 0.32 ns, Liberty limits | 3 pins over 0.32 ns at FF (0.320091 ns), none at SS, open | s5, c7c89f4 |
+| Clock-pin slew | at most 60 ps at TT | 38.6 ps; port skew of clk 49.8 ps in func at SS (limit 55.6) | s5, c7c89f4 |
+| Power on the workload | reported | 87.62 mW at TT | s5, c7c89f4 |
+| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% | s5, c7c89f4 |
+| SLVT share | at most 25% | 0.2% (81 of 51,626 cells) | t4 own checks, 517de7e |
+| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | t4 own checks, 517de7e |
+| Clock skew and insertion at SS | reported | clk 398.0 to 487.7 ps (89.6 ps), rp_clk 429.5 to 432.4 ps | t4 own checks, 517de7e |
+| Withdrawn fakeram7_256x256 | in no view | absent from all 106 views and databases | t4 own checks, 517de7e |
+| Four-state reset check | no unknown control output | 6,600 checks pass | t4 own checks, 517de7e |
+| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 591 busy and 5,385 idle macro cycles pass | t4 own checks, 97cc922 |
 
 ## RTL freeze
 
@@ -148,7 +156,7 @@ run time to build/kit without the withdrawn shape. The RVT views that the
 ECO may use are copied apart to build/kit_eco.
 
 Sign-off reads build/eco/dawn_grf.odb and its GDS. Its open items stand
-in signoff/pending, and runs/signoff.csv holds the figures of run s4 that
+in signoff/pending, and runs/signoff.csv holds the figures of run s5 that
 its record check compares against.
 
 ## Contents
@@ -165,4 +173,4 @@ its record check compares against.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, memory map, design review, models |
 | runs/ | the run table and the record of each run |
-| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode of run s4 |
+| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode of run t4 |
