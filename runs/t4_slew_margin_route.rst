@@ -149,3 +149,16 @@ older than the stage's stamp, so any later make would have remade the
 buffer ECO, the swaps and the views. Commit 97cc922 touches the outputs in
 the rule. On this build the two files were given the end time of their
 stage (11:17:28) by hand, and no content changed.
+
+6. Confirmation
+===============
+
+The whole sign-off ran once more at commit d163018, with the new views,
+record and open item committed, on the same build (834 s, -j 10)::
+
+   signoff run signoff/dawn_grf.toml -j 10 --out build/signoff-s6
+   SIGNOFF OPEN dawn_grf (not signed off): 29 passed; open: electrical;
+   not applicable: frozen, antenna, levels, faults
+
+rebuilt passed 6 of 6 and record 18 of 18, and electrical held the same
+three pins at FF.

@@ -35,8 +35,10 @@ committed under views/) among them, and one stands in signoff/pending.
 Setup is met by 0.78 ps at SS and hold by 4.0 ps at FF. Power (87.62 mW)
 is the workload's at TT in mode func, and the IR drop (0.74%) is fed at
 the block's own M9 supply pins, as written in signoff/dawn_grf.toml.
-runs/signoff.csv holds the figures of run s5 for the record check. The
-project's own checks all passed on the t4 build and its views.
+runs/signoff.csv holds the figures of run s5 for the record check. A
+second whole run on the same build at commit d163018 gave SIGNOFF OPEN
+with 29 passed, rebuilt and record among them, and the same open item.
+The project's own checks all passed on the t4 build and its views.
 
 Run t4 repaired slews at global route with a 40% margin in place of 20%,
 after the six pins at SS of runs s4 and c1 (0.337 ns, one net of an
