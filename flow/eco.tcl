@@ -296,10 +296,77 @@ proc swap_slew_drivers {limit guard} {
     return $swaps
 }
 
+# A net whose far pins stay near the limit with an SLVT driver is mostly
+# wire: the slew there follows the wire's resistance times the capacitance
+# behind it, of which the loads' input pins are a large part. An RVT input
+# pin carries 4 to 5% less capacitance than its LVT twin (NAND2xp5 0.548
+# against 0.574 fF at FF), and the fast corner's pins 18% more than the slow
+# corner's, so the fast corner binds on such a net. On run s5 net5363, a
+# BUFx5 SLVT with 78 loads, read 0.3201 ns at FF against 0.3133 at SS.
+# Its loads therefore swap to RVT, those with the most setup slack first,
+# until the net's worst pin is under the target at every corner loaded
+# here. A swap stands only while the load keeps the setup guard and the
+# driver keeps its hold slack; no wire moves.
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc swap_slew_loads {target guard} {
+    set swaps 0
+    set nets {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slew_max] <= $target} continue
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+    foreach name [lsort -unique $nets] {
+        set net [get_nets $name]
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} continue
+        set driver [get_cells -of_objects $drivers]
+        if {[on_clock_network $driver]} continue
+        set loads {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[twin $cell {L} R] eq ""} continue
+            lappend loads [list [cell_slack $cell max] $cell]
+        }
+        set before [net_worst_slew $net]
+        set count 0
+        foreach item [lsort -real -decreasing -index 0 $loads] {
+            if {[net_worst_slew $net] <= $target} break
+            lassign $item slack cell
+            if {$slack < $guard} break
+            set old [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
+            replace_cell $cell [twin $cell {L} R]
+            if {[cell_slack $cell max] < $guard || [cell_slack $driver min] < 0.0} {
+                replace_cell $cell $old
+                continue
+            }
+            incr count
+        }
+        incr swaps $count
+        puts [format "eco:   %s: %d of %d loads to RVT, worst pin %.2f ps, then %.2f ps" \
+                  $name $count [llength $loads] $before [net_worst_slew $net]]
+    }
+    return $swaps
+}
+
 if {$mode eq "func" && [sta::max_slew_violation_count]} {
     set slew_swaps [swap_slew_drivers 320.0 10.0]
     puts "eco: $slew_swaps slew drivers swapped"
     incr swaps $slew_swaps
+}
+# The target leaves 3 ps under the limit for the sign-off's own extraction
+if {$mode eq "func"} {
+    set load_swaps [swap_slew_loads 317.0 10.0]
+    puts "eco: $load_swaps slew loads swapped"
+    incr swaps $load_swaps
 }
 puts "eco: $mode mode, $swaps cells swapped"
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left"
