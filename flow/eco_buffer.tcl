@@ -22,11 +22,14 @@ file mkdir $out_dir
 set start [clock seconds]
 
 read_db build/final/$design.odb
-read_scenes func {SS}
+# Both corners are judged: the fast corner's input pins carry 18% more
+# capacitance, so a wire-bound net can read its worst slew there (run s5).
+# The kit's rules have one corner, so both scenes read the same extraction.
+read_scenes func {SS FF}
 set ::clock_tree_built 1
 read_mode_sdc func
 set_estimates
-read_spef -corner SS build/final/$design.spef
+foreach corner {SS FF} { read_spef -corner $corner build/final/$design.spef }
 
 # ============================================================================
 # Nets to buffer
@@ -43,7 +46,8 @@ set swap_target 310.0
 set buffer_cell BUFx4_ASAP7_75t_L
 
 # A buffer adds some 40 ps at SS, and one behind a driver of many loads only
-# moves the load: such nets are left to the swaps and listed.
+# moves the load: such nets are left to the swaps and listed. The swap ECO
+# then also moves their loads to RVT, whose input pins are lighter.
 set min_setup_slack 100.0
 set max_loads 16
 
@@ -104,13 +108,13 @@ foreach name $candidates {
     if {$swapped <= $swap_target} {
         puts "eco_buffer: $name left to the swaps: $figures"
     } elseif {$slack < $min_setup_slack || $loads > $max_loads} {
-        puts "eco_buffer: $name cannot take a buffer: $figures"
+        puts "eco_buffer: $name cannot take a buffer, left to the load swaps: $figures"
     } else {
         puts "eco_buffer: $name to buffer: $figures"
         lappend nets $name
     }
 }
-puts "eco_buffer: [llength $candidates] nets over $slew_limit ps at SS, [llength $nets] to buffer"
+puts "eco_buffer: [llength $candidates] nets over $slew_limit ps at SS or FF, [llength $nets] to buffer"
 
 proc copy_file_through {from to} {
     file delete -force $to
@@ -217,12 +221,12 @@ extract_parasitics -ext_model_file $kit_dir/rcx/rcx_patterns.rules
 write_spef $out_dir/$design.spef
 
 # The new extraction read back, to report the slews that the swap ECO meets
-read_spef -corner SS $out_dir/$design.spef
+foreach corner {SS FF} { read_spef -corner $corner $out_dir/$design.spef }
 set over 0
 foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     if {[get_property $pin slew_max] > $slew_limit} { incr over }
 }
-puts "eco_buffer: $over input pins over $slew_limit ps at SS after the buffers"
+puts "eco_buffer: $over input pins over $slew_limit ps at SS or FF after the buffers"
 report_check_types -max_slew -violators
 puts "eco_buffer: [expr {[clock seconds] - $start}] s"
