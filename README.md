@@ -130,7 +130,9 @@ It runs `signoff run signoff/dawn_grf.toml --only lock,design,bench,coverage,mut
 the flow through global placement with the floorplan check,
 `signoff run --early` on the placed database, and the own checks that
 read the RTL alone (four_state, macro_clock_gate). From a clean clone of
-commit f82cba9, with an empty HOME, it passed all four steps in 899 s.
+commit e39b420, with an empty HOME, it passed all four steps in 1,128 s,
+while a build of the flow through placement and clock tree shared the
+machine (899 s alone, commit f82cba9).
 Other targets:
 
 | Target | Does |
