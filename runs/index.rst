@@ -40,4 +40,7 @@ gives the tool's lines, the diagnosis and the fix that followed.
    t4    517de7e   droute    -         -         -       -          0     -        t4_slew_margin_route.rst
    t4    517de7e   eco       0.0       0.0       0.0     -          0     -        t4_slew_margin_route.rst
    s5    c7c89f4   eco       +0.78     -         +4.0    -          0     -        t4_slew_margin_route.rst
+   c2    00cfa20   groute    -2.0      -2.0      0.0     0          -     19484    c2_rvt_load_swaps.rst
+   c2    00cfa20   droute    -         -         -       -          0     -        c2_rvt_load_swaps.rst
+   c2    00cfa20   eco       0.0       0.0       0.0     -          0     -        c2_rvt_load_swaps.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

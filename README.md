@@ -32,6 +32,16 @@ committed under views/) among them, and one stands in signoff/pending.
   read 0.313 ns. The net needs its loads split by a buffer, and any
   buffer costs a new detailed route of the whole block (2 h 19 min).
 
+Commit 4372691 answers the item without a new route: the swap ECO moves
+the LVT loads of such a wire-bound net to RVT, whose input pins carry 4 to
+5% less capacitance. On a clean rebuild of the flow (run c2, the stages up
+to the detailed route equal to run t4's), it swapped 35 of net5363's 78
+loads and brought the net's worst pin from 320.09 to 316.88 ps in the
+flow's own timing, with no slew left over the limit and setup and hold
+met at SS and FF (runs/c2_rvt_load_swaps.rst). The sign-off of that
+build is recorded there; the views under views/ are still those of run
+t4, and the whole sign-off has not yet run on it.
+
 Setup is met by 0.78 ps at SS and hold by 4.0 ps at FF. Power (87.62 mW)
 is the workload's at TT in mode func, and the IR drop (0.74%) is fed at
 the block's own M9 supply pins, as written in signoff/dawn_grf.toml.
@@ -61,11 +71,12 @@ Known weaknesses, each written down where it was found:
 * The setup slack at SS is 0.78 ps and the port skew of clk in mode func
   at SS 49.8 ps against the limit of 55.6 ps (run s5). The capture-side
   swaps of the ECO bring some port registers' clocks early.
-* The buffer ECO judges slews at SS alone, and declines a net of more
-  than 16 loads or under 100 ps of setup slack, which left net5363 to
-  the swaps (run t4). Its detailed route re-routes the whole block: tried
-  once on run t3's database, it was stopped eight minutes into the first
-  pass at 19 GB, and it has not yet run to its end.
+* The buffer ECO declines a net of more than 16 loads or under 100 ps of
+  setup slack, which left net5363 to the swaps (run t4); it judged slews
+  at SS alone until commit da0edab, which adds FF. Its detailed route
+  re-routes the whole block: tried once on run t3's database, it was
+  stopped eight minutes into the first pass at 19 GB, and it has not yet
+  run to its end.
 * Control mutant 105 of the sign-off draw (grf_bank_arb.sv:182, the bank
   clock enable in reset) survives, because it changes only the macro
   clocks, which the ports do not show. The own check macro_clock_gate
@@ -140,7 +151,7 @@ Other targets:
 | make place | kit set-up, synthesis, floorplan, power grid, placement with scan |
 | make cts groute droute final | clock tree (and a shift-mode hold pass), routing, fill, extraction and GDS |
 | make eco_buffer | buffer ECO on the routed database for a slew miss that an SLVT driver cannot mend, with its own detailed route and extraction; passes the final database on when nothing needs a buffer |
-| make eco | metal-free ECO (threshold-voltage swaps) on the buffer ECO's database, the signed database and its GDS |
+| make eco | metal-free ECO (threshold-voltage swaps for setup, hold and slew, including RVT loads on a wire-bound slew net) on the buffer ECO's database, the signed database and its GDS |
 | make views | from the ECO database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, layout picture |
 | make checks | the project's own checks on the signed database and views |
 | make signoff | the whole sign-off run and then make checks |
