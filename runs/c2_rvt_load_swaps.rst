@@ -93,4 +93,34 @@ the swaps, as in run t4.
 4. Sign-off
 ===========
 
-The sign-off of electrical and slack on this build was started at commit 00cfa20; its result follows when it has ended.
+The electrical and slack checks ran on the c2 build at commit 4829221
+(290 s, -j 12)::
+
+   signoff run signoff/dawn_grf.toml --only electrical,slack -j 12 --out build/signoff-e1
+   FAIL  electrical   13 of 14 items passed, 288 s
+           fail pending/*: nothing fails under the pending row dawn_grf:electrical: remove the row
+   PASS  slack        42 of 42 items passed, 289 s
+   figures: period_ns=1.111 setup_slack_ns=0.000783 hold_slack_ns=0.004042
+
+Every slew and capacitance item passed in both modes at SS, TT and FF;
+the one failed item is the pending row, which no longer has a miss under
+it and was removed from signoff/pending:
+
+.. table:: Worst slew on the signed database, run s5 and this run
+
+   ========== ========================= =========================
+   Corner     s5 (t4 build)             e1 (c2 build)
+   ========== ========================= =========================
+   SS         0.3133 ns                 0.3101 ns (_64812_/A1)
+   TT         -                         0.3039 ns (_64812_/A1)
+   FF         0.320091 ns (3 over)      0.3169 ns (_64812_/A1)
+   ========== ========================= =========================
+
+The worst capacitance is 16.31 fF at FF against 23.04 fF. Setup
+(+0.78 ps at SS) and hold (+4.0 ps at FF) equal run s5's.
+
+Not run on this build: the whole sign-off, and so the rebuilt and record
+checks, and the views of ``make views``. The views committed under views/
+are still those of run t4, and the 35 RVT loads change the netlist that
+they come from, so rebuilt would fail on them until they are made again
+and committed.

@@ -43,4 +43,5 @@ gives the tool's lines, the diagnosis and the fix that followed.
    c2    00cfa20   groute    -2.0      -2.0      0.0     0          -     19484    c2_rvt_load_swaps.rst
    c2    00cfa20   droute    -         -         -       -          0     -        c2_rvt_load_swaps.rst
    c2    00cfa20   eco       0.0       0.0       0.0     -          0     -        c2_rvt_load_swaps.rst
+   e1    4829221   eco       +0.78     -         +4.0    -          0     -        c2_rvt_load_swaps.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

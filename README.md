@@ -38,9 +38,15 @@ the LVT loads of such a wire-bound net to RVT, whose input pins carry 4 to
 to the detailed route equal to run t4's), it swapped 35 of net5363's 78
 loads and brought the net's worst pin from 320.09 to 316.88 ps in the
 flow's own timing, with no slew left over the limit and setup and hold
-met at SS and FF (runs/c2_rvt_load_swaps.rst). The sign-off of that
-build is recorded there; the views under views/ are still those of run
-t4, and the whole sign-off has not yet run on it.
+met at SS and FF (runs/c2_rvt_load_swaps.rst). Sign-off's electrical
+and slack checks on that build at commit 4829221 (run e1) passed every
+slew and capacitance item in both modes at SS, TT and FF (worst slew
+0.3169 ns at FF, 0.3101 ns at SS), with setup +0.78 ps and hold +4.0 ps,
+so the electrical row was taken out of signoff/pending, which is now
+empty. Still open: the whole sign-off has not run on the c2 build, and
+its views have not been made; views/ holds run t4's, which the rebuilt
+check would now fail on. Until that run, the last whole verdict is run
+s5's below.
 
 Setup is met by 0.78 ps at SS and hold by 4.0 ps at FF. Power (87.62 mW)
 is the workload's at TT in mode func, and the IR drop (0.74%) is fed at
