@@ -24,9 +24,9 @@ both modes at SS, TT and FF. The signed database is the clean build of
 commit 517de7e (run t4), and the whole sign-off ran on it at commit
 c7c89f4 (run s5), whose stage sources are the same. Its verdict is
 SIGNOFF OPEN, not signed off: 28 checks pass, rebuilt (the views
-committed under views/) among them, and one stands in signoff/pending.
+committed under views/) among them, and one stood in signoff/pending:
 
-* electrical: 3 pins over the 0.32 ns slew limit at FF, by at most
+* electrical (mended since, see below): 3 pins over the 0.32 ns slew limit at FF, by at most
   0.09 ps (_64812_/A1, 0.320091 ns). All three are loads of net5363, a
   BUFx5 driving 78 loads that the ECO had already made SLVT. At SS they
   read 0.313 ns. The net needs its loads split by a buffer, and any
@@ -116,7 +116,7 @@ runs/index.rst.
 | Setup and hold at SS and FF after global route, func | no negative slack | setup -2.0 ps (one endpoint), FF hold -0.1 ps after repair, no overflow | t4, 517de7e |
 | Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +0.78 ps (SS); hold +8.6 (SS), +7.8 (TT), +4.0 ps (FF) | s5, c7c89f4 |
 | Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | t4, s5, c7c89f4 |
-| Slew and capacitance | 0.32 ns, Liberty limits | 3 pins over 0.32 ns at FF (0.320091 ns), none at SS, open | s5, c7c89f4 |
+| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.3169 ns at FF, 0.3101 ns at SS; 16.31 fF against 23.04 (3 pins at 0.320091 ns at FF in run s5) | e1 on c2, 4829221 |
 | Clock-pin slew | at most 60 ps at TT | 38.6 ps; port skew of clk 49.8 ps in func at SS (limit 55.6) | s5, c7c89f4 |
 | Power on the workload | reported | 87.62 mW at TT | s5, c7c89f4 |
 | Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% | s5, c7c89f4 |
