@@ -8,7 +8,7 @@ set out_dir build/droute
 file mkdir $out_dir
 set start [clock seconds]
 
-set_thread_count 8
+# The thread count is make's THREADS (8 by default), set in flow/load.tcl
 read_db build/groute/$design.odb
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
 
