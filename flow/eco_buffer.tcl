@@ -10,7 +10,8 @@
 # The round follows the usual metal ECO: fill out, incremental global route
 # opened, buffers in, the new cells legalised with every other cell locked,
 # the wires of the touched nets destroyed, global route closed, detailed
-# route, fill back, and a new extraction for the swap ECO that follows.
+# route of those nets in a window round them, fill back, and a new
+# extraction for the swap ECO that follows.
 # With no net to buffer, the final database and extraction pass on
 # unchanged.
 
@@ -37,9 +38,7 @@ foreach corner {SS FF} { read_spef -corner $corner build/final/$design.spef }
 # A net is buffered only if a pin on it is over the kit's 0.32 ns
 # max_transition, which sign-off applies, and the swap ECO that follows
 # cannot mend it: its driver is tried as SLVT here and must then still be
-# within 10 ps of the limit. The detailed route after any buffer keeps the
-# other wires but visits the whole block at the memory of a full route (19
-# to 25 GB in the first pass, run e2), so it is kept for what nothing else
+# within 10 ps of the limit. The buffers are kept for what nothing else
 # mends.
 set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? double($::env(ECO_SLEW_LIMIT)) : 320.0}]
 set swap_target [expr {$slew_limit - 10.0}]
@@ -191,10 +190,62 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # ============================================================================
-# Detailed route
+# Detailed route, confined to a window round the new wires
 # ============================================================================
+# The router keeps every wire that it reads (its first passes skip a net
+# that has wires), but its first pass still sends a worker over every gcell,
+# each loading all shapes of its region: on this block that is the time and
+# memory of a full route, an hour and 25 GB for three buffers (run e2). The
+# gcell grid that the router reads is therefore narrowed, for this route
+# only, to the gcells round the guides of the nets without wires, with a
+# margin; no worker then runs outside it. The guides of the other nets,
+# which are routed and which the router would give tracks again, are
+# cleared. The grid is put back after the route.
+set grid [$block getGCellGrid]
+if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+    error "eco_buffer: the gcell grid has more than one pattern"
+}
+lassign [$grid getGridPatternX 0] grid_x0 grid_nx grid_sx
+lassign [$grid getGridPatternY 0] grid_y0 grid_ny grid_sy
+set xs {}
+set ys {}
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+    } elseif {[llength [$net getGuides]]} {
+        $net clearGuides
+        incr cleared
+    }
+}
+if {![llength $xs]} { error "eco_buffer: no guide for the nets to route" }
+set margin 10
+set i0 [expr {max(0, ([tcl::mathfunc::min {*}$xs] - $grid_x0) / $grid_sx - $margin)}]
+set i1 [expr {min($grid_nx - 1, ([tcl::mathfunc::max {*}$xs] - $grid_x0) / $grid_sx + $margin)}]
+set j0 [expr {max(0, ([tcl::mathfunc::min {*}$ys] - $grid_y0) / $grid_sy - $margin)}]
+set j1 [expr {min($grid_ny - 1, ([tcl::mathfunc::max {*}$ys] - $grid_y0) / $grid_sy + $margin)}]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+puts [format "eco_buffer: route window %.2f %.2f %.2f %.2f um, gcells %d..%d x %d..%d, %.1f%% of the grid;\
+              guides of %d routed nets cleared" \
+          [expr {($grid_x0 + $i0 * $grid_sx) / $um}] [expr {($grid_y0 + $j0 * $grid_sy) / $um}] \
+          [expr {($grid_x0 + ($i1 + 1) * $grid_sx) / $um}] [expr {($grid_y0 + ($j1 + 1) * $grid_sy) / $um}] \
+          $i0 $i1 $j0 $j1 [expr {100.0 * ($i1 - $i0 + 1) * ($j1 - $j0 + 1) / ($grid_nx * $grid_ny)}] $cleared]
+$grid resetGrid
+$grid addGridPatternX [expr {$grid_x0 + $i0 * $grid_sx}] [expr {$i1 - $i0 + 1}] $grid_sx
+$grid addGridPatternY [expr {$grid_y0 + $j0 * $grid_sy}] [expr {$j1 - $j0 + 1}] $grid_sy
+
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+set route_start [clock seconds]
 detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
+puts "eco_buffer: detailed route [expr {[clock seconds] - $route_start}] s"
+$grid resetGrid
+$grid addGridPatternX $grid_x0 $grid_nx $grid_sx
+$grid addGridPatternY $grid_y0 $grid_ny $grid_sy
 set channel [open $out_dir/drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
