@@ -103,6 +103,7 @@ ci-checks:
 	bash checks/four_state.sh
 	bash checks/macro_clock_gate.sh
 	bash tests/kit_refusal.sh
+	bash tests/def_wire_diff.sh
 
 ci: ci-signoff ci-flow early ci-checks
 
