@@ -82,14 +82,16 @@ runs/c2_rvt_load_swaps.rst, section 5.
   again after setup repair, which took net5363 from 78 loads to two
   buffers) was judged at global route only. The signed database predates
   it and carries net5363 mended by the swap ECO's RVT load swaps.
-* The buffer ECO's detailed route has still not run to its end (run e2).
-  On a copy of the c2 database with `ECO_SLEW_LIMIT=200` it buffered three
-  nets, and its router kept the other wires but swept the whole block at
-  the memory of a full route (19 to 25 GB). It could not share the machine
-  with run c3's route and sign-off, and six tries were stopped, the last
-  at 30% of the first pass after 17 minutes. Its time, final
-  violations and slack after the buffers are not known. signoff/pending
-  holds sign-off items only and is empty; this item is the flow's.
+* The buffer ECO's detailed route has still not run to its end. Run e2
+  showed that its router, though it keeps the other wires, visits the whole
+  block at the memory of a full route; commit f595ae1 confines it to a
+  window round the new wires (the gcell grid narrowed for the route), and
+  tests/def_wire_diff.py compares every other net's wires before and after.
+  Runs e3 (three nets, a window of 35.5% of the block) and e4 (one net at
+  `ECO_SLEW_LIMIT=201`, a window of 2.6%) were stopped by the memory
+  watchdog beside a full detailed route (runs/e3_windowed_eco_route.rst).
+  signoff/pending holds sign-off items only and is empty; this item is the
+  flow's.
 * The setup margin is 0.78 ps at SS (a macro write-data input) and the
   hold margin 4.0 ps at FF (the op_slot[0] input), and the port skew of clk
   49.8 ps against 55.6 ps (run s7).
