@@ -56,3 +56,59 @@ The buffer ECO found no net over 320 ps at SS or FF, and the swap ECO
 swapped no load for slew (run c3: 35 of net5363's 78 loads), 126 cells
 in func mode in all (run c3: 191), and left setup and hold met in both modes at SS and FF after its
 swaps.
+
+3. Sign-off of the clean build
+==============================
+
+The sign-off step of ``make signoff`` ran the whole configuration with
+twelve jobs and ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  rebuilt      1 of 6 items passed, 3 s
+   PASS  electrical   13 of 13 items passed, 281 s
+   PASS  drc          3 of 3 items passed, 1439 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL dawn_grf (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+Every check of the block passed but rebuilt, which compares the views
+committed under views/ with the ones just built. The committed views were
+those of the c2 and c3 database, built before the change of run g1; the
+new database gives 416 to 443 Liberty entries that differ by more than 1%
+(for example opnd_ready's setup constraint at SS, 119.78 against
+121.52 ps) and SDC files whose reference pins differ. The LEF was equal.
+The make rule stopped on the failed sign-off, so ``make checks`` did not
+run after it.
+
+The figures of this sign-off, which the record check found within 2% of
+runs/signoff.csv, are listed below against run c3. The worst paths are the
+same as run c3's.
+
+.. table:: Sign-off figures of run c4 against run c3
+
+   ============================== ======================================== ============
+   Figure                         c4                                        c3
+   ============================== ======================================== ============
+   setup, func, SS                +0.40 ps, wb_entry_valid[2] to bank 1     +0.78 ps
+                                  slice 3 macro wd_in[6]
+   hold, func, FF                 +3.39 ps, op_slot[0] to slot_q[0] of      +4.04 ps
+                                  operand-front entry 2
+   hold, func, SS and TT          +14.5 ps, +9.5 ps                         +8.6, +7.8
+   port skew of clk, func, SS     48.2 ps (at most 55.6)                    49.8 ps
+   clock pin slew, TT             39.0 ps (at most 60)                      38.6 ps
+   power on the workload          87.62 mW                                  87.62 mW
+   IR drop, VDD                   0.74%                                     0.74%
+   placed cells                   51,628                                    51,626
+   wire length                    584,234 um                                584,205 um
+   router violations, DRC         0, drc passes (deck on 82 of 408 windows) 0, passes
+   ============================== ======================================== ============
+
+4. Views and the sign-off again
+===============================
+
+The views of this build were copied under views/ and committed (commit
+c793e7f), and ``make signoff THREADS=12 JOBS=12`` was run again in the
+same folder at that commit. The buffer ECO's script had changed since
+4148313 (commit f595ae1, the windowed route, not entered at the default
+threshold), so make redid the buffer ECO, the ECO and the views from the
+clean build's final database, and then the sign-off and ``make checks``.

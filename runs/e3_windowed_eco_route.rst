@@ -102,3 +102,20 @@ fall under its floor twice as the stage began its route beside run c4's
 detailed route (26 GB), at 05:23 with three threads and at 06:45 with six,
 and stopped the stage each time. The stage therefore runs on its own
 machine share, after run c4's detailed route.
+
+A third try of run e4, with four threads, started at 07:09 while run c4
+was in its last detailed-route pass. Pin access took 9 min 28 s and the
+router's memory then rose to 27 GB within ten minutes of the first pass,
+in a window of 2.6% of the grid, before any progress line; it was stopped
+by hand at 07:31, when run c4's sign-off left 3 GB free. So the window
+keeps the workers off the rest of the block but does not bound the
+router's memory, which on this block reaches that of a full route however
+small the window. The cause inside the router has not been found.
+
+4. Result
+=========
+
+The buffer ECO's route has not run to its end in this session: its time,
+final violations and slack after the buffer are not known. The stage now
+routes in a window, and its other wires can be compared with
+tests/def_wire_diff.py once it ends.

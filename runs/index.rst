@@ -53,4 +53,8 @@ gives the tool's lines, the diagnosis and the fix that followed.
    c3    8923b07   eco       +0.78     -         +4.0    -          0     -        c3_clean_make_signoff.rst
    e2    e1b5baf   eco_buf   -         -         -       -          -     -        e2_buffer_eco_route.rst
    r2    8923b07   eco       +0.78     -         +4.0    -          0     -        r1_release_signoff.rst
+   e3    f595ae1   eco_buf   -         -         -       -          -     -        e3_windowed_eco_route.rst
+   e4    7692a97   eco_buf   -         -         -       -          -     -        e3_windowed_eco_route.rst
+   c4    4148313   groute    -1.8      -1.8      0.0     0          -     19485    c4_clean_make_signoff.rst
+   c4    4148313   eco       +0.40     -         +3.39   -          0     -        c4_clean_make_signoff.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

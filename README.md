@@ -78,23 +78,30 @@ runs/c2_rvt_load_swaps.rst, section 5.
 
 **Open.**
 
-* The flow change of run g1 (commit b9d07c1: global route repairs slews
-  again after setup repair, which took net5363 from 78 loads to two
-  buffers) was judged at global route only. The signed database predates
-  it and carries net5363 mended by the swap ECO's RVT load swaps.
+* HEAD's flow is not yet signed off from one clean run. Run c4, one
+  `make signoff THREADS=12 JOBS=12` from a fresh clone of commit 4148313
+  (which carries run g1's second slew repair at global route) in an empty
+  build folder, built every stage (detailed route 12,192 s, 27.1 GB, 0
+  violations; the swap ECO no longer needed any slew load swap) and ended
+  SIGNOFF FAIL with 29 passed and only rebuilt failed: the committed views
+  were the c3 database's. Its other figures: setup +0.40 ps at SS, hold
+  +3.39 ps at FF, port skew of clk 48.2 ps against 55.6, 87.62 mW
+  (runs/c4_clean_make_signoff.rst). Its views are committed (c793e7f),
+  and the sign-off of that build at c793e7f had not ended when this
+  commit was written.
+* Both margins shrank with the g1 change (setup 0.78 to 0.40 ps, hold
+  4.04 to 3.39 ps) on the same two paths as before (a macro write-data
+  input, the op_slot[0] input). The paths have not been read further.
 * The buffer ECO's detailed route has still not run to its end. Run e2
   showed that its router, though it keeps the other wires, visits the whole
   block at the memory of a full route; commit f595ae1 confines it to a
   window round the new wires (the gcell grid narrowed for the route), and
   tests/def_wire_diff.py compares every other net's wires before and after.
-  Runs e3 (three nets, a window of 35.5% of the block) and e4 (one net at
-  `ECO_SLEW_LIMIT=201`, a window of 2.6%) were stopped by the memory
-  watchdog beside a full detailed route (runs/e3_windowed_eco_route.rst).
-  signoff/pending holds sign-off items only and is empty; this item is the
-  flow's.
-* The setup margin is 0.78 ps at SS (a macro write-data input) and the
-  hold margin 4.0 ps at FF (the op_slot[0] input), and the port skew of clk
-  49.8 ps against 55.6 ps (run s7).
+  The window does not bound the router's memory: run e4 (one net at
+  `ECO_SLEW_LIMIT=201`, a window of 2.6% of the block) still held 27 GB in
+  its first pass, and runs e3 and e4 were stopped beside run c4
+  (runs/e3_windowed_eco_route.rst). signoff/pending holds sign-off items
+  only and is empty; this item is the flow's.
 
 Known weaknesses, each written down where it was found:
 
