@@ -112,3 +112,33 @@ same folder at that commit. The buffer ECO's script had changed since
 4148313 (commit f595ae1, the windowed route, not entered at the default
 threshold), so make redid the buffer ECO, the ECO and the views from the
 clean build's final database, and then the sign-off and ``make checks``.
+
+The second command took 3,710 s and exited 0::
+
+   PASS  rebuilt      6 of 6 items passed, 6 s
+   PASS  drc          3 of 3 items passed, 2045 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dawn_grf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure of its report.json equals the first sign-off's but the RTL
+simulation time (7.32 s against 7.03 s), so the redone buffer ECO, ECO
+and views gave the same block. ``make checks`` then passed every own
+check::
+
+   PASS instance_count: 58790 cells and 20 macros, 1.22 of the planned 48000
+   PASS vt_share: 79 SLVT of 51628 cells, 0.2%
+   PASS clock_report: both clocks measured at SS and FF on build/eco/dawn_grf.odb
+   PASS no_withdrawn_shape: 106 views hold no fakeram7_256x256
+   PASS scan_shift: 8 chains shift their pattern through
+   PASS four_state: 6600 checks, no unknown control output
+   PASS macro_clock_gate: 800 cycles, 8 macro clocks, 360 reset, 591 busy and 5385 idle macro cycles
+
+5. Not run
+==========
+
+The sign-off at c793e7f ran in run c4's build folder, not from an empty
+one: the stages up to the final database were those of the clean build of
+4148313, which differs from c793e7f in views/, documents, tests and the
+buffer ECO's windowed route (not entered at the default threshold). The
+release bars (``--release``) were not run on this build, and the DRC deck
+again covered 82 of 408 windows.

@@ -57,4 +57,5 @@ gives the tool's lines, the diagnosis and the fix that followed.
    e4    7692a97   eco_buf   -         -         -       -          -     -        e3_windowed_eco_route.rst
    c4    4148313   groute    -1.8      -1.8      0.0     0          -     19485    c4_clean_make_signoff.rst
    c4    4148313   eco       +0.40     -         +3.39   -          0     -        c4_clean_make_signoff.rst
+   c4    c793e7f   eco       +0.40     -         +3.39   -          0     -        c4_clean_make_signoff.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

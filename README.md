@@ -78,17 +78,17 @@ runs/c2_rvt_load_swaps.rst, section 5.
 
 **Open.**
 
-* HEAD's flow is not yet signed off from one clean run. Run c4, one
-  `make signoff THREADS=12 JOBS=12` from a fresh clone of commit 4148313
-  (which carries run g1's second slew repair at global route) in an empty
-  build folder, built every stage (detailed route 12,192 s, 27.1 GB, 0
-  violations; the swap ECO no longer needed any slew load swap) and ended
-  SIGNOFF FAIL with 29 passed and only rebuilt failed: the committed views
-  were the c3 database's. Its other figures: setup +0.40 ps at SS, hold
-  +3.39 ps at FF, port skew of clk 48.2 ps against 55.6, 87.62 mW
-  (runs/c4_clean_make_signoff.rst). Its views are committed (c793e7f),
-  and the sign-off of that build at c793e7f had not ended when this
-  commit was written.
+* HEAD's flow, with run g1's second slew repair, is signed off, but not
+  from one empty folder. Run c4, one `make signoff THREADS=12 JOBS=12`
+  from a fresh clone of commit 4148313 in an empty build folder, built
+  every stage (detailed route 12,192 s, 27.1 GB, 0 violations; the swap
+  ECO no longer needed any slew load swap) and ended SIGNOFF FAIL with 29
+  passed, only rebuilt failing, since the committed views were the c3
+  database's. With its views committed (c793e7f), `make signoff` again in
+  the same folder gave SIGNOFF PASS, 30 passed, and every own check passed
+  (setup +0.40 ps at SS, hold +3.39 ps at FF, port skew of clk 48.2 ps
+  against 55.6, 87.62 mW; runs/c4_clean_make_signoff.rst). The release
+  bars were not run on that build.
 * Both margins shrank with the g1 change (setup 0.78 to 0.40 ps, hold
   4.04 to 3.39 ps) on the same two paths as before (a macro write-data
   input, the op_slot[0] input). The paths have not been read further.
