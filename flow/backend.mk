@@ -29,7 +29,8 @@ SOURCES_groute := flow/groute.tcl flow/report.tcl flow/scenes.tcl $(SETTINGS) $(
 SOURCES_droute := flow/droute.tcl $(SETTINGS)
 SOURCES_final  := flow/final.tcl flow/stream.py $(SETTINGS)
 SOURCES_views  := flow/views.tcl flow/liberty_view.tcl flow/sdc_view.tcl flow/eco_kit.tcl $(SETTINGS) $(SDC)
-SOURCES_eco_buffer := flow/eco_buffer.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
+SOURCES_eco_buffer := flow/eco_buffer.tcl flow/eco_route.tcl flow/eco_splice.tcl tests/def_wire_diff.py \
+                      flow/scenes.tcl $(SETTINGS) $(SDC)
 SOURCES_eco    := flow/eco.tcl flow/eco_kit.tcl flow/scenes.tcl flow/stream.py $(SETTINGS) $(SDC)
 SOURCES_kit_eco := flow/kit_eco.sh
 
@@ -80,7 +81,8 @@ $(KIT_ECO): $(STAMPS)/kit_eco.sum
 	flow/kit_eco.sh $(BUILD)/kit_eco
 
 # Nets over the slew limit first get a buffer and a detailed route of the
-# touched nets; the swaps then read that database and its new extraction.
+# touched nets alone, in a scratch session (flow/eco_route.tcl) whose wires
+# are copied back; the swaps then read that database and its new extraction.
 # With nothing to buffer the stage copies the final files, which keep their
 # dates, so the outputs are touched to stay newer than the stage's stamp.
 # ECO_SLEW_LIMIT lowers the buffering threshold (ps) to exercise the route

@@ -10,8 +10,8 @@
 # The round follows the usual metal ECO: fill out, incremental global route
 # opened, buffers in, the new cells legalised with every other cell locked,
 # the wires of the touched nets destroyed, global route closed, detailed
-# route of those nets in a window round them, fill back, and a new
-# extraction for the swap ECO that follows.
+# route of those nets alone in a scratch session, their wires copied back,
+# fill back, and a new extraction for the swap ECO that follows.
 # With no net to buffer, the final database and extraction pass on
 # unchanged.
 
@@ -140,6 +140,7 @@ if {![llength $nets]} {
 # Buffers
 # ============================================================================
 report_worst_slacks "eco_buffer: before the buffers"
+write_def $out_dir/before.def
 remove_fillers
 set_dont_use $dont_use
 global_route -start_incremental
@@ -190,75 +191,63 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # ============================================================================
-# Detailed route, confined to a window round the new wires
+# Detailed route in a scratch session
 # ============================================================================
-# The router keeps every wire that it reads (its first passes skip a net
-# that has wires), but its first pass still sends a worker over every gcell,
-# each loading all shapes of its region: on this block that is the time and
-# memory of a full route, an hour and 25 GB for three buffers (run e2). The
-# gcell grid that the router reads is therefore narrowed, for this route
-# only, to the gcells round the guides of the nets without wires, with a
-# margin; no worker then runs outside it. The guides of the other nets,
-# which are routed and which the router would give tracks again, are
-# cleared. The grid is put back after the route.
-set grid [$block getGCellGrid]
-if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
-    error "eco_buffer: the gcell grid has more than one pattern"
-}
-lassign [$grid getGridPatternX 0] grid_x0 grid_nx grid_sx
-lassign [$grid getGridPatternY 0] grid_y0 grid_ny grid_sy
-set xs {}
-set ys {}
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] eq "NULL"} {
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend xs [$box xMin] [$box xMax]
-            lappend ys [$box yMin] [$box yMax]
-        }
-    } elseif {[llength [$net getGuides]]} {
-        $net clearGuides
-        incr cleared
-    }
-}
-if {![llength $xs]} { error "eco_buffer: no guide for the nets to route" }
-set margin 10
-set i0 [expr {max(0, ([tcl::mathfunc::min {*}$xs] - $grid_x0) / $grid_sx - $margin)}]
-set i1 [expr {min($grid_nx - 1, ([tcl::mathfunc::max {*}$xs] - $grid_x0) / $grid_sx + $margin)}]
-set j0 [expr {max(0, ([tcl::mathfunc::min {*}$ys] - $grid_y0) / $grid_sy - $margin)}]
-set j1 [expr {min($grid_ny - 1, ([tcl::mathfunc::max {*}$ys] - $grid_y0) / $grid_sy + $margin)}]
-set um [expr {double([$block getDbUnitsPerMicron])}]
-puts [format "eco_buffer: route window %.2f %.2f %.2f %.2f um, gcells %d..%d x %d..%d, %.1f%% of the grid;\
-              guides of %d routed nets cleared" \
-          [expr {($grid_x0 + $i0 * $grid_sx) / $um}] [expr {($grid_y0 + $j0 * $grid_sy) / $um}] \
-          [expr {($grid_x0 + ($i1 + 1) * $grid_sx) / $um}] [expr {($grid_y0 + ($j1 + 1) * $grid_sy) / $um}] \
-          $i0 $i1 $j0 $j1 [expr {100.0 * ($i1 - $i0 + 1) * ($j1 - $j0 + 1) / ($grid_nx * $grid_ny)}] $cleared]
-$grid resetGrid
-$grid addGridPatternX [expr {$grid_x0 + $i0 * $grid_sx}] [expr {$i1 - $i0 + 1}] $grid_sx
-$grid addGridPatternY [expr {$grid_y0 + $j0 * $grid_sy}] [expr {$j1 - $j0 + 1}] $grid_sy
-
-set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
-set route_start [clock seconds]
-detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
-puts "eco_buffer: detailed route [expr {[clock seconds] - $route_start}] s"
-$grid resetGrid
-$grid addGridPatternX $grid_x0 $grid_nx $grid_sx
-$grid addGridPatternY $grid_y0 $grid_ny $grid_sy
-set channel [open $out_dir/drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+# The router, run on this database, keeps every wire that it reads but still
+# loads and visits the whole block: an hour and 25 GB for three buffers
+# (run e2), and 27 GB with its gcell grid narrowed to a window (run e4). The
+# touched nets are therefore routed in a session of its own
+# (flow/eco_route.tcl) on this block's DEF, where every other routed net is
+# held as special wires, and their new wires are copied back here
+# (flow/eco_splice.tcl). No other net's wire is written in this database.
+set route_dir $out_dir/route
+file delete -force $route_dir
+file mkdir $route_dir
+set touched_names [lsort -unique [lmap net $touched { $net getName }]]
+set channel [open $route_dir/touched.txt w]
+puts $channel [join $touched_names "\n"]
 close $channel
+set channel [open $route_dir/lefs.txt w]
+puts $channel [join [concat [list $tech_lef] $cell_lefs $macro_lefs] "\n"]
+close $channel
+set channel [open $route_dir/layers.txt w]
+puts $channel "$signal_min_layer-$signal_max_layer\n$clock_min_layer-$clock_max_layer"
+close $channel
+write_def $route_dir/patched.def
+write_guides $route_dir/all.guide
+
+set route_start [clock seconds]
+set ::env(ECO_ROUTE_DIR) $route_dir
+if {[catch {exec openroad -no_init -exit -log $route_dir/eco_route.log flow/eco_route.tcl \
+                > $route_dir/eco_route.out 2>@1} message]} {
+    error "eco_buffer: the scratch route failed: $message"
+}
+if {![file exists $route_dir/eco_route.ok]} { error "eco_buffer: the scratch route did not end" }
+puts "eco_buffer: scratch route [expr {[clock seconds] - $route_start}] s"
+
+source flow/eco_splice.tcl
+set scratch_db [odb::dbDatabase_create]
+odb::read_db $scratch_db $route_dir/routed.odb
+splice_wires [[$scratch_db getChip] getBlock] $block $touched_names
+odb::dbDatabase_destroy $scratch_db
+
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
-puts "eco_buffer: $violations violations, $unrouted nets without wires"
-if {$violations || $unrouted} {
-    write_db $out_dir/${design}_failed.odb
-    error "eco_buffer: $violations violations and $unrouted unrouted nets"
+if {$unrouted} { error "eco_buffer: $unrouted nets without wires after the splice" }
+
+# The copied wires must equal the scratch route's, and every other net's
+# pins and wires the final database's
+write_def $route_dir/spliced.def
+foreach {label arguments} [list "routed nets" [list $route_dir/routed.def $route_dir/spliced.def --only {*}$touched_names] \
+                               "other nets" [list $out_dir/before.def $route_dir/spliced.def --allow {*}$touched_names]] {
+    if {[catch {exec python3 tests/def_wire_diff.py {*}$arguments} message]} {
+        error "eco_buffer: $label: $message"
+    }
+    puts "eco_buffer: $label: [lindex [split $message "\n"] end]"
 }
 
 # ============================================================================

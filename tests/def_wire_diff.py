@@ -6,10 +6,13 @@
 # with the same net of the second, as the set of its pin connections and the
 # multiset of its wire segments, vias and rectangles (the order in which the
 # router wrote them does not count). Nets named with --allow may differ or
-# be new. Exit 0 when no other net differs, 1 when one does, 2 when a file
+# be new. With --only, just the nets named are compared, and each must be in
+# both files (the ECO's routed nets against the scratch route that made
+# them). Exit 0 when no compared net differs, 1 when one does, 2 when a file
 # cannot be read or holds a statement that this script does not know.
 #
 #   tests/def_wire_diff.py BEFORE.def AFTER.def [--allow NET ...]
+#   tests/def_wire_diff.py BEFORE.def AFTER.def --only NET ...
 
 import argparse
 import re
@@ -132,7 +135,11 @@ def main():
     parser.add_argument('before')
     parser.add_argument('after')
     parser.add_argument('--allow', nargs='*', default=[])
+    parser.add_argument('--only', nargs='+')
     args = parser.parse_args()
+    if args.only and args.allow:
+        print('def_wire_diff: FAIL: --only and --allow together')
+        return 2
     try:
         before = read_nets(args.before)
         after = read_nets(args.after)
@@ -141,6 +148,20 @@ def main():
         return 2
     allowed = set(args.allow)
     changed = []
+    if args.only:
+        for name in sorted(set(args.only)):
+            if name not in before or name not in after:
+                changed.append(f'{name}: not in both files')
+            elif before[name] != after[name]:
+                changed.append(f'{name}: pins or wires differ')
+        print(f'def_wire_diff: {len(set(args.only))} nets compared: {" ".join(sorted(set(args.only)))}')
+        for line in changed:
+            print(f'def_wire_diff: {line}')
+        if changed:
+            print(f'def_wire_diff: FAIL: {len(changed)} of them differ')
+            return 1
+        print('def_wire_diff: PASS: the nets compared have the same pins and wires')
+        return 0
     for name in sorted(set(before) | set(after)):
         if name in allowed:
             continue

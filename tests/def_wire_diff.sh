@@ -3,8 +3,9 @@
 # def_wire_diff.sh  The ECO wire comparison on cases with a known answer
 # ----------------------------------------------------------------------------
 # tests/def_wire_diff.py must pass wires written in another order, fail a
-# net with a moved wire unless the net is allowed, and refuse a statement
-# that it does not read.
+# net with a moved wire unless the net is allowed, compare only the nets
+# named with --only (a named net missing from either file fails), and
+# refuse a statement that it does not read.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -30,6 +31,10 @@ expect 0 "same file" $cases/eco_wires_before.def $cases/eco_wires_before.def
 expect 0 "wires in another order" $cases/eco_wires_before.def $cases/eco_wires_reordered.def
 expect 1 "a moved wire" $cases/eco_wires_before.def $cases/eco_wires_moved.def
 expect 0 "a moved wire on an allowed net" $cases/eco_wires_before.def $cases/eco_wires_moved.def --allow c
+expect 0 "--only an unchanged net" $cases/eco_wires_before.def $cases/eco_wires_moved.def --only a
+expect 1 "--only the moved net" $cases/eco_wires_before.def $cases/eco_wires_moved.def --only c
+expect 1 "--only a net in neither file" $cases/eco_wires_before.def $cases/eco_wires_moved.def --only no_such_net
+expect 2 "--only with --allow" $cases/eco_wires_before.def $cases/eco_wires_moved.def --only a --allow c
 expect 2 "an unknown statement" $cases/eco_wires_before.def $cases/eco_wires_unknown.def
 expect 2 "a missing file" $cases/eco_wires_before.def $cases/no_such.def
 
