@@ -214,7 +214,18 @@ set channel [open $route_dir/layers.txt w]
 puts $channel "$signal_min_layer-$signal_max_layer\n$clock_min_layer-$clock_max_layer"
 close $channel
 write_def $route_dir/patched.def
-write_guides $route_dir/all.guide
+# The global route's guides of the touched nets, from the database
+set channel [open $route_dir/guides.txt w]
+foreach name $touched_names {
+    puts $channel $name
+    puts $channel "("
+    foreach guide [[$block findNet $name] getGuides] {
+        set box [$guide getBox]
+        puts $channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $channel ")"
+}
+close $channel
 
 set route_start [clock seconds]
 set ::env(ECO_ROUTE_DIR) $route_dir

@@ -14,7 +14,7 @@
 # Inputs in $env(ECO_ROUTE_DIR), written by the ECO:
 #   lefs.txt      the LEF files, the technology first
 #   patched.def   the block with the touched nets' wires destroyed
-#   all.guide     the global route's guides
+#   guides.txt    the global route's guides of the touched nets
 #   touched.txt   the touched nets, one a line
 #   layers.txt    signal and clock layer ranges for set_routing_layers
 # Outputs there: routed.odb, routed.def, drc.rpt, and eco_route.ok when
@@ -44,7 +44,7 @@ foreach name $touched {
 # ============================================================================
 set wanted [dict create]
 foreach name $touched { dict set wanted $name 1 }
-set channel [open $dir/all.guide]
+set channel [open $dir/guides.txt]
 set out [open $dir/touched.guide w]
 set keep 0
 set kept 0
