@@ -58,4 +58,7 @@ gives the tool's lines, the diagnosis and the fix that followed.
    c4    4148313   groute    -1.8      -1.8      0.0     0          -     19485    c4_clean_make_signoff.rst
    c4    4148313   eco       +0.40     -         +3.39   -          0     -        c4_clean_make_signoff.rst
    c4    c793e7f   eco       +0.40     -         +3.39   -          0     -        c4_clean_make_signoff.rst
+   c5    3253489   groute    -1.8      -1.8      0.0     0          -     19485    c5_clean_make_signoff.rst
+   c5    3253489   eco       +0.40     -         +3.39   -          0     -        c5_clean_make_signoff.rst
+   e5    4e4fdfa   eco_buf   -12.9     -         -17.1   -          0     -        e5_scratch_eco_route.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

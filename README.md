@@ -53,55 +53,46 @@ of run s7 on the c2 build.
 
 ## Status
 
-**Closed.** One `make signoff` from a fresh clone of commit 8923b07 in
-an empty build folder (run c3, eight threads, 6 h 41 min with other runs
-sharing the machine) gave SIGNOFF PASS: 30 passed, record among them, with
-frozen, antenna, levels and faults not applicable, and every own check of
-`make checks` passed. Every stage's database came out byte for byte that
-of the c2 build, and its figures equal run s7's
-(runs/c3_clean_make_signoff.rst). The block is signed off at commit
-8923b07.
+**Closed.** One `make signoff THREADS=12 JOBS=12` from a fresh clone of
+commit 3253489 in an empty build folder, on a machine whose build cache
+was empty (run c5, 1 h 48 min), gave SIGNOFF PASS: 30 passed, rebuilt
+and record among them, with frozen, antenna, levels and faults not
+applicable, in both modes at SS, TT and FF; every own check of
+`make checks` passed. The block is signed off at commit 3253489. Its
+figures: setup +0.40 ps at SS (wb_entry_valid[2] to a bank 1 SRAM's
+wd_in[6]), hold +3.39 ps at FF (op_slot[0] to an entry's slot_q[0]),
+port skew of clk 48.2 ps at SS against 55.6, clock pin slew 39.0 ps
+against 60, worst data slew 0.237 ns against 0.32, 87.62 mW on the
+workload, IR drop 0.74% of VDD, die 39,358 um2 against at most 39,372
+(runs/c5_clean_make_signoff.rst). They equal run c4's. signoff/pending
+is empty.
 
-Before it, the whole sign-off of the c2 build gave SIGNOFF PASS (run s7,
-commit 8923b07, `signoff run signoff/dawn_grf.toml -j 6 --record`): 29
-checks passed, with frozen, antenna, levels, faults and record not
-applicable, in both modes at SS, TT and FF. The goals include the outline
-fixed at RTL freeze (die 39,358 um2 against at most 39,372). The c2 build is
-a rebuild of the whole flow from an empty build folder, stage by stage, and
-repeats run t4 byte for byte up to the detailed route. Its views (LEF,
-Liberty at SS, TT and FF, SDC of both modes) equal the ones committed under
-views/, and signoff/pending is empty. The release bars passed on the
-same database as well (run r1, commit e9f8d7b, `--release`): SIGNOFF PASS,
-30 passed with record, nothing open. Setup is met by 0.78 ps at SS and
-hold by 4.0 ps at FF, with the worst path of each mode and corner in
-runs/c2_rvt_load_swaps.rst, section 5.
+The buffer ECO's detailed route, which had never run to its end, now
+routes the touched nets alone in a scratch session with every other net
+held as special wires, and copies their wires back (commits f21ecb3,
+4e4fdfa). On run c5's final database, with the threshold lowered to
+201 ps, it buffered one net and ended in 341 s at 12.9 GB with 0 router
+violations, both wire comparisons passing and slack unchanged
+(runs/e5_scratch_eco_route.rst).
 
 **Open.**
 
-* HEAD's flow, with run g1's second slew repair, is signed off, but not
-  from one empty folder. Run c4, one `make signoff THREADS=12 JOBS=12`
-  from a fresh clone of commit 4148313 in an empty build folder, built
-  every stage (detailed route 12,192 s, 27.1 GB, 0 violations; the swap
-  ECO no longer needed any slew load swap) and ended SIGNOFF FAIL with 29
-  passed, only rebuilt failing, since the committed views were the c3
-  database's. With its views committed (c793e7f), `make signoff` again in
-  the same folder gave SIGNOFF PASS, 30 passed, and every own check passed
-  (setup +0.40 ps at SS, hold +3.39 ps at FF, port skew of clk 48.2 ps
-  against 55.6, 87.62 mW; runs/c4_clean_make_signoff.rst). The release
-  bars were not run on that build.
-* Both margins shrank with the g1 change (setup 0.78 to 0.40 ps, hold
-  4.04 to 3.39 ps) on the same two paths as before (a macro write-data
-  input, the op_slot[0] input). The paths have not been read further.
-* The buffer ECO's detailed route has still not run to its end. Run e2
-  showed that its router, though it keeps the other wires, visits the whole
-  block at the memory of a full route; commit f595ae1 confines it to a
-  window round the new wires (the gcell grid narrowed for the route), and
-  tests/def_wire_diff.py compares every other net's wires before and after.
-  The window does not bound the router's memory: run e4 (one net at
-  `ECO_SLEW_LIMIT=201`, a window of 2.6% of the block) still held 27 GB in
-  its first pass, and runs e3 and e4 were stopped beside run c4
-  (runs/e3_windowed_eco_route.rst). signoff/pending holds sign-off items
-  only and is empty; this item is the flow's.
+* HEAD differs from the signed commit 3253489 in the buffer ECO's route
+  (commits f21ecb3, 4e4fdfa), the runs and the documents. At the default
+  threshold no net needs a buffer, so that route is not entered on the
+  signed build; no `make signoff` has been run at HEAD.
+* Run e5 did not go on to the swap ECO, views and sign-off of the
+  buffered database, so the route's wires have not been through the
+  sign-off DRC.
+* Both margins are thin and their causes were read, not mended
+  (runs/c5_clean_make_signoff.rst, section 3): the SS setup path into an
+  SRAM's wd_in carries three hold buffers and the SRAM is clocked 87 ps
+  before the launching register; the FF hold path is op_slot[0]'s shared
+  94 um input net to entry 2's slot register, whose clock comes 42 ps
+  after the port budget's reference. The project's own OpenSTA session
+  on the signed database read the worst FF hold at +6.82 ps on another
+  path, not sign-off's 3.39 ps; that difference is not explained.
+* The release bars (`--release`) were not run on the c5 build.
 
 Known weaknesses, each written down where it was found:
 
