@@ -556,11 +556,13 @@ written down in the run named.
    ================================== ================================ =============== ==============================================
    Weakness                           Figure                           Run             Note
    ================================== ================================ =============== ==============================================
-   setup margin at SS                 +0.78 ps, at an SRAM data pin    s5, e1, s7      rests on the typical-only SRAM view, and
-                                                                                       leaves nothing to lend to the top
-   hold margin at FF                  +4.0 ps on op_slot[0]            s5, e1, s7      the top's shortest path into op_slot has
-                                                                                       4.0 ps to spare
-   port skew of clk, func, SS         49.8 ps against 55.6 ps          s5, s7          the capture-side swaps of the ECO bring some
+   setup margin at SS                 +0.40 ps, at an SRAM data pin    c4, c5          rests on the typical-only SRAM view, and
+                                                                                       leaves nothing to lend to the top; the SRAM
+                                                                                       is clocked 87 ps before its source register
+                                                                                       and its pin carries three hold buffers
+   hold margin at FF                  +3.39 ps on op_slot[0]           c4, c5          the top's shortest path into op_slot has
+                                                                                       3.39 ps to spare
+   port skew of clk, func, SS         48.2 ps against 55.6 ps          c4, c5          the capture-side swaps of the ECO bring some
                                                                                        port registers' clocks early
    DRC deck coverage                  82 of the die's 408 windows,     s4, c1, s5, s7  most of the block has not been through the
                                       drawn at random                                  sign-off deck
@@ -573,14 +575,20 @@ written down in the run named.
                                                                                        the testbench's mix), but no other bench run
                                                                                        was replayed on it
    shift hold repair                  15 ps margin, 2,131 buffers      t3, t4, c2      the buffers sit mostly on scan links
-   buffer ECO route                   sweeps the whole block,          t3, e2          a repair that needs a buffer keeps the other
-                                      never run to its end                             wires but costs the memory of a full route
-                                                                                       (19 to 25 GB in run e2)
+   buffer ECO route                   ran to its end once, not         e5              routed in a scratch session with the other
+                                      signed off                                       nets held (341 s, 12.9 GB, 0 violations);
+                                                                                       the buffered database has not been through
+                                                                                       the swap ECO and sign-off
    ================================== ================================ =============== ==============================================
 
 The buffer ECO declines a net of more than 16 loads or under 100 ps of
-setup slack. Tried once on the database of run t3, its detailed route
-stood at 19 GB eight minutes into its first pass and was stopped.
+setup slack. Its detailed route runs in an OpenROAD session of its own
+(flow/eco_route.tcl) on the block's DEF, where every net that the ECO did
+not touch is held as special wires; the touched nets' wires are copied
+back into the database (flow/eco_splice.tcl) and compared with the scratch
+route, and every other net with the final database, by
+tests/def_wire_diff.py. On run c5's database one buffer routed so in 341 s
+(run e5).
 
 11. Kit set-up
 ==============

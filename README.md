@@ -156,10 +156,10 @@ It runs `signoff run signoff/dawn_grf.toml --only lock,design,bench,coverage,mut
 the flow through global placement with the floorplan check,
 `signoff run --early` on the placed database, and the own checks that
 read the RTL alone (four_state, macro_clock_gate) with the kit set-up's
-refusal test (tests/kit_refusal.sh). From a clean clone of
-commit 0e148fa, with an empty HOME, it passed all four steps in 1,212 s
-(`env -i PATH=$PATH HOME=<empty> PYTHON_EXE=$PYTHON_EXE bash .ci/run`,
-at nice 10 while a detailed route and a buffer ECO shared the machine).
+refusal test (tests/kit_refusal.sh) and the ECO wire comparison's self-test
+(tests/def_wire_diff.sh). From a fresh clone of commit 3253489, with an
+empty HOME and `THREADS=3 JOBS=3` in the environment, `.ci/run` passed all
+four steps in 633 s while run c5's placement shared the machine.
 Other targets:
 
 | Target | Does |
@@ -174,10 +174,10 @@ Other targets:
 | make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge |
 
 From a clean checkout `make signoff` remakes every stage. On this
-machine with eight threads it took 3 h 36 min for commit 3191c2e (run
-c1): detailed routing 8,436 s and 26.9 GB, the sign-off run 27 minutes,
-and the other stages about 45 minutes, with other runs sharing the
-machine (a second route during the last 40 minutes).
+machine with twelve threads it took 1 h 48 min for commit 3253489 (run
+c5): detailed routing 4,067 s and 28.4 GB, the other stages and the
+sign-off about 40 minutes, with nothing else on the machine during the
+route.
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
