@@ -132,7 +132,21 @@ was therefore read at global route only.
 Both readings are listed in the README's open items. The flow was not
 changed for them in this session.
 
-4. Not run
+4. The sign-off at 5b32f71
+==========================
+
+``make signoff THREADS=12 JOBS=12`` was run again in the same folder at
+commit 5b32f71, which changes the buffer ECO's route (commits f21ecb3 and
+4e4fdfa, run e5). make redid the buffer ECO (no net over 320 ps, the
+final database passed on), the ECO, the views, the sign-off and
+``make checks`` in 1,778 s::
+
+   SIGNOFF PASS dawn_grf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures line equals the clean run's, and every own check passed. The
+stages up to the final database were the clean build's, not rebuilt.
+
+5. Not run
 ==========
 
 The release bars (``--release``) were not run on this build. The DRC

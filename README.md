@@ -78,9 +78,12 @@ violations, both wire comparisons passing and slack unchanged
 **Open.**
 
 * HEAD differs from the signed commit 3253489 in the buffer ECO's route
-  (commits f21ecb3, 4e4fdfa), the runs and the documents. At the default
-  threshold no net needs a buffer, so that route is not entered on the
-  signed build; no `make signoff` has been run at HEAD.
+  (commits f21ecb3, 4e4fdfa), the runs and the documents. `make signoff
+  THREADS=12 JOBS=12` at commit 5b32f71 in run c5's build folder (not an
+  empty one) redid the buffer ECO (no net over 320 ps), the ECO, the
+  views, the sign-off and the checks in 1,778 s: SIGNOFF PASS, 30 passed,
+  every own check passed, and the report's figures equal run c5's. The
+  later commits change documents only.
 * Run e5 did not go on to the swap ECO, views and sign-off of the
   buffered database, so the route's wires have not been through the
   sign-off DRC.
