@@ -98,12 +98,14 @@ ci-signoff:
 early: $(GLOBAL)
 	$(SIGNOFF) --early $(GLOBAL) --out $(BUILD)/signoff-early
 
-# The own checks that read the RTL alone, and the kit set-up's refusal
-ci-checks:
+# The own checks that read the RTL alone, the kit set-up's refusal and the
+# self-tests of the ECO wire comparison and the hold-cell census
+ci-checks: $(KIT)
 	bash checks/four_state.sh
 	bash checks/macro_clock_gate.sh
 	bash tests/kit_refusal.sh
 	bash tests/def_wire_diff.sh
+	bash tests/hold_census.sh
 
 ci: ci-signoff ci-flow early ci-checks
 
@@ -122,6 +124,8 @@ checks: $(ECO_GDS) $(FINAL_GDS) views
 	CHECK_DB=$(ECO) $(OPENROAD) checks/instance_count.tcl || status=1; \
 	CHECK_DB=$(ECO) $(OPENROAD) checks/vt_share.tcl || status=1; \
 	CHECK_DB=$(ECO) $(OPENROAD) checks/clock_report.tcl || status=1; \
+	CENSUS_DB=$(ECO) CENSUS_STAGES="$(CENSUS_STAGES)" CENSUS_OUT=$(BUILD)/eco/hold_census.txt \
+	    $(OPENROAD) checks/hold_census.tcl || status=1; \
 	bash checks/no_withdrawn_shape.sh || status=1; \
 	bash checks/scan_shift.sh $(BUILD)/views/$(DESIGN).v || status=1; \
 	bash checks/four_state.sh || status=1; \

@@ -37,7 +37,10 @@ SOURCES_kit_eco := flow/kit_eco.sh
 STREAM = klayout -b -r flow/stream.py -rd tech=$(BUILD)/kit/klayout/asap7.lyt \
          -rd design=$(DESIGN) -rd cell_gds="$(wildcard $(BUILD)/kit/gds/*.gds)"
 
-.PHONY: cts groute droute final eco_buffer eco views
+.PHONY: cts groute droute final eco_buffer eco views census judge-cts judge-groute
+
+# Hold-repair passes in flow order, for checks/hold_census.tcl
+CENSUS_STAGES := cts_func=$(BUILD)/cts/$(DESIGN)_func.odb cts_shift=$(CTS) groute=$(GROUTE)
 
 # ============================================================================
 # Clock tree and routing
@@ -53,6 +56,18 @@ $(GROUTE): $(CTS) $(STAMPS)/groute.sum
 	mkdir -p $(BUILD)/groute
 	$(TIMED) $(OPENROAD) -log $(BUILD)/groute/groute.log flow/groute.tcl
 	REPORT_STAGE=groute REPORT_MODE=shift $(OPENROAD) -log $(BUILD)/groute/report_shift.log flow/report.tcl
+
+# A flow change is judged here, before routing: both modes at SS, TT and FF,
+# one session each, and the hold-repair cells by class and pass
+judge-cts: $(CTS)
+	BUILD=$(BUILD) bash flow/judge.sh cts
+
+judge-groute: $(GROUTE)
+	BUILD=$(BUILD) bash flow/judge.sh groute
+
+census: $(GROUTE)
+	CENSUS_DB=$(GROUTE) CENSUS_STAGES="$(CENSUS_STAGES)" CENSUS_OUT=$(BUILD)/groute/hold_census.txt \
+	    $(OPENROAD) checks/hold_census.tcl
 
 droute: $(DROUTE)
 $(DROUTE): $(GROUTE) $(STAMPS)/droute.sum

@@ -470,7 +470,7 @@ report_scenes "cts: before repair"
 # one leaf need no buffer, and the buffer limit is raised for the rest.
 set hold_margin 10
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+repair_hold $hold_margin 40
 detailed_placement
 check_placement -verbose
 

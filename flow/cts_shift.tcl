@@ -26,10 +26,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_scenes "cts: shift mode before repair"
 
-# The crossings get the margin of the functional paths and a few picoseconds
-# more, since the two trees are extracted apart after routing.
-set hold_margin 15
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+# The crossings get the margin of the functional paths and 5 ps more, since
+# the two trees are extracted apart after routing. That extra is put on the
+# crossings alone, as hold uncertainty between the two clocks on top of the
+# constraints' 8 ps: with it on the whole repair (a 15 ps margin, up to
+# release 1.0) every scan link within one clock took buffers for it too.
+set hold_margin 10
+set crossing_extra 5
+set_clock_uncertainty -hold [expr {8 + $crossing_extra}] -from [get_clocks clk] -to [get_clocks rp_clk]
+set_clock_uncertainty -hold [expr {8 + $crossing_extra}] -from [get_clocks rp_clk] -to [get_clocks clk]
+repair_hold $hold_margin 10
 detailed_placement
 check_placement -verbose
 

@@ -43,6 +43,28 @@ proc release_scan_enable {} {
 }
 
 # ============================================================================
+# Hold repair
+# ============================================================================
+# The kit's hold delay cells fall under the xp bar of the settings. Hold
+# repair alone may use the LVT ones: it picks the buffer with the most
+# delay per area among those free, and the largest gives 2.6 times the
+# delay of a BUFx2 at FF for 1.4 times its area, so a hold miss takes fewer
+# cells. Every other step keeps them barred. Repair inserts a cell only
+# where the path's setup slack takes its whole delay, so a second round
+# with the delay cells barred again mends, in the finer steps of a BUFx2,
+# what the large cell could not.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin buffer_percent} {
+    set cells {}
+    foreach name $::hold_cells { lappend cells {*}[get_lib_cells */$name] }
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -verbose
+    set_dont_use $cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -verbose
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 proc report_scenes {title} {
