@@ -17,22 +17,18 @@ given in the Dawn-GRF interface specification, and its implementation in
 the Dawn-GRF block specification. These notes give what the top level needs
 to place, connect, time and test it.
 
-The figures below come from the c2 build, a clean rebuild of the flow whose
-swap ECO moved 35 loads of net5363 to RVT, unless another run is named.
-The whole sign-off of that build (run s7) gave SIGNOFF PASS, with 29 checks
-passed and frozen, antenna, levels, faults and record not applicable, and
-the release bars passed on it (run r1). One ``make signoff`` from a fresh
-clone of commit 8923b07 in an empty build folder (run c3) then built every
-stage byte for byte equal to the c2 build, gave SIGNOFF PASS with 30
-checks passed, and passed every own check of ``make checks``. The last
-whole sign-off before these (run s5, on the t4 build) gave SIGNOFF OPEN
-with one electrical item, which the c2 build mends.
+These notes describe release 1.0: commit 3253489 and its clean ``make
+signoff`` (run c5), which gave SIGNOFF PASS with 30 checks passed and
+every own check of ``make checks`` passing. Run c6 built the same commit
+again from a fresh clone in an empty build folder and repeated every
+figure of run c5; where run c5's record does not print a figure used
+here, it is read from run c6's report and builds, and the run is named.
 
 The hand-off views are made by ``make views`` from the signed database
-(build/eco/dawn_grf.odb). The LEF, the three Liberty files and the two SDC
-files written on the c2 build are byte for byte those committed under
-views/ from run t4, and the rebuilt check of run s7 passed on them. The
-views are listed below.
+(build/eco/dawn_grf.odb). Those committed under views/ were written by run
+c4's build of the same flow (commit c793e7f), and the rebuilt check of
+runs c5 and c6 found each build's own views equal to them. The views are
+listed below.
 
 .. table:: Hand-off views
 
@@ -62,7 +58,7 @@ both stay empty cells in the GDS.
 The block is a rectangle with its origin at the lower left corner. Every
 coordinate in these notes is in um from that origin, as in the LEF. The
 outline figures are listed below (build/floorplan/floorplan.log and the
-LEF, run c2).
+LEF, run c6).
 
 .. table:: Outline
 
@@ -80,8 +76,8 @@ LEF, run c2).
 
 The outline recorded at RTL freeze (run p4) is 167.994 x 234.360 um with a
 core 165.834 um wide. The floorplan script derives the core width from the
-synthesized cell area at every build, and the c2 synthesis (6,115 um2 of
-cells) gives a core one site (0.054 um) narrower. The layout is the one to
+synthesized cell area at every build, and the synthesis of the frozen RTL
+gives a core one site (0.054 um) narrower. The layout is the one to
 use. Both are within the specification's die-area goal of 39,372 um2.
 
 The abstract is drawn for an unrotated placement, with the east edge
@@ -101,7 +97,7 @@ logic.
 The block has 1,213 signal pins and two supply nets. Each pin is a shape at
 the die edge, 0.084 um deep on M4 and M5 and 0.070 um deep on M6 and M7.
 Pins alternate between the two layers of their edge, one pin on each in
-turn. The pins by edge are listed below, read from the LEF of run c2.
+turn. The pins by edge are listed below, read from the committed LEF.
 
 .. table:: Pins by edge
 
@@ -135,7 +131,7 @@ opnd_src2 and wb_data, each from its highest bit down, and then its
 wb_mask bit. Lane i carries bits 32i+31 to 32i of each bus. The two lanes
 of slice j lie beside stripe j, and the shared control pins lie beside the
 spine between lanes 3 and 4. The segments are listed below with the centre
-of their first and last pin (LEF of run c2).
+of their first and last pin (committed LEF).
 
 .. table:: East-edge segments, north to south
 
@@ -176,8 +172,8 @@ has 1,058 signals, where the specification gives about 1,080.
 ------------------------
 
 The block has one supply domain, VDD and VSS, with no power switch. Its
-supply pins are full-height stripes on M9, listed below from the LEF of run
-c2.
+supply pins are full-height stripes on M9, listed below from the committed
+LEF.
 
 .. table:: Supply pins
 
@@ -222,12 +218,12 @@ the block leaves. Sign-off fed the block at its own M9 pins, at TT in mode
 func with the workload's activity, and with every fakeram_256x64 at 3 mW
 and every fakeram7_64x28 at 0.5 mW on top of their Liberty power. Each
 rail was held ideal over all of its M9 pin shapes. The shares are listed
-below (run s7). At the TT supply of 0.70 V, 2% is 14.0 mV.
+below (runs c5 and c6). At the TT supply of 0.70 V, 2% is 14.0 mV.
 
 .. table:: IR-drop budget per rail
 
    ======= ======= ================== ========================== ===============================
-   Rail    Limit   Block (run s7)     Left to the top            Worst point in the block
+   Rail    Limit   Block (run c6)     Left to the top            Worst point in the block
    ======= ======= ================== ========================== ===============================
    VDD     2%      0.74% (5.16 mV)    1.26% (8.84 mV at 0.70 V)  bank 0, slice 0 SRAM,
                                                                  (9.44, 212.448)
@@ -236,8 +232,8 @@ below (run s7). At the TT supply of 0.70 V, 2% is 14.0 mV.
    ======= ======= ================== ========================== ===============================
 
 The block's figures hold for the analysed load and with every M9 stripe
-fed. They equal those of run s5 on the t4 build. The SRAM power in them is
-an estimate (section 6.5).
+fed. They equal those of runs s5 and s7 on earlier builds. The SRAM power
+in them is an estimate (section 6.5).
 
 4.3 Power on the workload
 -------------------------
@@ -246,9 +242,10 @@ Power is that of the testbench's sustained workload in mode func at TT,
 over 10,125 ns of activity from a simulation without cell delays, so
 glitch power is left out. The SRAM part holds the specified 3 mW and
 0.5 mW per macro (50.0 mW in all) on top of the SRAM Liberty power, and it
-is an estimate. The figures are listed below (run s7).
+is an estimate. The figures are listed below (run c6; run c5 gave the
+same total).
 
-.. table:: Power on the workload, run s7
+.. table:: Power on the workload, run c6
 
    ============================== ============
    Group                          Power
@@ -260,8 +257,8 @@ is an estimate. The figures are listed below (run s7).
    total                          87.62 mW
    ============================== ============
 
-Leakage is 2.66 mW of the total. Run s5 gave the same total on the t4
-build.
+Leakage is 2.66 mW of the total. Runs s5 and s7 gave the same total on
+earlier builds.
 
 5. Clocks
 =========
@@ -271,27 +268,27 @@ build.
 
 The block has two clocks. They are asynchronous in mode func, and in mode
 shift the tester drives both in phase from one source. The clock pins are
-listed below. The pin capacitance is that of the SS model.
+listed below. The pin capacitance is that of the committed SS model.
 
 .. table:: Clock pins
 
    ======== ================= ======================= ===================== ==============
    Clock    Pin               func                    shift                 Capacitance
    ======== ================= ======================= ===================== ==============
-   clk      north, M5,        1.111 ns (900 MHz)      10 ns                 23.6 fF
+   clk      north, M5,        1.111 ns (900 MHz)      10 ns                 23.5 fF
             x 123.900
    rp_clk   west, M4,         10 ns, asynchronous     10 ns, in phase       4.9 fF
             y 132.300         to clk                  with clk
    ======== ================= ======================= ===================== ==============
 
-The largest data input capacitance is 11.2 fF (wb_mask[7]).
+The largest data input capacitance is 11.0 fF (wb_mask[7]).
 
 5.2 Insertion delay and skew
 ----------------------------
 
 The timing model carries the block's clock insertion as minimum and
 maximum clock-tree arcs on each clock pin, listed below for a rising edge
-(views of run c2). They were written without a driver on the clock pin
+(the committed views). They were written without a driver on the clock pin
 (section 6.2).
 
 .. table:: Clock-tree arcs of the timing model, rising edge
@@ -299,50 +296,51 @@ maximum clock-tree arcs on each clock pin, listed below for a rising edge
    ======= ================ ================ ================ ================
    Corner  clk min          clk max          rp_clk min       rp_clk max
    ======= ================ ================ ================ ================
-   SS      320.3 ps         429.4 ps         381.0 ps         397.2 ps
-   TT      241.8 ps         329.4 ps         281.5 ps         293.1 ps
-   FF      197.3 ps         271.8 ps         223.3 ps         232.3 ps
+   SS      320.4 ps         428.5 ps         380.9 ps         397.1 ps
+   TT      241.9 ps         328.8 ps         281.4 ps         293.0 ps
+   FF      197.3 ps         271.8 ps         223.2 ps         232.3 ps
    ======= ================ ================ ================ ================
 
 The own check checks/clock_report.tcl measures the latest arrival at every
 register with the SDC's BUFx4 driver on the clock pin, so its figures
-differ from the arcs above. They are listed below for the c2 database
-(run k1). The SS figures equal those of run t4.
+differ from the arcs above. They are listed below for run c6's signed
+database.
 
 .. table:: Clock arrival at the registers
 
    ======== ======= =========== ========== ========== ========== ==========
    Clock    Corner  Registers   Earliest   Mean       Latest     Skew
    ======== ======= =========== ========== ========== ========== ==========
-   clk      SS      7,815       398.0 ps   429.4 ps   487.7 ps   89.6 ps
-   clk      FF      7,815       242.0 ps   260.8 ps   299.9 ps   57.9 ps
-   rp_clk   SS      57          429.5 ps   431.4 ps   432.4 ps   2.9 ps
-   rp_clk   FF      57          249.1 ps   250.1 ps   251.1 ps   2.0 ps
+   clk      SS      7,815       397.6 ps   429.2 ps   486.6 ps   89.0 ps
+   clk      FF      7,815       241.7 ps   260.7 ps   299.9 ps   58.1 ps
+   rp_clk   SS      57          429.5 ps   431.4 ps   432.3 ps   2.9 ps
+   rp_clk   FF      57          249.1 ps   250.0 ps   251.1 ps   2.0 ps
    ======== ======= =========== ========== ========== ========== ==========
 
-The clock reaches the SRAM clock pins at 390.2 to 442.7 ps at SS and 229.7
-to 268.2 ps at FF.
+The clock reaches the SRAM clock pins at 390.2 to 442.7 ps at SS and 229.8
+to 268.3 ps at FF.
 
 Every port budget is counted from the mean clock arrival at the registers
 on port paths, 2,679 of them on clk and 54 on rp_clk in mode func. The SDC
-names that arrival by a reference pin, which is
-``g_slice[1].u_slice.g_collector[0].g_source[1].capture_q[42]$_DFF_P_/CLK``
-for clk and ``rp_rdata[17]$_DFF_P_/CLK`` for rp_clk. Sign-off measured the
-mean and the port skew, the largest distance of a port register from the
-mean, as listed below (run s7, mode func, with the SDC's BUFx4 driver).
+names that arrival by a reference pin, chosen afresh in each session from
+the clock arrivals at its corner; in the committed SDC of mode func (SS)
+it is ``opnd_src1[38]$_DFF_P_/CLK`` for clk and ``rp_rdata[17]$_DFF_P_/CLK``
+for rp_clk. Sign-off measured the mean and the port skew, the largest
+distance of a port register from the mean, as listed below (run c6, mode
+func, with the SDC's BUFx4 driver).
 
-.. table:: Clock arrival at the port registers, run s7
+.. table:: Clock arrival at the port registers, run c6
 
    ======= ============= ============= ============= =============
    Corner  clk mean      clk skew      rp_clk mean   rp_clk skew
    ======= ============= ============= ============= =============
-   SS      399.3 ps      49.8 ps       404.0 ps      0.8 ps
-   TT      299.1 ps      37.3 ps       297.4 ps      1.6 ps
-   FF      243.2 ps      29.5 ps       234.8 ps      1.6 ps
+   SS      399.1 ps      48.2 ps       403.9 ps      0.8 ps
+   TT      299.0 ps      36.0 ps       297.4 ps      1.6 ps
+   FF      243.2 ps      28.3 ps       234.8 ps      1.6 ps
    ======= ============= ============= ============= =============
 
 Sign-off limits the port skew to 5% of the clock period, which is 55.6 ps
-for clk. The worst clock-pin slew is 38.6 ps at TT, against 60 ps. To keep
+for clk. The worst clock-pin slew is 39.0 ps at TT, against 60 ps. To keep
 the budgets, the top must balance the registers of the lanes, the
 dispatcher and the register-port master against the block's clk or rp_clk
 pin plus the mean above.
@@ -416,27 +414,27 @@ them, and every port has 40% of the 10 ns shift period.
 6.4 Worst slacks
 ----------------
 
-The worst slacks of the c2 build are listed below (runs e1 and s7, which
-agree). The worst setup and hold equal those of run s5.
+The worst slacks of release 1.0 are listed below (runs c5 and c6, which
+agree).
 
-.. table:: Worst slacks, run s7
+.. table:: Worst slacks, runs c5 and c6
 
    ============================ ========== ===========================================================
    Check                        Slack      Path
    ============================ ========== ===========================================================
-   setup, func, SS              +0.78 ps   u_op_front.wb_entry_valid[2] to the wd_in[2] pin of the
+   setup, func, SS              +0.40 ps   u_op_front.wb_entry_valid[2] to the wd_in[6] pin of the
                                            bank 1, slice 3 SRAM
-   hold, func, FF               +4.0 ps    op_slot[0] to u_op_front.g_entry[2].slot_q[0]
-   hold, func, SS               +15.0 ps   the same path
-   output setup, func, SS       +92.7 ps   core reset synchronizer to rel_ready
+   hold, func, FF               +3.39 ps   op_slot[0] to u_op_front.g_entry[2].slot_q[0]
+   hold, func, SS               +14.49 ps  the same path
+   output setup, func, SS       +93.4 ps   core reset synchronizer to rel_ready
    output hold, func, FF        +32.4 ps   output register to opnd_src0[194]
-   recovery, func, SS           +46.3 ps   rst_n to the core reset synchronizer
-   hold, shift, SS              +8.6 ps    regs_read_data[13] to rp_rdata[13]
+   recovery, func, SS           +47.0 ps   rst_n to the core reset synchronizer
+   hold, shift, SS              +7.57 ps   regs_read_data[19] to rp_rdata[19]
    ============================ ========== ===========================================================
 
 The worst hold of the block is on an input, op_slot[0], whose minimum input
 delay is 0. The top must therefore hold op_slot at the block's pin until
-the mean clock arrival of section 5.2, and it has 4.0 ps at FF to spare.
+the mean clock arrival of section 5.2, and it has 3.39 ps at FF to spare.
 
 6.5 Figures on the typical-only SRAM views
 ------------------------------------------
@@ -446,7 +444,7 @@ SDC gives the SRAM cells a derate of 0.90 early and 1.10 late, twice the
 cell derate. The figures that rest on these views are estimates:
 
 * every path into or out of an SRAM, among them the worst setup path of
-  section 6.4 (+0.78 ps, ending at an SRAM data pin)
+  section 6.4 (+0.40 ps, ending at an SRAM data pin)
 * the SRAM power in the workload power and in the IR-drop analysis
 * the SRAM clock arrivals of section 5.2
 
@@ -509,7 +507,7 @@ rp_rst_n one of 4 ns.
 Full scan uses eight chains, stitched by location after global placement.
 Flip-flops are swapped to SDFH scan flops, which have only a QN output, so
 every stage inverts. The chains are listed below (build/place/place.log of
-run c2 and checks/scan_shift.sh on its netlist).
+run c6 and checks/scan_shift.sh on its netlist).
 
 .. table:: Scan chains
 
@@ -539,11 +537,12 @@ scan_out[7] counts from rp_clk. The lockup latch (DLLx1_ASAP7_75t_L) is
 transparent while clk is low, so the register-port flops take the last clk
 flop's data half a cycle late and hold is met across the two trees.
 The shift simulation of checks/scan_shift.sh passes through every chain on
-the final netlists of run t4 and of run c2 (run k1).
+the final netlists of runs c5 and c6.
 
 The shift-mode hold pass after the clock tree (flow/cts_shift.tcl) repairs
-with a 15 ps margin and adds 2,131 buffers, mostly on scan links, in runs
-t4 and c2 alike.
+with a 15 ps margin and adds 2,131 buffers in release 1.0: 970 at SRAM
+inputs, 897 on scan links, 142 across clock branches and 120 from input
+ports (run h1).
 
 10. Known weaknesses
 ====================
@@ -556,17 +555,20 @@ written down in the run named.
    ================================== ================================ =============== ==============================================
    Weakness                           Figure                           Run             Note
    ================================== ================================ =============== ==============================================
-   setup margin at SS                 +0.40 ps, at an SRAM data pin    c4, c5          rests on the typical-only SRAM view, and
-                                                                                       leaves nothing to lend to the top; the SRAM
-                                                                                       is clocked 87 ps before its source register
-                                                                                       and its pin carries three hold buffers
-   hold margin at FF                  +3.39 ps on op_slot[0]           c4, c5          the top's shortest path into op_slot has
-                                                                                       3.39 ps to spare
-   port skew of clk, func, SS         48.2 ps against 55.6 ps          c4, c5          the capture-side swaps of the ECO bring some
+   setup margin at SS                 +0.40 ps, at an SRAM data pin    c5, c6, h1      rests on the typical-only SRAM view, and
+                                                                                       leaves nothing to lend to the top; the path
+                                                                                       read 29 ps better at global route, and its
+                                                                                       pin carries three hold buffers
+   hold margin at FF                  +3.39 ps on op_slot[0]           c5, c6, h1      the top's shortest path into op_slot has
+                                                                                       3.39 ps to spare; it moves with the register
+                                                                                       that the port budgets refer to
+   hold-repair cells                  7,920, 15.3% of the cells        c6, h1          5,635 of them at SRAM inputs, whose hold
+                                                                                       time is 50 ps
+   port skew of clk, func, SS         48.2 ps against 55.6 ps          c5, c6          the capture-side swaps of the ECO bring some
                                                                                        port registers' clocks early
-   DRC deck coverage                  82 of the die's 408 windows,     s4, c1, s5, s7  most of the block has not been through the
+   DRC deck coverage                  82 of the die's 408 windows,     s4 to s7, c6    most of the block has not been through the
                                       drawn at random                                  sign-off deck
-   control mutant 105                 survives                         b1, s5, s7      grf_bank_arb.sv:182, the bank clock enable in
+   control mutant 105                 survives                         b1, s7, c6      grf_bank_arb.sv:182, the bank clock enable in
                                                                                        reset, shows only at the macro clocks. The
                                                                                        own check macro_clock_gate catches it on the
                                                                                        RTL.
@@ -574,7 +576,8 @@ written down in the run named.
                                                                                        workload run's stream (0.830 against 0.826 on
                                                                                        the testbench's mix), but no other bench run
                                                                                        was replayed on it
-   shift hold repair                  15 ps margin, 2,131 buffers      t3, t4, c2      the buffers sit mostly on scan links
+   shift hold repair                  15 ps margin, 2,131 buffers      c6, h1          bought margin between 10 and 15 ps; the
+                                                                                       worst shift hold before the pass was -0.0 ps
    buffer ECO route                   ran to its end once, not         e5              routed in a scratch session with the other
                                       signed off                                       nets held (341 s, 12.9 GB, 0 violations);
                                                                                        the buffered database has not been through

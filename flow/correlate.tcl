@@ -18,6 +18,9 @@
 
 source flow/load.tcl
 source flow/scenes.tcl
+# The ECO stage swaps cells to RVT twins, whose Liberty lies apart: without
+# it every path through a swapped cell goes untimed
+if {[file exists build/kit_eco/manifest.txt]} { source flow/eco_kit.tcl }
 
 foreach name {CORR_DB CORR_MODE CORR_CORNER CORR_OUT} {
     if {![info exists ::env($name)]} { error "correlate: $name is not set" }

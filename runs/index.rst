@@ -61,4 +61,8 @@ gives the tool's lines, the diagnosis and the fix that followed.
    c5    3253489   groute    -1.8      -1.8      0.0     0          -     19485    c5_clean_make_signoff.rst
    c5    3253489   eco       +0.40     -         +3.39   -          0     -        c5_clean_make_signoff.rst
    e5    4e4fdfa   eco_buf   -12.9     -         -17.1   -          0     -        e5_scratch_eco_route.rst
+   c6    3253489   groute    -1.8      -1.8      -0.1    0          -     19485    c6_release_1_0_rebuild.rst
+   c6    3253489   eco       +0.40     -         +3.39   -          0     -        c6_release_1_0_rebuild.rst
+   x1    3b7058e   groute    0.0       0.0       -0.2    0          -     19281    h1_hold_repair_at_causes.rst
+   b0    3b7058e   groute    0.0       0.0       -0.2    0          -     19281    h1_hold_repair_at_causes.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

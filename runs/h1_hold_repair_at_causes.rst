@@ -1,0 +1,155 @@
+.. ----------------------------------------------------------------------------
+.. h1_hold_repair_at_causes.rst  Hold-repair cells of release 1.0, by cause
+.. ----------------------------------------------------------------------------
+
+======================================================
+Run h1: hold-repair cells of release 1.0, by cause
+======================================================
+
+1. Baseline
+===========
+
+Release 1.0 is commit 3253489 and its clean ``make signoff`` run c5. Its
+build was gone from this machine, so the commit was cloned again into a new
+folder with an empty build folder and built with the same command, twelve
+threads (run c6, runs/c6_release_1_0_rebuild.rst). Its stage logs repeat run
+c5's: 5,352 hold buffers in the functional pass after the clock tree, 2,131
+in the shift-mode pass and 440 at global route.
+
+checks/hold_census.tcl puts every cell that hold repair inserted (instances
+named hold<N>) in one class, from the netlist alone: the SRAM input it
+feeds, an output port, the scan input of a flop, a register fed from an
+input port, or a flop-to-flop path within one clock branch (the same clock
+gate, or both ungated) or across branches. Each cell is counted in the
+first stage database that holds it. tests/hold_census.sh checks it on a
+small layout with one cell of each class and fails it on a hold cell that
+drives nothing, on a missing layout and on a missing stage database (all
+four seen in CI's ci-checks step). On run c6's global-route database::
+
+   hold_census: 7920 hold cells, 577.6 um2, of 51648 instances without taps and fill (15.3%)
+     class           cts_func cts_shift    groute     total
+     sram_pin            4488       970       177      5635
+     input_port           344       120       255       719
+     output_port            0         0         0         0
+     scan_link            329       897        10      1236
+     one_branch             0         2         0         2
+     across               186       142         0       328
+     sram_read              0         0         0         0
+     all                 5347      2131       442      7920
+
+The scan links split into 799 within one branch and 437 across branches.
+Every SRAM-pin cell sits on a path launched by a register. 7,917 cells are
+BUFx2_ASAP7_75t_L; five of the functional pass's cells were later removed
+by setup repair, and three larger SLVT buffers came from resizing. The
+51,648 instances include the 20 macros (51,628 cells).
+
+2. The causes, read from the reports
+====================================
+
+Each cause that the scripts suggested was checked against run c6's logs
+and the census.
+
+.. table:: Causes of the hold-repair cells of release 1.0
+
+   =============================== ============ ====================================================
+   Cause                           Read         Evidence
+   =============================== ============ ====================================================
+   shift pass margin of 15 ps      confirmed    before its repair the shift pass read a worst hold
+                                                of -0.0 ps at FF, and 1,980 endpoints under the
+                                                15 ps margin; its 2,131 cells (970 SRAM pins, 897
+                                                scan links, 142 across branches, 120 input ports)
+                                                bought margin between 10 and 15 ps on paths that
+                                                the functional pass had met at 10
+   HB delay cells barred by *xp*   confirmed    every hold fix is a chain of BUFx2; HB4xp67 gives
+                                                2.6 times the delay of a BUFx2 at FF (32.7 against
+                                                12.6 ps into a BUFx2 load) for 1.4 times the area
+                                                (0.102 against 0.073 um2)
+   SRAM clocks balanced with the   confirmed,   5,635 of the 7,920 cells (71%) feed SRAM inputs.
+   flops                           not mended   The SRAM's hold time is 50 ps at every corner
+                                                (Liberty, typical-only view), and the columns are
+                                                clocked +0.7 to +3.2 ps from the flops' mean.
+                                                Clocking them earlier trades setup at the SRAM
+                                                inputs, which are the block's setup-critical
+                                                endpoints (section 4)
+   scan links across branches      partly      1,236 scan-link cells, of which 897 came from the
+                                                shift pass's margin. Of the 329 of the functional
+                                                pass, the census counts 437 across branches in all
+                                                passes; chain order after the tree was not tried
+   flow against sign-off reading   see         section 5
+   =============================== ============ ====================================================
+
+3. Flow against sign-off
+========================
+
+Every margin above rests on how far the flow's timing and sign-off's
+agree, so the readings were set side by side first. flow/correlate.tcl
+writes the worst setup and hold slack of every endpoint of one mode and
+one corner in an OpenROAD session of its own, as sign-off times them, and
+flow/slack_compare.py compares two such files endpoint by endpoint. All
+readings below are of run c6's databases, mode func, one corner a session.
+
+The +6.82 ps read by the project's own session on run c5's signed
+database (runs/c5_clean_make_signoff.rst, section 3) is explained: that
+session read the LVT and SLVT Liberty only, while the ECO stage swaps
+cells to their RVT twins, whose Liberty lies apart in build/kit_eco.
+Every path through a swapped cell went untimed. The op_slot[0] path runs
+through hold13600, which the ECO swapped to BUFx5_ASAP7_75t_R, and the
+port budgets' reference register, chosen among the timed registers, moved
+from u_op_front.g_entry[1].slot_q[2] (sign-off's) to slot_q[1]. With
+build/kit_eco's Liberty read as well (flow/correlate.tcl now sources
+flow/eco_kit.tcl where that kit exists), the own session reads +3.39 ps
+on op_slot[0] at FF, sign-off's figure and path, with sign-off's reference
+register. Read without it, the same session gives 18,395 endpoints and
++6.82 ps; with it, 18,055 and +3.39 ps.
+
+The extraction is not a cause. The view SPEF that flow/views.tcl writes
+and the SPEF that sign-off extracts for itself (with via resistances set
+on the cut layers) give the same hold and setup slack at FF on every one
+of the 18,055 endpoints, to 0.01 ps.
+
+The flow's last estimate before routing is the global-route database,
+timed on its global routes. Against the signed database, FF hold:
+
+.. table:: FF hold slack, signed database minus global-route estimate, run c6
+
+   ======================= ======== ======== ======== ======== ========
+   Endpoints               Count    Mean     Stdev    Min      Max
+   ======================= ======== ======== ======== ======== ========
+   SRAM pins               1,328    +8.04    7.05     -12.70   +29.22
+   scan inputs             7,864    -0.22    1.33     -11.53   +18.55
+   register and gate pins  7,981    +1.95    6.58     -43.72   +31.37
+   output ports            824      -3.77    4.19     -28.75   +3.03
+   all                     17,997   +1.19    5.49     -43.72   +31.37
+   ======================= ======== ======== ======== ======== ========
+
+Routing gives the SRAM pins 8 ps of hold on average, and the scan links
+keep their estimate within about a picosecond. The worst loss, -43.72 ps,
+is sign-off's worst path itself: op_slot[0] into u_op_front.g_entry[2].
+slot_q[0] reads +47.11 ps on the global-route estimate (reference register
+u_wb.entry_bank[19], chosen in that session) and +3.39 ps signed
+(reference register u_op_front.g_entry[1].slot_q[2]). Input-port hold
+moves with the register that the port budgets refer to, which each
+session chooses afresh from the clock arrivals at its corner, and with
+the ECO's swaps on the capture side; the flow's 12 ps on the input ports'
+minimum delays at global route (flow/groute.tcl) is what covers it.
+
+SS setup, the same two readings:
+
+.. table:: SS setup slack, signed database minus global-route estimate, run c6
+
+   ======================= ======== ======== ======== ======== ========
+   Endpoints               Count    Mean     Stdev    Min      Max
+   ======================= ======== ======== ======== ======== ========
+   SRAM pins               1,328    -8.00    13.80    -46.98   +33.80
+   scan inputs             7,865    +1.17    3.02     -37.39   +25.46
+   register and gate pins  8,038    -0.97    15.75    -50.10   +77.13
+   output ports            824      +9.98    8.00     -4.71    +46.31
+   all                     18,055   -0.05    11.90    -50.10   +77.13
+   ======================= ======== ======== ======== ======== ========
+
+The four worst signed setup endpoints are SRAM data pins that the global
+route estimated 20 to 32 ps better: wd_in[6] of the bank 1, slice 3 SRAM
+reads +29.24 ps there and +0.40 ps signed. The SRAM inputs lose 8 ps on
+average from global route to sign-off, and their worst ones most, so the
+thin setup margin is made after global route, on the wires into the
+SRAMs' west-edge pins.

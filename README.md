@@ -21,81 +21,81 @@ at the east.*
 ## Targets and results
 
 The table lists each target of the specification against the measured
-result, with the run and commit that produced it. Runs are recorded in
-runs/index.rst. The sign-off figures are those of the clean `make signoff`
-of run c3 at commit 8923b07, which equal those of the release run r1 and
-of run s7 on the c2 build.
+result of release 1.0: commit 3253489 and its clean `make signoff`, run c5.
+Run c6 built the same commit again from a fresh clone in an empty build
+folder and repeated every figure below (runs/c6_release_1_0_rebuild.rst);
+where run c5's record does not print a figure, it is read from run c6's
+report. Runs are recorded in runs/index.rst.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result, release 1.0 | Run |
 |---|---|---|---|
-| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | c3, 8923b07; r1 |
-| Peak throughput | 1.0 op/cycle | 1.000 | c3, 8923b07; r1 |
-| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 (cycle model 0.830 on the same mix) | c3, 8923b07; r1; m1 |
-| Coverage | 90% of lines and branches | 100% (589 of 589) and 100% (196 of 196) | c3, 8923b07; r1 |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | c3, 8923b07; r1 |
-| Placed instances | about 48,000 | 51,626 placed; 58,788 cells and 20 macros with taps (1.22) | c3, 8923b07; r1; c3 own checks |
-| Starting utilization | 46% | 46.0% (50.6% in the signed database) | c3, 8923b07; r1 |
-| Outline | east edge 1.4 x north, die at most 39,372 um2 | die 167.94 x 234.36 um (39,358 um2), core 165.78 x 232.20 um (1.401) | c3, 8923b07; r1 |
+| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | c5, c6 |
+| Peak throughput | 1.0 op/cycle | 1.000 | c5, c6 |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 (cycle model 0.830 on the same mix) | c5, c6; m1 |
+| Coverage | 90% of lines and branches | 100% (589 of 589) and 100% (196 of 196) | c5, c6 |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | c5, c6 |
+| Placed instances | about 48,000 | 51,628 placed; 58,790 cells and 20 macros with taps (1.22) | c5, c6 own checks |
+| Starting utilization | 46% | 46.0% (50.6% in the signed database) | c5, c6 |
+| Outline | east edge 1.4 x north, die at most 39,372 um2 | die 167.94 x 234.36 um (39,358 um2), core 165.78 x 232.20 um (1.401) | c5, c6 |
 | Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +56.66 ps | t3, 21e3cbd |
-| Setup and hold at SS and FF after global route, func | no negative slack | setup -2.0 ps (one endpoint), FF hold -0.1 ps after repair, no overflow; -1.8 and -0.1 ps with the slew repair of run g1 | c2, 00cfa20; g1, b9d07c1 |
-| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +0.78 ps (SS); hold +8.6 (SS), +7.8 (TT), +4.0 ps (FF) | c3, 8923b07; r1 |
-| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | c2; c3, 8923b07; r1 |
-| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.3169 ns at FF, 0.3101 ns at SS; 16.31 fF against 23.04 | c3, 8923b07; r1 |
-| Clock-pin slew | at most 60 ps at TT | 38.6 ps; port skew of clk 49.8 ps in func at SS (limit 55.6) | c3, 8923b07; r1 |
-| Power on the workload | reported | 87.62 mW at TT (macros 74.78 mW, estimated) | c3, 8923b07; r1 |
-| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% (4.04 mV) | c3, 8923b07; r1 |
-| SLVT share | at most 25% | 0.2% (81 of 51,626 cells) | c3 own checks, 8923b07 |
-| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | c3 own checks, 8923b07 |
-| Clock skew and insertion at SS | reported | clk 398.0 to 487.7 ps (89.6 ps), rp_clk 429.5 to 432.4 ps | c3 own checks, 8923b07 |
-| Withdrawn fakeram7_256x256 | in no view, refused by the kit set-up | absent from all 106 views and databases; kit.sh refuses it in LEF and Liberty | c3 own checks, 8923b07; k1, e9f8d7b |
-| Four-state reset check | no unknown control output | 6,600 checks pass | c3 own checks, 8923b07 |
-| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 591 busy and 5,385 idle macro cycles pass | c3 own checks, 8923b07 |
+| Setup and hold at SS and FF after global route, func | no negative slack | setup -1.8 ps (one endpoint), FF hold -0.1 ps after repair, no overflow | c5, c6 |
+| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +0.40 ps (func, SS); hold func +14.49 (SS), +9.45 (TT), +3.39 ps (FF), shift +7.57 (SS), +8.03 (TT), +3.39 ps (FF) | c5, c6 |
+| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | c5, c6 |
+| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.237 ns at SS, 0.231 ns at FF; 16.01 fF against 23.04 | c5, c6 |
+| Clock-pin slew | at most 60 ps at TT | 39.0 ps; port skew of clk 48.2 ps in func at SS (limit 55.6) | c5, c6 |
+| Power on the workload | reported | 87.62 mW at TT (macros 74.78 mW, estimated; leakage 2.66 mW) | c5, c6 |
+| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% (4.04 mV) | c5, c6 |
+| SLVT share | at most 25% | 0.2% (79 of 51,628 cells) | c5, c6 own checks |
+| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | c5, c6 own checks |
+| Clock skew and insertion at SS | reported | clk 397.6 to 486.6 ps (89.0 ps), rp_clk 429.5 to 432.3 ps | c6 own checks |
+| Hold-repair cells | reported | 7,920 (15.3% of the cells), 5,635 of them at SRAM inputs | c6, h1 |
+| Withdrawn fakeram7_256x256 | in no view, refused by the kit set-up | absent from all 106 views and databases; kit.sh refuses it in LEF and Liberty | c5, c6 own checks; k1, e9f8d7b |
+| Four-state reset check | no unknown control output | 6,600 checks pass | c5, c6 own checks |
+| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 591 busy and 5,385 idle macro cycles pass | c5, c6 own checks |
 
 ## Status
 
-**Closed.** One `make signoff THREADS=12 JOBS=12` from a fresh clone of
-commit 3253489 in an empty build folder, on a machine whose build cache
-was empty (run c5, 1 h 48 min), gave SIGNOFF PASS: 30 passed, rebuilt
-and record among them, with frozen, antenna, levels and faults not
-applicable, in both modes at SS, TT and FF; every own check of
-`make checks` passed. The block is signed off at commit 3253489. Its
-figures: setup +0.40 ps at SS (wb_entry_valid[2] to a bank 1 SRAM's
-wd_in[6]), hold +3.39 ps at FF (op_slot[0] to an entry's slot_q[0]),
-port skew of clk 48.2 ps at SS against 55.6, clock pin slew 39.0 ps
-against 60, worst data slew 0.237 ns against 0.32, 87.62 mW on the
+**Closed: release 1.0.** One `make signoff THREADS=12 JOBS=12` from a
+fresh clone of commit 3253489 in an empty build folder (run c5, 1 h 48
+min) gave SIGNOFF PASS: 30 passed, rebuilt and record among them, with
+frozen, antenna, levels and faults not applicable, in both modes at SS,
+TT and FF; every own check of `make checks` passed. Run c6 did the same
+again on a new machine and repeated every figure (2 h 34 min, sharing the
+machine). Its figures: setup +0.40 ps at SS (wb_entry_valid[2] to a bank 1
+SRAM's wd_in[6]), hold +3.39 ps at FF (op_slot[0] to an entry's
+slot_q[0]), port skew of clk 48.2 ps at SS against 55.6, clock pin slew
+39.0 ps against 60, worst data slew 0.237 ns against 0.32, 87.62 mW on the
 workload, IR drop 0.74% of VDD, die 39,358 um2 against at most 39,372
-(runs/c5_clean_make_signoff.rst). They equal run c4's. signoff/pending
-is empty.
+(runs/c5_clean_make_signoff.rst, runs/c6_release_1_0_rebuild.rst).
+signoff/pending is empty.
 
-The buffer ECO's detailed route, which had never run to its end, now
-routes the touched nets alone in a scratch session with every other net
-held as special wires, and copies their wires back (commits f21ecb3,
-4e4fdfa). On run c5's final database, with the threshold lowered to
-201 ps, it buffered one net and ended in 341 s at 12.9 GB with 0 router
-violations, both wire comparisons passing and slack unchanged
-(runs/e5_scratch_eco_route.rst).
+The project's own OpenSTA reading of the signed database now equals
+sign-off's (+3.39 ps on op_slot[0] at FF): the +6.82 ps read before came
+from a session that left out the RVT Liberty of the ECO's swapped cells,
+so every path through them went untimed (runs/h1_hold_repair_at_causes.rst,
+section 3). The view SPEF and sign-off's own extraction give the same
+slack at every endpoint.
 
 **Open.**
 
-* HEAD differs from the signed commit 3253489 in the buffer ECO's route
-  (commits f21ecb3, 4e4fdfa), the runs and the documents. `make signoff
-  THREADS=12 JOBS=12` at commit 5b32f71 in run c5's build folder (not an
-  empty one) redid the buffer ECO (no net over 320 ps), the ECO, the
-  views, the sign-off and the checks in 1,778 s: SIGNOFF PASS, 30 passed,
-  every own check passed, and the report's figures equal run c5's. The
-  later commits change documents only.
-* Run e5 did not go on to the swap ECO, views and sign-off of the
-  buffered database, so the route's wires have not been through the
-  sign-off DRC.
-* Both margins are thin and their causes were read, not mended
-  (runs/c5_clean_make_signoff.rst, section 3): the SS setup path into an
-  SRAM's wd_in carries three hold buffers and the SRAM is clocked 87 ps
-  before the launching register; the FF hold path is op_slot[0]'s shared
-  94 um input net to entry 2's slot register, whose clock comes 42 ps
-  after the port budget's reference. The project's own OpenSTA session
-  on the signed database read the worst FF hold at +6.82 ps on another
-  path, not sign-off's 3.39 ps; that difference is not explained.
-* The release bars (`--release`) were not run on the c5 build.
+* From commit 3b7058e the flow repairs hold with the kit's HB delay cells
+  and keeps the shift pass's extra 5 ps for the clk/rp_clk crossings
+  alone. On release 1.0's placement its global-route database holds 3,669
+  hold-repair cells against 7,920 (46%), with setup +0.71 ps at SS on the
+  global-route estimate against -1.74 ps (runs/h1_hold_repair_at_causes.rst).
+  No database of this flow has been routed or signed off yet.
+* HEAD differs from 3253489 in the buffer ECO's route as well (commits
+  f21ecb3, 4e4fdfa): `make signoff` at 5b32f71 in run c5's build folder
+  gave the same figures, but the buffered database of run e5 has not
+  been through the swap ECO and sign-off, so the route's wires have not
+  been through the sign-off DRC.
+* Both margins of release 1.0 are thin. The SS setup path into an SRAM's
+  wd_in reads 29 ps better at global route than signed, as the SRAM
+  inputs do on average by 8 ps; the FF hold path is op_slot[0], whose
+  hold moves with the register that the port budgets refer to
+  (runs/h1_hold_repair_at_causes.rst, section 3).
+* The release bars (`--release`) were not run on the builds of runs c5
+  and c6.
 
 Known weaknesses, each written down where it was found:
 
@@ -108,8 +108,9 @@ Known weaknesses, each written down where it was found:
   other bench run has been replayed on it.
 * The sign-off DRC deck ran on 82 of the die's 408 windows, drawn at
   random (runs s5, s7).
-* The shift-mode hold pass after the tree uses a 15 ps margin and adds
-  2,131 buffers, mostly on scan links (runs t3 and t4).
+* Release 1.0's shift-mode hold pass after the tree uses a 15 ps margin
+  and adds 2,131 buffers (970 at SRAM inputs, 897 on scan links), on
+  paths whose worst hold before that pass was -0.0 ps (run h1).
 * Review row R23 (a core reset racing a register-port read) has no test;
   the fix holds by construction (doc/design_review.rst).
 * Power and IR drop rest on the SRAMs' typical-only views and are
@@ -117,25 +118,37 @@ Known weaknesses, each written down where it was found:
 
 ## Release 1.0
 
-Release 1.0 is declared at commit 8923b07's database, the one that the
-clean `make signoff` of run c3 built and signed. It hands over the routed
-block: the database
-build/eco/dawn_grf.odb and its GDS, the views committed under views/ (LEF,
-Liberty at SS, TT and FF, SDC of func and shift), the integration notes
-(doc/integration.rst), the memory map (doc/memory_map.rst) and the kit
-set-up script (flow/kit.sh). The release bars passed on that database (run
-r1, commit e9f8d7b, on the c2 build, which run c3 equals byte for byte:
-SIGNOFF PASS, nothing open).
+Release 1.0 is commit 3253489 and its clean `make signoff` run c5
+(runs/c5_clean_make_signoff.rst): one `make signoff THREADS=12 JOBS=12`
+from a fresh clone in an empty build folder, SIGNOFF PASS with 30 passed
+and every own check passing. Its figures are those of run c5 (setup
++0.40 ps at SS, hold +3.39 ps at FF, 87.62 mW, 7,920 hold-repair cells),
+and the views committed at 3253489 are the ones that run c5's rebuilt
+check found equal to its own (written by run c4's build of the same flow,
+commit c793e7f). Run c6 built the same commit again from a fresh clone in
+an empty folder, with the same command, and repeated run c5's figures
+(runs/c6_release_1_0_rebuild.rst).
 
-Run for it: the whole sign-off (s7) and the release bars (r1), the views
-(make views, equal to those committed), CI from a clean clone, the kit
-refusal test (k1), the cycle model against the RTL (m1), and the clean
-`make signoff` with all own checks (c3), and the release bars again on
-run c3's own build folder at commit 8923b07 (run r2: SIGNOFF PASS, 30
-passed, nothing open). Not run at all: the
-DRC deck on the other 326 windows, and the flow changes after commit
-8923b07 (runs g1 and the buffer ECO's threshold) beyond the stage that
-judged them.
+It hands over the routed block: build/eco/dawn_grf.odb and its GDS, the
+views under views/ (LEF, Liberty at SS, TT and FF, SDC of func and shift,
+netlists, SPEF), the memory map (doc/memory_map.rst) and the kit set-up
+script (flow/kit.sh). The release commit stays buildable:
+`git checkout 3253489 && make signoff THREADS=12 JOBS=12`. The commits
+after it that change the flow are f21ecb3 and 4e4fdfa (the buffer ECO's
+detailed route in a scratch session, which finds nothing to buffer on
+this database, so the signed database is unchanged: `make signoff` at
+5b32f71 in run c5's folder gave the same figures) and, from 3b7058e on,
+the hold repair of release 1.1 (see Status). Release 1.0 was first declared at commit 8923b07 (run c3);
+3253489 adds run g1's slew repair and run c4's views, and supersedes it.
+
+Time: `make signoff` from a clean checkout took 1 h 48 min here with
+twelve threads and nothing else on the machine (run c5; detailed route
+4,067 s, 28.4 GB), 2 h 34 min for run c6, which shared the machine
+with other runs (detailed route 5,342 s), and 6 h 41 min for run c3 at
+commit 8923b07, whose detailed route shared the machine. A clean `make signoff` of 1ff3aa1 on
+a slower machine, not one of this project's runs, was reported at
+4 h 50 min with SIGNOFF PASS and run c5's figures (detailed route
+11,942 s at 27.6 GB). Plan for two to five hours and 28 GB of memory.
 
 ## RTL freeze
 
@@ -176,11 +189,9 @@ Other targets:
 | make signoff | the whole sign-off run and then make checks |
 | make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge |
 
-From a clean checkout `make signoff` remakes every stage. On this
-machine with twelve threads it took 1 h 48 min for commit 3253489 (run
-c5): detailed routing 4,067 s and 28.4 GB, the other stages and the
-sign-off about 40 minutes, with nothing else on the machine during the
-route.
+From a clean checkout `make signoff` remakes every stage: 1 h 48 min to
+6 h 41 min so far with twelve threads, most of it in the detailed route
+(28 GB at most); see the Release 1.0 section for the runs.
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
