@@ -578,10 +578,11 @@ written down in the run named.
                                                                                        was replayed on it
    shift hold repair                  15 ps margin, 2,131 buffers      c6, h1          bought margin between 10 and 15 ps; the
                                                                                        worst shift hold before the pass was -0.0 ps
-   buffer ECO route                   ran to its end once, not         e5              routed in a scratch session with the other
-                                      signed off                                       nets held (341 s, 12.9 GB, 0 violations);
-                                                                                       the buffered database has not been through
-                                                                                       the swap ECO and sign-off
+   buffer ECO route                   2 corner-spacing violations at   e5, e6          routed in a scratch session with the other
+                                      sign-off                                         nets held (0 violations there); sign-off's
+                                                                                       routing check finds two markers between the
+                                                                                       buffered net and held nets. No release holds
+                                                                                       such wires.
    ================================== ================================ =============== ==============================================
 
 The buffer ECO declines a net of more than 16 loads or under 100 ps of
@@ -590,8 +591,9 @@ setup slack. Its detailed route runs in an OpenROAD session of its own
 not touch is held as special wires; the touched nets' wires are copied
 back into the database (flow/eco_splice.tcl) and compared with the scratch
 route, and every other net with the final database, by
-tests/def_wire_diff.py. On run c5's database one buffer routed so in 341 s
-(run e5).
+tests/def_wire_diff.py. On release 1.0's database one buffer routed so in
+341 s (run e5), and the whole sign-off of that database then found two
+corner-spacing violations on the buffered net (run e6).
 
 11. Kit set-up
 ==============

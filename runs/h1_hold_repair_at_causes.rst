@@ -153,3 +153,87 @@ reads +29.24 ps there and +0.40 ps signed. The SRAM inputs lose 8 ps on
 average from global route to sign-off, and their worst ones most, so the
 thin setup margin is made after global route, on the wires into the
 SRAMs' west-edge pins.
+
+4. The SRAM clock, a trade read on both sides
+=============================================
+
+The SRAM columns are clocked within 3.2 ps of the flops' mean arrival
+(cts.tcl, "Macros on the register tree"). Clocking them earlier by some
+delay would give every SRAM input that much more hold at every corner,
+and the read paths from the SRAM outputs as much more setup; it would take
+the same from the setup of every path into an SRAM input. On the global
+route of the change below (run x1), the SRAM inputs are the block's
+setup-critical endpoints at SS: the worst is addr_in[1] of the bank 0,
+slice 0 SRAM at +0.71 ps, 160 of the 1,328 SRAM inputs have less than
+30 ps and 404 less than 50 ps, and section 3 shows them losing another
+8 ps on average by sign-off. The read paths are not among the worst
+hundred. The SRAM clocks were therefore left where they are; an earlier
+SRAM clock would need the SRAM input paths made faster first.
+
+5. The change, judged before routing
+====================================
+
+Commit 3b7058e makes two changes, each at one of the causes above:
+
+* Hold repair may use the kit's hold delay cells, HB1xp67 to HB4xp67 in
+  LVT, and in that call alone (flow/scenes.tcl, repair_hold). The repair
+  picks the cell with the most delay per area, HB4xp67. It inserts a cell
+  only where the path's setup slack takes its whole delay, so a second
+  call with the cells barred again mends what is left with BUFx2.
+* The shift pass repairs with the functional margin of 10 ps, and keeps
+  the 5 ps more that the clk/rp_clk crossings need as hold uncertainty
+  between the two clocks (8 + 5 ps) in that session alone
+  (flow/cts_shift.tcl).
+
+Run x1 built the clock tree and global route of this flow on run c6's
+placement (four threads), and run b0, the clean build of 3b7058e, repeated
+its global-route figures exactly. Both were judged with flow/judge.sh:
+six OpenROAD sessions, one mode and one corner each, and the census.
+
+.. table:: Hold-repair cells by class and pass, global-route databases
+
+   =============== ======= ======= ======= ======= ======= ======= ======= =======
+   Class           1.0     1.0     1.0     1.0     3b7058e 3b7058e 3b7058e 3b7058e
+                   CTS     shift   groute  total   CTS     shift   groute  total
+   =============== ======= ======= ======= ======= ======= ======= ======= =======
+   SRAM pins       4,488   970     177     5,635   2,531   3       320     2,854
+   input ports     344     120     255     719     169     12      191     372
+   scan links      329     897     10      1,236   251     1       52      304
+   one branch      0       2       0       2       0       0       0       0
+   across branches 186     142     0       328     121     12      6       139
+   all             5,347   2,131   442     7,920   3,072   28      569     3,669
+   =============== ======= ======= ======= ======= ======= ======= ======= =======
+
+3,648 of the 3,669 cells are HB4xp67, 21 are BUFx2. The hold cells take
+373.8 um2 against 577.6 um2, and the design area at global route is
+19,281 um2 against 19,485 um2. The scan links left are 226 across
+branches and 78 within one.
+
+.. table:: Worst slack at global route, one mode and corner a session
+
+   ====== ====== ======= ============ ============ =====================================================
+   Mode   Corner Check   1.0 (c6)     3b7058e (b0) Worst path of 3b7058e
+   ====== ====== ======= ============ ============ =====================================================
+   func   SS     setup   -1.74 ps     +0.71 ps     wb_entry_valid[1] to addr_in[1], bank 0 slice 0 SRAM
+   func   SS     hold    +29.32 ps    +24.73 ps    scan link into a capture register's SI
+   func   TT     setup   +128.87 ps   +128.72 ps   rst_n recovery at the core reset synchronizer
+   func   TT     hold    +18.36 ps    +17.36 ps    the same scan link
+   func   FF     setup   +199.18 ps   +200.46 ps   rst_n recovery
+   func   FF     hold    +9.50 ps     -0.15 ps     entry_data[154] to wd_in[26], bank 0 slice 1 SRAM
+   shift  SS     hold    +17.53 ps    +23.96 ps    regs_read_data[24] to rp_rdata[24]
+   shift  TT     hold    +18.36 ps    +17.36 ps    the scan link above
+   shift  FF     hold    +9.50 ps     -0.15 ps     as func FF
+   ====== ====== ======= ============ ============ =====================================================
+
+Shift-mode setup has over 3.9 ns at every corner in both. The one FF hold
+miss of 3b7058e, -0.15 ps at an SRAM data pin, is left by the
+legalization and incremental global route after repair, as release 1.0's
+-0.1 ps was, and is for the ECO's swaps after routing. Pin access found an
+access point for every HB4xp67 (no DRT-0073 message in the global route or
+the detailed route), and every placement check passed.
+
+At the clock tree, with placement estimates, 3b7058e read -78.7 ps of
+setup at SS (TNS -1,242 ps) against release 1.0's -25.0 ps (TNS -195 ps),
+on input paths into clock-gate enables, in the one-corner sessions; the
+flow's own two-corner session read -3.0 ps. Setup repair at global route
+recovered it, as the table shows.

@@ -65,4 +65,5 @@ gives the tool's lines, the diagnosis and the fix that followed.
    c6    3253489   eco       +0.40     -         +3.39   -          0     -        c6_release_1_0_rebuild.rst
    x1    3b7058e   groute    0.0       0.0       -0.2    0          -     19281    h1_hold_repair_at_causes.rst
    b0    3b7058e   groute    0.0       0.0       -0.2    0          -     19281    h1_hold_repair_at_causes.rst
+   e6    1ff3aa1   eco       +0.40     -         +3.39   -          2     -        e6_buffer_eco_signoff.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -84,11 +84,15 @@ slack at every endpoint.
   hold-repair cells against 7,920 (46%), with setup +0.71 ps at SS on the
   global-route estimate against -1.74 ps (runs/h1_hold_repair_at_causes.rst).
   No database of this flow has been routed or signed off yet.
-* HEAD differs from 3253489 in the buffer ECO's route as well (commits
-  f21ecb3, 4e4fdfa): `make signoff` at 5b32f71 in run c5's build folder
-  gave the same figures, but the buffered database of run e5 has not
-  been through the swap ECO and sign-off, so the route's wires have not
-  been through the sign-off DRC.
+* The buffer ECO's scratch route (commits f21ecb3, 4e4fdfa) is not
+  sign-off clean. Run e6 took run e5's buffered database of release 1.0
+  on through the swap ECO, the views and a whole sign-off: SIGNOFF FAIL,
+  with routing failing on two corner-spacing violations (M3, M4) between
+  the buffered net and two held nets, which the scratch router had not
+  reported, and rebuilt failing as it must on the changed views; slack,
+  DRC deck and record passed (runs/e6_buffer_eco_signoff.rst). No release
+  holds such wires: the stage finds no net over its 320 ps threshold and
+  passes the final database on.
 * Both margins of release 1.0 are thin. The SS setup path into an SRAM's
   wd_in reads 29 ps better at global route than signed, as the SRAM
   inputs do on average by 8 ps; the FF hold path is op_slot[0], whose
