@@ -164,7 +164,12 @@ proc swap_paths {side margin port_margin guard from to} {
 # 9 ps worse than this pass did. Paths from an input port get that much more.
 set hold_margin       5.0
 set port_hold_margin 15.0
-set setup_margin      0.0
+# Setup swaps aim 1 ps above zero. This stage and sign-off read the same
+# extraction (run h1, section 3), so a register path left at 1 ps here
+# reads 1 ps signed; with a target of 0 the hold cells of release 1.1 left
+# the worst SRAM input path at +0.016 ps (run b0), against +0.40 ps in
+# release 1.0, where no swap happened to stop nearer zero.
+set setup_margin      1.0
 set swaps 0
 if {$mode eq "func" && 1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
     incr swaps [swap_paths max $setup_margin $setup_margin 10.0 L SL]
@@ -180,7 +185,8 @@ incr swaps [swap_paths min $hold_margin $port_hold_margin 40.0 {L SL} R]
 # which brings its edge earlier, and then the register itself swaps to SLVT
 # or RVT, whose hold times differ. Every register below a clock cell moves
 # with it, so a swap stands only if the worst setup slack stays at its
-# floor and hold gets no more failing ends and less total miss.
+# floor (the setup target, or the worst slack if that is lower) and hold
+# gets no more failing ends and less total miss.
 
 # Cells up the clock network from a register's clock pin, nearest first
 proc clock_cells {clock_pin depth} {
@@ -211,7 +217,7 @@ proc hold_state {} {
 
 proc swap_capture_clocks {depth margin} {
     set swaps 0
-    set setup_floor [expr {min(0.0, 1e12 * [sta::worst_slack_cmd max])}]
+    set setup_floor [expr {min($::setup_margin, 1e12 * [sta::worst_slack_cmd max])}]
     set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $margin -sort_by_slack]
     set work {}
