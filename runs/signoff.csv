@@ -10,8 +10,8 @@ dawn_grf,exceptions,11
 dawn_grf,hold_slack_ns,0.00502
 dawn_grf,max_delays_ns,11.111
 dawn_grf,period_ns,1.111
-dawn_grf,power_mw,87.2856
-dawn_grf,setup_slack_ns,1.6e-05
+dawn_grf,power_mw,87.2859
+dawn_grf,setup_slack_ns,0.001078
 dawn_grf,synth_cells,43432
 dawn_grf,timed_endpoints,44139
 dawn_grf,wire_length_um,579985
