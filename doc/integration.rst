@@ -17,18 +17,17 @@ given in the Dawn-GRF interface specification, and its implementation in
 the Dawn-GRF block specification. These notes give what the top level needs
 to place, connect, time and test it.
 
-These notes describe release 1.0: commit 3253489 and its clean ``make
-signoff`` (run c5), which gave SIGNOFF PASS with 30 checks passed and
-every own check of ``make checks`` passing. Run c6 built the same commit
-again from a fresh clone in an empty build folder and repeated every
-figure of run c5; where run c5's record does not print a figure used
-here, it is read from run c6's report and builds, and the run is named.
+These notes describe release 1.1: commit 4f3fa8d, signed off in run b0's
+build folder with SIGNOFF PASS and every own check of ``make checks``
+passing. Run b0 built the flow from a fresh clone in an empty build
+folder; release 1.1 changes only the hold repair against release 1.0
+(commit 3253489, runs c5 and c6), and the README's Release 1.1 section
+lists what changed. Figures are run b0's unless another run is named.
 
 The hand-off views are made by ``make views`` from the signed database
 (build/eco/dawn_grf.odb). Those committed under views/ were written by run
-c4's build of the same flow (commit c793e7f), and the rebuilt check of
-runs c5 and c6 found each build's own views equal to them. The views are
-listed below.
+b0's build (commit 87122fb), and its sign-off found the build's own views
+equal to them. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -58,7 +57,7 @@ both stay empty cells in the GDS.
 The block is a rectangle with its origin at the lower left corner. Every
 coordinate in these notes is in um from that origin, as in the LEF. The
 outline figures are listed below (build/floorplan/floorplan.log and the
-LEF, run c6).
+LEF, run b0).
 
 .. table:: Outline
 
@@ -218,12 +217,12 @@ the block leaves. Sign-off fed the block at its own M9 pins, at TT in mode
 func with the workload's activity, and with every fakeram_256x64 at 3 mW
 and every fakeram7_64x28 at 0.5 mW on top of their Liberty power. Each
 rail was held ideal over all of its M9 pin shapes. The shares are listed
-below (runs c5 and c6). At the TT supply of 0.70 V, 2% is 14.0 mV.
+below (run b0; release 1.0 gave the same). At the TT supply of 0.70 V, 2% is 14.0 mV.
 
 .. table:: IR-drop budget per rail
 
    ======= ======= ================== ========================== ===============================
-   Rail    Limit   Block (run c6)     Left to the top            Worst point in the block
+   Rail    Limit   Block (run b0)     Left to the top            Worst point in the block
    ======= ======= ================== ========================== ===============================
    VDD     2%      0.74% (5.16 mV)    1.26% (8.84 mV at 0.70 V)  bank 0, slice 0 SRAM,
                                                                  (9.44, 212.448)
@@ -242,23 +241,22 @@ Power is that of the testbench's sustained workload in mode func at TT,
 over 10,125 ns of activity from a simulation without cell delays, so
 glitch power is left out. The SRAM part holds the specified 3 mW and
 0.5 mW per macro (50.0 mW in all) on top of the SRAM Liberty power, and it
-is an estimate. The figures are listed below (run c6; run c5 gave the
-same total).
+is an estimate. The figures are listed below (run b0; release 1.0 gave
+87.62 mW).
 
-.. table:: Power on the workload, run c6
+.. table:: Power on the workload, run b0
 
    ============================== ============
    Group                          Power
    ============================== ============
-   SRAM macros                    74.78 mW
-   combinational cells            5.84 mW
+   SRAM macros                    74.77 mW
+   combinational cells            5.49 mW
    clock network                  3.72 mW
-   sequential cells               3.28 mW
-   total                          87.62 mW
+   sequential cells               3.31 mW
+   total                          87.29 mW
    ============================== ============
 
-Leakage is 2.66 mW of the total. Runs s5 and s7 gave the same total on
-earlier builds.
+Leakage is 2.65 mW of the total (release 1.0: 2.66 mW).
 
 5. Clocks
 =========
@@ -275,13 +273,13 @@ listed below. The pin capacitance is that of the committed SS model.
    ======== ================= ======================= ===================== ==============
    Clock    Pin               func                    shift                 Capacitance
    ======== ================= ======================= ===================== ==============
-   clk      north, M5,        1.111 ns (900 MHz)      10 ns                 23.5 fF
+   clk      north, M5,        1.111 ns (900 MHz)      10 ns                 23.0 fF
             x 123.900
    rp_clk   west, M4,         10 ns, asynchronous     10 ns, in phase       4.9 fF
             y 132.300         to clk                  with clk
    ======== ================= ======================= ===================== ==============
 
-The largest data input capacitance is 11.0 fF (wb_mask[7]).
+The largest data input capacitance is 9.9 fF (wb_mask[7]).
 
 5.2 Insertion delay and skew
 ----------------------------
@@ -296,14 +294,14 @@ maximum clock-tree arcs on each clock pin, listed below for a rising edge
    ======= ================ ================ ================ ================
    Corner  clk min          clk max          rp_clk min       rp_clk max
    ======= ================ ================ ================ ================
-   SS      320.4 ps         428.5 ps         380.9 ps         397.1 ps
-   TT      241.9 ps         328.8 ps         281.4 ps         293.0 ps
-   FF      197.3 ps         271.8 ps         223.2 ps         232.3 ps
+   SS      323.7 ps         425.5 ps         380.0 ps         396.5 ps
+   TT      244.9 ps         327.0 ps         281.1 ps         292.2 ps
+   FF      200.1 ps         271.2 ps         223.1 ps         231.6 ps
    ======= ================ ================ ================ ================
 
 The own check checks/clock_report.tcl measures the latest arrival at every
 register with the SDC's BUFx4 driver on the clock pin, so its figures
-differ from the arcs above. They are listed below for run c6's signed
+differ from the arcs above. They are listed below for run b0's signed
 database.
 
 .. table:: Clock arrival at the registers
@@ -311,36 +309,36 @@ database.
    ======== ======= =========== ========== ========== ========== ==========
    Clock    Corner  Registers   Earliest   Mean       Latest     Skew
    ======== ======= =========== ========== ========== ========== ==========
-   clk      SS      7,815       397.6 ps   429.2 ps   486.6 ps   89.0 ps
-   clk      FF      7,815       241.7 ps   260.7 ps   299.9 ps   58.1 ps
-   rp_clk   SS      57          429.5 ps   431.4 ps   432.3 ps   2.9 ps
-   rp_clk   FF      57          249.1 ps   250.0 ps   251.1 ps   2.0 ps
+   clk      SS      7,815       401.4 ps   427.7 ps   483.7 ps   82.4 ps
+   clk      FF      7,815       241.9 ps   259.2 ps   299.5 ps   57.6 ps
+   rp_clk   SS      57          428.7 ps   430.5 ps   431.6 ps   2.8 ps
+   rp_clk   FF      57          248.8 ps   249.6 ps   250.3 ps   1.5 ps
    ======== ======= =========== ========== ========== ========== ==========
 
-The clock reaches the SRAM clock pins at 390.2 to 442.7 ps at SS and 229.8
-to 268.3 ps at FF.
+The clock reaches the SRAM clock pins at 394.1 to 426.3 ps at SS and 232.9
+to 254.0 ps at FF.
 
 Every port budget is counted from the mean clock arrival at the registers
 on port paths, 2,679 of them on clk and 54 on rp_clk in mode func. The SDC
 names that arrival by a reference pin, chosen afresh in each session from
 the clock arrivals at its corner; in the committed SDC of mode func (SS)
-it is ``opnd_src1[38]$_DFF_P_/CLK`` for clk and ``rp_rdata[17]$_DFF_P_/CLK``
-for rp_clk. Sign-off measured the mean and the port skew, the largest
-distance of a port register from the mean, as listed below (run c6, mode
+it is ``g_slice[3].u_slice.g_collector[0].g_source[2].capture_q[4]$_DFF_P_/CLK``
+for clk and ``rp_rdata[28]$_DFF_P_/CLK`` for rp_clk. Sign-off measured the mean and the port skew, the largest
+distance of a port register from the mean, as listed below (run b0, mode
 func, with the SDC's BUFx4 driver).
 
-.. table:: Clock arrival at the port registers, run c6
+.. table:: Clock arrival at the port registers, run b0
 
    ======= ============= ============= ============= =============
    Corner  clk mean      clk skew      rp_clk mean   rp_clk skew
    ======= ============= ============= ============= =============
-   SS      399.1 ps      48.2 ps       403.9 ps      0.8 ps
-   TT      299.0 ps      36.0 ps       297.4 ps      1.6 ps
-   FF      243.2 ps      28.3 ps       234.8 ps      1.6 ps
+   SS      397.7 ps      43.3 ps       403.1 ps      1.1 ps
+   TT      297.7 ps      31.9 ps       296.8 ps      1.8 ps
+   FF      241.8 ps      28.0 ps       234.4 ps      1.8 ps
    ======= ============= ============= ============= =============
 
 Sign-off limits the port skew to 5% of the clock period, which is 55.6 ps
-for clk. The worst clock-pin slew is 39.0 ps at TT, against 60 ps. To keep
+for clk. The worst clock-pin slew is 36.1 ps at TT, against 60 ps. To keep
 the budgets, the top must balance the registers of the lanes, the
 dispatcher and the register-port master against the block's clk or rp_clk
 pin plus the mean above.
@@ -414,27 +412,27 @@ them, and every port has 40% of the 10 ns shift period.
 6.4 Worst slacks
 ----------------
 
-The worst slacks of release 1.0 are listed below (runs c5 and c6, which
-agree).
+The worst slacks of release 1.1 are listed below (run b0).
 
-.. table:: Worst slacks, runs c5 and c6
+.. table:: Worst slacks, run b0
 
    ============================ ========== ===========================================================
    Check                        Slack      Path
    ============================ ========== ===========================================================
-   setup, func, SS              +0.40 ps   u_op_front.wb_entry_valid[2] to the wd_in[6] pin of the
-                                           bank 1, slice 3 SRAM
-   hold, func, FF               +3.39 ps   op_slot[0] to u_op_front.g_entry[2].slot_q[0]
-   hold, func, SS               +14.49 ps  the same path
-   output setup, func, SS       +93.4 ps   core reset synchronizer to rel_ready
-   output hold, func, FF        +32.4 ps   output register to opnd_src0[194]
-   recovery, func, SS           +47.0 ps   rst_n to the core reset synchronizer
-   hold, shift, SS              +7.57 ps   regs_read_data[19] to rp_rdata[19]
+   setup, func, SS              +1.08 ps   u_wb.g_first[3].g_second[5].g_pair.first_older to the
+                                           wd_in[56] pin of the bank 1, slice 3 SRAM
+   hold, func, FF               +5.02 ps   a scan link, capture_q[60] to capture_q[29]/SI in slice 0
+   hold, func, SS               +24.19 ps  wb_data[39] to g_slice[0].u_slice.entry_data[103]
+   output setup, func, SS       +87.2 ps   core reset synchronizer to rel_ready
+   output hold, func, FF        +34.6 ps   output register to opnd_src0[194]
+   recovery, func, SS           +47.6 ps   rst_n to the core reset synchronizer
+   hold, shift, SS              +6.81 ps   regs_read_data[23] to rp_rdata[23]
    ============================ ========== ===========================================================
 
-The worst hold of the block is on an input, op_slot[0], whose minimum input
-delay is 0. The top must therefore hold op_slot at the block's pin until
-the mean clock arrival of section 5.2, and it has 3.39 ps at FF to spare.
+The worst hold of an input path at FF, op_slot[0] in release 1.0
+(+3.39 ps), is no longer the block's worst. Every input has a minimum
+input delay of 0, so the top must hold each input at the block's pin
+until the mean clock arrival of section 5.2.
 
 6.5 Figures on the typical-only SRAM views
 ------------------------------------------
@@ -444,7 +442,7 @@ SDC gives the SRAM cells a derate of 0.90 early and 1.10 late, twice the
 cell derate. The figures that rest on these views are estimates:
 
 * every path into or out of an SRAM, among them the worst setup path of
-  section 6.4 (+0.40 ps, ending at an SRAM data pin)
+  section 6.4 (+1.08 ps, ending at an SRAM data pin)
 * the SRAM power in the workload power and in the IR-drop analysis
 * the SRAM clock arrivals of section 5.2
 
@@ -507,7 +505,7 @@ rp_rst_n one of 4 ns.
 Full scan uses eight chains, stitched by location after global placement.
 Flip-flops are swapped to SDFH scan flops, which have only a QN output, so
 every stage inverts. The chains are listed below (build/place/place.log of
-run c6 and checks/scan_shift.sh on its netlist).
+run b0 and checks/scan_shift.sh on its netlist).
 
 .. table:: Scan chains
 
@@ -537,12 +535,13 @@ scan_out[7] counts from rp_clk. The lockup latch (DLLx1_ASAP7_75t_L) is
 transparent while clk is low, so the register-port flops take the last clk
 flop's data half a cycle late and hold is met across the two trees.
 The shift simulation of checks/scan_shift.sh passes through every chain on
-the final netlists of runs c5 and c6.
+the final netlists of runs c5, c6 and b0.
 
 The shift-mode hold pass after the clock tree (flow/cts_shift.tcl) repairs
-with a 15 ps margin and adds 2,131 buffers in release 1.0: 970 at SRAM
-inputs, 897 on scan links, 142 across clock branches and 120 from input
-ports (run h1).
+with the functional 10 ps margin, and the clk/rp_clk crossings get 5 ps
+more as hold uncertainty between the clocks. It adds 28 cells in release
+1.1, where release 1.0's pass, at a 15 ps margin on every path, added
+2,131 (run h1).
 
 10. Known weaknesses
 ====================
@@ -555,20 +554,19 @@ written down in the run named.
    ================================== ================================ =============== ==============================================
    Weakness                           Figure                           Run             Note
    ================================== ================================ =============== ==============================================
-   setup margin at SS                 +0.40 ps, at an SRAM data pin    c5, c6, h1      rests on the typical-only SRAM view, and
-                                                                                       leaves nothing to lend to the top; the path
-                                                                                       read 29 ps better at global route, and its
-                                                                                       pin carries three hold buffers
-   hold margin at FF                  +3.39 ps on op_slot[0]           c5, c6, h1      the top's shortest path into op_slot has
-                                                                                       3.39 ps to spare; it moves with the register
-                                                                                       that the port budgets refer to
-   hold-repair cells                  7,920, 15.3% of the cells        c6, h1          5,635 of them at SRAM inputs, whose hold
-                                                                                       time is 50 ps
-   port skew of clk, func, SS         48.2 ps against 55.6 ps          c5, c6          the capture-side swaps of the ECO bring some
+   setup margin at SS                 +1.08 ps, at an SRAM data pin    b0, h1          rests on the typical-only SRAM view and on
+                                                                                       the ECO's 1 ps target; the SRAM input paths
+                                                                                       read 20 to 30 ps better at global route
+   hold margin at FF                  +5.02 ps on a scan link          b0, h1          inputs keep a minimum delay of 0; op_slot[0]
+                                                                                       read +3.39 ps in release 1.0 and moves with
+                                                                                       the register the port budgets refer to
+   hold-repair cells                  3,669, 7.7% of the instances     b0, h1          2,854 at SRAM inputs, whose hold time is
+                                                                                       50 ps; release 1.0 had 7,920
+   port skew of clk, func, SS         43.3 ps against 55.6 ps          b0              the capture-side swaps of the ECO bring some
                                                                                        port registers' clocks early
-   DRC deck coverage                  82 of the die's 408 windows,     s4 to s7, c6    most of the block has not been through the
+   DRC deck coverage                  82 of the die's 408 windows,     s4 to s7, b0    most of the block has not been through the
                                       drawn at random                                  sign-off deck
-   control mutant 105                 survives                         b1, s7, c6      grf_bank_arb.sv:182, the bank clock enable in
+   control mutant 105                 survives                         b1, c6, b0      grf_bank_arb.sv:182, the bank clock enable in
                                                                                        reset, shows only at the macro clocks. The
                                                                                        own check macro_clock_gate catches it on the
                                                                                        RTL.
@@ -576,8 +574,9 @@ written down in the run named.
                                                                                        workload run's stream (0.830 against 0.826 on
                                                                                        the testbench's mix), but no other bench run
                                                                                        was replayed on it
-   shift hold repair                  15 ps margin, 2,131 buffers      c6, h1          bought margin between 10 and 15 ps; the
-                                                                                       worst shift hold before the pass was -0.0 ps
+   HB4 delay steps                    about 33 ps at FF a cell         h1              a small hold miss gets more delay than it
+                                                                                       needs; SRAM inputs' median FF hold at global
+                                                                                       route is 31 ps against 24 ps in release 1.0
    buffer ECO route                   2 corner-spacing violations at   e5, e6          routed in a scratch session with the other
                                       sign-off                                         nets held (0 violations there); sign-off's
                                                                                        routing check finds two markers between the

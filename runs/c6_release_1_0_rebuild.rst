@@ -61,3 +61,15 @@ Every stage's database therefore stands for run c5's, and run c6's
 databases serve as release 1.0's in this session: the hold-cell census
 and the flow-against-sign-off readings of run h1, and the buffer ECO of
 run e6.
+
+3. Release bars
+===============
+
+``signoff run signoff/dawn_grf.toml --release --out build/signoff-release
+-j 3`` on run c6's build (run r3), with other runs sharing the machine,
+ended after 2,738 s::
+
+   SIGNOFF PASS dawn_grf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+so the release bars pass on release 1.0's database, which run c5's
+record had left open.

@@ -23,8 +23,9 @@ input port, or a flop-to-flop path within one clock branch (the same clock
 gate, or both ungated) or across branches. Each cell is counted in the
 first stage database that holds it. tests/hold_census.sh checks it on a
 small layout with one cell of each class and fails it on a hold cell that
-drives nothing, on a missing layout and on a missing stage database (all
-four seen in CI's ci-checks step). On run c6's global-route database::
+drives nothing, on a missing layout and on a missing stage database; the
+test passes only if the script fails on each of those three (CI's
+ci-checks step runs it). On run c6's global-route database::
 
    hold_census: 7920 hold cells, 577.6 um2, of 51648 instances without taps and fill (15.3%)
      class           cts_func cts_shift    groute     total
@@ -71,10 +72,11 @@ and the census.
                                                 Clocking them earlier trades setup at the SRAM
                                                 inputs, which are the block's setup-critical
                                                 endpoints (section 4)
-   scan links across branches      partly      1,236 scan-link cells, of which 897 came from the
-                                                shift pass's margin. Of the 329 of the functional
-                                                pass, the census counts 437 across branches in all
-                                                passes; chain order after the tree was not tried
+   scan links across branches      partly      1,236 scan-link cells: 897 from the shift pass's
+                                                margin, 329 from the functional pass, 10 at global
+                                                route; 437 sit on links across clock branches and
+                                                799 within one. Chain order after the tree was not
+                                                tried
    flow against sign-off reading   see         section 5
    =============================== ============ ====================================================
 
@@ -237,3 +239,117 @@ setup at SS (TNS -1,242 ps) against release 1.0's -25.0 ps (TNS -195 ps),
 on input paths into clock-gate enables, in the one-corner sessions; the
 flow's own two-corner session read -3.0 ps. Setup repair at global route
 recovered it, as the table shows.
+
+6. Release 1.1, signed, against release 1.0
+===========================================
+
+Run b0 cloned 3b7058e into a new folder, made its build folder an empty
+link, and ran ``make signoff THREADS=12 JOBS=12``, started first after the
+flow was committed. Its detailed route waited for run c6's to end (the
+machine holds one 28 GB route at a time) and then took 5,898 s and 27.0 GB
+in five passes (23,353, 4,457, 3,718, 84 and 0 violations; run c6 took
+5,342 s in seven, both sharing the machine). The make was stopped at the
+start of its sign-off step, once the views were written, since the
+rebuilt check had to fail on the committed views of release 1.0. Then, in
+the same folder:
+
+* the views were committed (87122fb), and ``signoff run --record`` gave
+  SIGNOFF PASS, 29 passed (record not applicable while it records), with
+  setup +0.016 ps at SS, and every own check of ``make checks`` passed;
+* since that setup figure was thinner than release 1.0's +0.40 ps, the
+  ECO's setup target went from 0 to 1 ps (eeb9fca; section 3 shows that
+  the ECO and sign-off read the same extraction). make remade the ECO (64
+  setup swaps against 54) and the views, which came out byte for byte
+  equal to those committed;
+* ``signoff run --record`` again: SIGNOFF PASS, 29 passed, setup +1.08 ps;
+  ``make checks`` passed every own check, the hold-cell census among them;
+  runs/signoff.csv was committed from it (4f3fa8d);
+* ``signoff run --release --out build/signoff-release`` at 4f3fa8d (run r4):
+  SIGNOFF PASS, 30 passed, the record check among them, nothing open,
+  in 917 s.
+
+The side-by-side figures of the two sign-offs:
+
+Written by flow/release_compare.py from the sign-off folders of runs c6
+and b0 (build/signoff/dawn_grf). Endpoints are named by instance, as the
+path reports give them.
+
+   ============================== ======== ========
+   Figure                         1.0 (c6) 1.1 (b0)
+   ============================== ======== ========
+   verdict                        PASS     PASS
+   placed cells                   51,628   47,378
+   standard-cell area, um2        7,689.0  7,485.3
+   utilization, %                 50.62    50.09
+   leakage, mW (TT)               2.658    2.652
+   combinational, mW (TT)         5.838    5.494
+   sequential, mW (TT)            3.285    3.306
+   clock network, mW (TT)         3.723    3.716
+   SRAM macros, mW (TT)           74.776   74.770
+   power on the workload, mW (TT) 87.623   87.286
+   wire length, um                584,234  579,985
+   vias                           683,099  658,530
+   sign-off DRC violations        0        0
+   static IR drop, % of VDD       0.737    0.737
+   worst setup, ps                +0.40    +1.08
+   worst hold, ps                 +3.39    +5.02
+   ============================== ======== ========
+
+   ===== ====== ===== =========== ======================================================================================= =========== ==========================================================================================================================================
+   Mode  Corner Check 1.0 (c6) ps 1.0 (c6) path                                                                           1.1 (b0) ps 1.1 (b0) path
+   ===== ====== ===== =========== ======================================================================================= =========== ==========================================================================================================================================
+   func  SS     setup +0.40       u_op_front.wb_entry_valid[2]$_SDFFE_PN0P_ to g_bank[1].u_bank.g_slice[3].u_sram.u_macro +1.08       u_wb.g_first[3].g_second[5].g_pair.first_older$_SDFFE_PP1P_ to g_bank[1].u_bank.g_slice[3].u_sram.u_macro
+   func  SS     hold  +14.49      op_slot[0] to u_op_front.g_entry[2].slot_q[0]$_DFF_P_                                   +24.19      wb_data[39] to g_slice[0].u_slice.entry_data[103]$_DFF_P_
+   func  TT     setup +161.54     rst_n to u_core_reset_sync.u_stage2                                                     +162.49     rst_n to u_core_reset_sync.u_stage2
+   func  TT     hold  +9.45       op_slot[0] to u_op_front.g_entry[2].slot_q[0]$_DFF_P_                                   +13.72      g_slice[0].u_slice.g_collector[0].g_source[1].capture_q[41]$_DFF_P_ to g_slice[0].u_slice.g_collector[1].g_source[1].capture_q[63]$_DFF_P_
+   func  FF     setup +226.07     rst_n to u_core_reset_sync.u_stage2                                                     +227.11     rst_n to u_core_reset_sync.u_stage2
+   func  FF     hold  +3.39       op_slot[0] to u_op_front.g_entry[2].slot_q[0]$_DFF_P_                                   +5.02       g_slice[0].u_slice.g_collector[1].g_source[1].capture_q[60]$_DFF_P_ to g_slice[0].u_slice.g_collector[3].g_source[1].capture_q[29]$_DFF_P_
+   shift SS     setup +4043.45    scan_en to g_slice[0].u_slice.g_collector[3].g_source[1].capture_q[27]$_DFF_P_          +3967.66    scan_en to g_slice[0].u_slice.g_collector[1].g_source[0].capture_q[27]$_DFF_P_
+   shift SS     hold  +7.57       regs_read_data[19]$_DFF_P_ to rp_rdata[19]$_DFF_P_                                      +6.81       regs_read_data[23]$_DFF_P_ to rp_rdata[23]$_DFF_P_
+   shift TT     setup +4342.52    scan_en to g_slice[0].u_slice.g_collector[1].g_source[0].capture_q[27]$_DFF_P_          +4279.44    scan_en to g_slice[0].u_slice.g_collector[1].g_source[0].capture_q[27]$_DFF_P_
+   shift TT     hold  +8.03       regs_read_data[11]$_DFF_P_ to rp_rdata[11]$_DFF_P_                                      +8.10       regs_read_data[23]$_DFF_P_ to rp_rdata[23]$_DFF_P_
+   shift FF     setup +4493.99    scan_en to g_slice[0].u_slice.g_collector[1].g_source[0].capture_q[27]$_DFF_P_          +4437.89    scan_en to g_slice[0].u_slice.g_collector[1].g_source[0].capture_q[27]$_DFF_P_
+   shift FF     hold  +3.39       op_slot[0] to u_op_front.g_entry[2].slot_q[0]$_DFF_P_                                   +5.02       g_slice[0].u_slice.g_collector[1].g_source[1].capture_q[60]$_DFF_P_ to g_slice[0].u_slice.g_collector[3].g_source[1].capture_q[29]$_DFF_P_
+   ===== ====== ===== =========== ======================================================================================= =========== ==========================================================================================================================================
+
+
+Hold-repair cells of the signed databases, by class and pass
+(checks/hold_census.tcl in ``make checks``): release 1.0 7,920 (the table
+of section 1, 577.6 um2), release 1.1 3,669 (the 3b7058e column of
+section 5, 373.8 um2, 7.7% of 47,398 instances): 46% of release 1.0's.
+
+Flow against sign-off, release 1.1, read as in section 3 (FF hold and SS
+setup, signed minus global-route estimate, all 18,055 endpoints): hold
+mean +1.15 ps, standard deviation 5.19 ps (SRAM pins +5.80, scan inputs
+-0.22, registers +2.30, output ports -4.32); setup mean -0.07 ps, standard
+deviation 11.61 ps (SRAM pins -6.32). The worst signed setup endpoints are
+again SRAM data pins that the global route read 12 to 22 ps better
+(wd_in[56] of the bank 1, slice 3 SRAM: +12.42 ps estimated, +1.08 ps
+signed). The own session on the signed database with sign-off's SPEF reads
+the worst FF hold at +5.02 ps on sign-off's endpoint.
+
+7. Against the aim
+==================
+
+.. table:: Release 1.1 against its aim
+
+   ================================ ============ ============ ===========
+   Item                             Aim          Release 1.1  Release 1.0
+   ================================ ============ ============ ===========
+   hold-repair cells                at most half 3,669 (46%)  7,920
+   setup at SS                      +0.40 ps     +1.08 ps     +0.40 ps
+   hold at FF                       +3.39 ps     +5.02 ps     +3.39 ps
+   ================================ ============ ============ ===========
+
+What limits a further cut: 2,854 of the 3,669 cells feed SRAM inputs,
+whose 50 ps hold time stands against registers clocked with the SRAMs;
+the SRAM clock cannot come earlier without costing the SRAM inputs'
+setup (section 4). The HB4 cell gives about 33 ps at FF, so small misses
+are over-mended (the SRAM inputs' median FF hold slack at global route is
+31 ps against 24 ps in release 1.0). 226 scan links across clock branches
+and 372 input-port paths keep their cells; chain order after the tree and
+the input ports' extra 12 ps at global route were not changed.
+
+Not run in this session: release 1.1's own clean ``make signoff`` from a
+fresh clone of 4f3fa8d in an empty build folder, and the DRC deck on the
+other 326 windows.

@@ -66,4 +66,8 @@ gives the tool's lines, the diagnosis and the fix that followed.
    x1    3b7058e   groute    0.0       0.0       -0.2    0          -     19281    h1_hold_repair_at_causes.rst
    b0    3b7058e   groute    0.0       0.0       -0.2    0          -     19281    h1_hold_repair_at_causes.rst
    e6    1ff3aa1   eco       +0.40     -         +3.39   -          2     -        e6_buffer_eco_signoff.rst
+   r3    3253489   eco       +0.40     -         +3.39   -          0     -        c6_release_1_0_rebuild.rst
+   b0    87122fb   eco       +0.02     -         +5.02   -          0     -        h1_hold_repair_at_causes.rst
+   b0    eeb9fca   eco       +1.08     -         +5.02   -          0     -        h1_hold_repair_at_causes.rst
+   r4    4f3fa8d   eco       +1.08     -         +5.02   -          0     -        h1_hold_repair_at_causes.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -11,79 +11,91 @@ ASAP7 on the new SRAM release at 900 MHz (SS, 0.63 V, 100 C): each bank is
 rebanked on four fakeram_256x64 macros, with one fakeram7_64x28 owner map
 per bank, 20 macros in all.
 
-<img src="runs/img/c2_routed_small.png" width="295" alt="Routed dawn_grf, run c2">
+<img src="runs/img/b0_routed.png" width="295" alt="Routed dawn_grf, run b0">
 
-*Routed layout of the signed database (run c2, written by make views with
-flow/views.tcl and scaled to 40% with ImageMagick): the 4 x 4 SRAM grid at
-the west, the owner maps in the control spine, the collectors and lane pins
-at the east.*
+*Routed layout of release 1.1's signed database (run b0, written by make
+views with flow/views.tcl): the 4 x 4 SRAM grid at the west, the owner
+maps in the control spine, the collectors and lane pins at the east.*
 
 ## Targets and results
 
 The table lists each target of the specification against the measured
-result of release 1.0: commit 3253489 and its clean `make signoff`, run c5.
-Run c6 built the same commit again from a fresh clone in an empty build
-folder and repeated every figure below (runs/c6_release_1_0_rebuild.rst);
-where run c5's record does not print a figure, it is read from run c6's
-report. Runs are recorded in runs/index.rst.
+results of both releases. Release 1.1 is commit 4f3fa8d, signed off in
+run b0's build folder (see Release 1.1); release 1.0 is commit 3253489
+and its clean `make signoff`, run c5, whose figures run c6 repeated
+(runs/c6_release_1_0_rebuild.rst). Where run c5's record does not print a
+figure, it is read from run c6's report. Runs are recorded in
+runs/index.rst; run h1 sets the two releases side by side.
 
-| Target | Limit | Result, release 1.0 | Run |
+| Target | Limit | Release 1.1 (b0, 4f3fa8d) | Release 1.0 (c5, c6; 3253489) |
 |---|---|---|---|
-| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | c5, c6 |
-| Peak throughput | 1.0 op/cycle | 1.000 | c5, c6 |
-| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 (cycle model 0.830 on the same mix) | c5, c6; m1 |
-| Coverage | 90% of lines and branches | 100% (589 of 589) and 100% (196 of 196) | c5, c6 |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | c5, c6 |
-| Placed instances | about 48,000 | 51,628 placed; 58,790 cells and 20 macros with taps (1.22) | c5, c6 own checks |
-| Starting utilization | 46% | 46.0% (50.6% in the signed database) | c5, c6 |
-| Outline | east edge 1.4 x north, die at most 39,372 um2 | die 167.94 x 234.36 um (39,358 um2), core 165.78 x 232.20 um (1.401) | c5, c6 |
-| Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +56.66 ps | t3, 21e3cbd |
-| Setup and hold at SS and FF after global route, func | no negative slack | setup -1.8 ps (one endpoint), FF hold -0.1 ps after repair, no overflow | c5, c6 |
-| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +0.40 ps (func, SS); hold func +14.49 (SS), +9.45 (TT), +3.39 ps (FF), shift +7.57 (SS), +8.03 (TT), +3.39 ps (FF) | c5, c6 |
-| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | c5, c6 |
-| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.237 ns at SS, 0.231 ns at FF; 16.01 fF against 23.04 | c5, c6 |
-| Clock-pin slew | at most 60 ps at TT | 39.0 ps; port skew of clk 48.2 ps in func at SS (limit 55.6) | c5, c6 |
-| Power on the workload | reported | 87.62 mW at TT (macros 74.78 mW, estimated; leakage 2.66 mW) | c5, c6 |
-| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% (4.04 mV) | c5, c6 |
-| SLVT share | at most 25% | 0.2% (79 of 51,628 cells) | c5, c6 own checks |
-| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | c5, c6 own checks |
-| Clock skew and insertion at SS | reported | clk 397.6 to 486.6 ps (89.0 ps), rp_clk 429.5 to 432.3 ps | c6 own checks |
-| Hold-repair cells | reported | 7,920 (15.3% of the cells), 5,635 of them at SRAM inputs | c6, h1 |
-| Withdrawn fakeram7_256x256 | in no view, refused by the kit set-up | absent from all 106 views and databases; kit.sh refuses it in LEF and Liberty | c5, c6 own checks; k1, e9f8d7b |
-| Four-state reset check | no unknown control output | 6,600 checks pass | c5, c6 own checks |
-| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 591 busy and 5,385 idle macro cycles pass | c5, c6 own checks |
+| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | 4 |
+| Peak throughput | 1.0 op/cycle | 1.000 | 1.000 |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | 0.832 (cycle model 0.830 on the same mix, m1) |
+| Coverage | 90% of lines and branches | 100% (589 of 589) and 100% (196 of 196) | the same |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | the same |
+| Placed instances | about 48,000 | 47,378 placed; 54,540 cells and 20 macros with taps (1.14) | 51,628 placed; 58,790 cells and 20 macros with taps (1.22) |
+| Starting utilization | 46% | 46.0% (50.1% in the signed database) | 46.0% (50.6%) |
+| Outline | east edge 1.4 x north, die at most 39,372 um2 | die 167.94 x 234.36 um (39,358 um2), core 165.78 x 232.20 um (1.401) | the same |
+| Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +56.66 ps (run t3, 21e3cbd) | the same |
+| Setup and hold after global route, func, one corner a session | no negative slack | setup +0.71 ps (SS), hold -0.15 ps (FF), no overflow | setup -1.74 ps (SS), hold +9.50 ps (FF), no overflow |
+| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +1.08 ps (func, SS); hold func +24.19 (SS), +13.72 (TT), +5.02 ps (FF), shift +6.81 (SS), +8.10 (TT), +5.02 ps (FF) | setup +0.40 ps; hold func +14.49, +9.45, +3.39 ps, shift +7.57, +8.03, +3.39 ps |
+| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | the same |
+| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.253 ns at SS, 0.235 ns at FF; 15.47 fF against 23.04 | 0 over: 0.237 ns at SS, 0.231 ns at FF; 16.01 fF |
+| Clock-pin slew | at most 60 ps at TT | 36.1 ps; port skew of clk 43.3 ps in func at SS (limit 55.6) | 39.0 ps; 48.2 ps |
+| Power on the workload | reported | 87.29 mW at TT (macros 74.77 mW, estimated; leakage 2.65 mW) | 87.62 mW (74.78; 2.66) |
+| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% (4.04 mV) | the same |
+| SLVT share | at most 25% | 0.3% (135 of 47,378 cells) | 0.2% (79 of 51,628) |
+| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | the same |
+| Clock skew and insertion at SS | reported | clk 401.4 to 483.7 ps (82.4 ps), rp_clk 428.7 to 431.6 ps | clk 397.6 to 486.6 ps (89.0 ps), rp_clk 429.5 to 432.3 ps |
+| Hold-repair cells | reported | 3,669 (7.7% of the instances), 3,648 of them HB4xp67 | 7,920 (15.3%), all but three BUFx2 |
+| Withdrawn fakeram7_256x256 | in no view, refused by the kit set-up | absent from all 106 views and databases; kit.sh refuses it in LEF and Liberty (k1) | the same |
+| Four-state reset check | no unknown control output | 6,600 checks pass | the same |
+| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 591 busy and 5,385 idle macro cycles pass | the same |
 
 ## Status
 
-**Closed: release 1.0.** One `make signoff THREADS=12 JOBS=12` from a
-fresh clone of commit 3253489 in an empty build folder (run c5, 1 h 48
-min) gave SIGNOFF PASS: 30 passed, rebuilt and record among them, with
-frozen, antenna, levels and faults not applicable, in both modes at SS,
-TT and FF; every own check of `make checks` passed. Run c6 did the same
-again on a new machine and repeated every figure (2 h 34 min, sharing the
-machine). Its figures: setup +0.40 ps at SS (wb_entry_valid[2] to a bank 1
-SRAM's wd_in[6]), hold +3.39 ps at FF (op_slot[0] to an entry's
-slot_q[0]), port skew of clk 48.2 ps at SS against 55.6, clock pin slew
-39.0 ps against 60, worst data slew 0.237 ns against 0.32, 87.62 mW on the
-workload, IR drop 0.74% of VDD, die 39,358 um2 against at most 39,372
-(runs/c5_clean_make_signoff.rst, runs/c6_release_1_0_rebuild.rst).
-signoff/pending is empty.
+Figures are those of commit 4f3fa8d's build (run b0) and of release 1.0
+(runs c5, c6); later commits change documents only.
 
-The project's own OpenSTA reading of the signed database now equals
-sign-off's (+3.39 ps on op_slot[0] at FF): the +6.82 ps read before came
-from a session that left out the RVT Liberty of the ECO's swapped cells,
-so every path through them went untimed (runs/h1_hold_repair_at_causes.rst,
-section 3). The view SPEF and sign-off's own extraction give the same
-slack at every endpoint.
+**Closed.**
+
+* Release 1.0 (3253489): one `make signoff THREADS=12 JOBS=12` from a
+  fresh clone in an empty build folder gave SIGNOFF PASS, 30 passed, and
+  every own check passed (run c5); run c6 repeated it on a new machine
+  with the same figures, and the release bars passed on run c6's build
+  (`signoff run --release`: SIGNOFF PASS, 30 passed; run r3).
+* Release 1.1's flow, views and record (4f3fa8d) are signed off in run
+  b0's build folder: run b0 built 3b7058e from a fresh clone in an empty
+  build folder up to its views, the views were committed (87122fb), the
+  ECO's setup target was raised to 1 ps (eeb9fca, which remade the ECO and
+  left the views unchanged), and `signoff run --record` then gave SIGNOFF
+  PASS, 29 passed, every own check of `make checks` passing, with
+  setup +1.08 ps at SS, hold +5.02 ps at FF and 3,669 hold-repair cells
+  against release 1.0's +0.40 ps, +3.39 ps and 7,920.
+  At 4f3fa8d, `signoff run --release` in that folder gave SIGNOFF PASS,
+  30 passed, record among them, nothing open (run r4).
+* The hold-repair cells were counted by class and pass and cut at their
+  causes (runs/h1_hold_repair_at_causes.rst): the kit's HB delay cells
+  for hold repair, and the shift pass's extra margin on the clock
+  crossings alone. The SRAM inputs keep most of them (2,854), since their
+  hold time is 50 ps and moving the SRAM clock would cost the setup of the
+  SRAM inputs, the block's critical endpoints.
+* The project's own OpenSTA reading of a signed database equals sign-off's
+  on every endpoint: the +6.82 ps read before came from a session that
+  left out the RVT Liberty of the ECO's swapped cells (run h1, section 3).
+  The view SPEF and sign-off's own extraction give the same slack at every
+  endpoint.
 
 **Open.**
 
-* From commit 3b7058e the flow repairs hold with the kit's HB delay cells
-  and keeps the shift pass's extra 5 ps for the clk/rp_clk crossings
-  alone. On release 1.0's placement its global-route database holds 3,669
-  hold-repair cells against 7,920 (46%), with setup +0.71 ps at SS on the
-  global-route estimate against -1.74 ps (runs/h1_hold_repair_at_causes.rst).
-  No database of this flow has been routed or signed off yet.
+* Release 1.1 has not had its own clean `make signoff` from a fresh clone
+  of 4f3fa8d in an empty build folder. Run b0 was such a build of
+  3b7058e, whose flow differs from 4f3fa8d's only in the ECO's setup
+  target, and it was stopped at the start of its sign-off step, where the
+  rebuilt check had to fail on release 1.0's views; the rest was remade
+  and signed in its folder. The clean run takes two to three hours here
+  and is for the start of a session.
 * The buffer ECO's scratch route (commits f21ecb3, 4e4fdfa) is not
   sign-off clean. Run e6 took run e5's buffered database of release 1.0
   on through the swap ECO, the views and a whole sign-off: SIGNOFF FAIL,
@@ -93,13 +105,14 @@ slack at every endpoint.
   DRC deck and record passed (runs/e6_buffer_eco_signoff.rst). No release
   holds such wires: the stage finds no net over its 320 ps threshold and
   passes the final database on.
-* Both margins of release 1.0 are thin. The SS setup path into an SRAM's
-  wd_in reads 29 ps better at global route than signed, as the SRAM
-  inputs do on average by 8 ps; the FF hold path is op_slot[0], whose
-  hold moves with the register that the port budgets refer to
-  (runs/h1_hold_repair_at_causes.rst, section 3).
-* The release bars (`--release`) were not run on the builds of runs c5
-  and c6.
+* Setup at SS stays thin in both releases, at an SRAM data pin: those
+  paths read 20 to 30 ps better at global route than signed, as the SRAM
+  inputs do by 8 ps on average, and release 1.1 holds +1.08 ps only
+  because the ECO now aims at 1 ps. Hold at FF in release 1.1 is +5.02 ps
+  on a scan link; op_slot[0], release 1.0's worst, moves with the register
+  that the port budgets refer to (run h1, section 3).
+* 226 scan links across clock branches still carry hold cells; chain
+  order after the tree was not tried.
 
 Known weaknesses, each written down where it was found:
 
@@ -112,13 +125,50 @@ Known weaknesses, each written down where it was found:
   other bench run has been replayed on it.
 * The sign-off DRC deck ran on 82 of the die's 408 windows, drawn at
   random (runs s5, s7).
-* Release 1.0's shift-mode hold pass after the tree uses a 15 ps margin
-  and adds 2,131 buffers (970 at SRAM inputs, 897 on scan links), on
-  paths whose worst hold before that pass was -0.0 ps (run h1).
+* Release 1.1's HB4xp67 cells give about 33 ps at FF each, so a small
+  hold miss gets more delay than it needs: the SRAM inputs' median FF hold
+  slack at global route is 31 ps against 24 ps in release 1.0 (run h1).
 * Review row R23 (a core reset racing a register-port read) has no test;
   the fix holds by construction (doc/design_review.rst).
 * Power and IR drop rest on the SRAMs' typical-only views and are
   estimates, as sign-off notes.
+
+## Release 1.1
+
+Release 1.1 is commit 4f3fa8d. It changes the hold repair and nothing of
+the RTL, the outline, the pins or the floorplan's data flow, and no limit,
+uncertainty, derate or port budget; the bench and the macro models are
+release 1.0's. Against release 1.0 (3253489):
+
+* Hold repair may use the kit's hold delay cells HB1xp67 to HB4xp67 (LVT),
+  in that call alone, with a second round in BUFx2 for what the setup of
+  a path leaves (flow/scenes.tcl, repair_hold; commit 3b7058e).
+* The shift-mode pass after the tree repairs with the functional 10 ps
+  margin and gives the clk/rp_clk crossings their extra 5 ps as hold
+  uncertainty between the two clocks (flow/cts_shift.tcl; 3b7058e).
+* The ECO's setup swaps aim at 1 ps above zero (flow/eco.tcl; eeb9fca).
+* The views under views/ are run b0's (87122fb), and runs/signoff.csv
+  holds run b0's figures (4f3fa8d).
+* New: the hold-cell census (checks/hold_census.tcl, in `make checks`,
+  with its self-test in CI), the judging of a flow change at the clock
+  tree and global route in both modes at three corners (`make
+  judge-groute`), per-endpoint slack files for comparing two readings
+  (flow/correlate.tcl, flow/slack_compare.py) and two sign-off reports
+  side by side (flow/release_compare.py).
+
+What it gained, from runs c6 and b0 (runs/h1_hold_repair_at_causes.rst):
+hold-repair cells 7,920 to 3,669 (46%), standard-cell area 7,689 to
+7,485 um2, placed cells 51,628 to 47,378, power on the workload 87.62 to
+87.29 mW (leakage 2.66 to 2.65 mW), wire length 584,234 to 579,985 um,
+setup at SS +0.40 to +1.08 ps, hold at FF +3.39 to +5.02 ps. The detailed
+route took 5,898 s in run b0 and 5,342 s in run c6, both sharing the
+machine (run c5, alone: 4,067 s).
+
+It was signed off in run b0's build folder (see Status) and the release
+bars were run there at 4f3fa8d (run r4: SIGNOFF PASS, 30 passed, nothing
+open). Its own clean `make signoff` from a
+fresh clone is still to run: `git clone ... && git checkout 4f3fa8d &&
+make signoff THREADS=12 JOBS=12`.
 
 ## Release 1.0
 
@@ -134,23 +184,26 @@ an empty folder, with the same command, and repeated run c5's figures
 (runs/c6_release_1_0_rebuild.rst).
 
 It hands over the routed block: build/eco/dawn_grf.odb and its GDS, the
-views under views/ (LEF, Liberty at SS, TT and FF, SDC of func and shift,
-netlists, SPEF), the memory map (doc/memory_map.rst) and the kit set-up
-script (flow/kit.sh). The release commit stays buildable:
+views committed under views/ at 3253489 (LEF, Liberty at SS, TT and FF,
+SDC of func and shift; make views also writes the netlists, SPEF and GDS),
+the memory map (doc/memory_map.rst) and the kit set-up script
+(flow/kit.sh). The release commit stays buildable:
 `git checkout 3253489 && make signoff THREADS=12 JOBS=12`. The commits
 after it that change the flow are f21ecb3 and 4e4fdfa (the buffer ECO's
 detailed route in a scratch session, which finds nothing to buffer on
 this database, so the signed database is unchanged: `make signoff` at
 5b32f71 in run c5's folder gave the same figures) and, from 3b7058e on,
-the hold repair of release 1.1 (see Status). Release 1.0 was first declared at commit 8923b07 (run c3);
-3253489 adds run g1's slew repair and run c4's views, and supersedes it.
+the changes of release 1.1 (see Release 1.1). Release 1.0 was first
+declared at commit 8923b07 (run c3); 3253489 adds run g1's slew repair and
+run c4's views, and supersedes it.
 
 Time: `make signoff` from a clean checkout took 1 h 48 min here with
 twelve threads and nothing else on the machine (run c5; detailed route
 4,067 s, 28.4 GB), 2 h 34 min for run c6, which shared the machine
 with other runs (detailed route 5,342 s), and 6 h 41 min for run c3 at
-commit 8923b07, whose detailed route shared the machine. A clean `make signoff` of 1ff3aa1 on
-a slower machine, not one of this project's runs, was reported at
+commit 8923b07, whose detailed route shared the machine. A clean `make
+signoff` of 1ff3aa1 on a slower machine, not one of this project's runs,
+was reported at
 4 h 50 min with SIGNOFF PASS and run c5's figures (detailed route
 11,942 s at 27.6 GB). Plan for two to five hours and 28 GB of memory.
 
@@ -176,10 +229,11 @@ It runs `signoff run signoff/dawn_grf.toml --only lock,design,bench,coverage,mut
 the flow through global placement with the floorplan check,
 `signoff run --early` on the placed database, and the own checks that
 read the RTL alone (four_state, macro_clock_gate) with the kit set-up's
-refusal test (tests/kit_refusal.sh) and the ECO wire comparison's self-test
-(tests/def_wire_diff.sh). From a fresh clone of commit 3253489, with an
+refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
+(tests/def_wire_diff.sh) and the hold-cell census's self-test
+(tests/hold_census.sh). From a fresh clone of commit 4f3fa8d, with an
 empty HOME and `THREADS=3 JOBS=3` in the environment, `.ci/run` passed all
-four steps in 633 s while run c5's placement shared the machine.
+four steps in 966 s while run r4's release bars shared the machine.
 Other targets:
 
 | Target | Does |
@@ -189,7 +243,9 @@ Other targets:
 | make eco_buffer | buffer ECO on the routed database for a slew miss that an SLVT driver cannot mend, with its own detailed route and extraction; passes the final database on when nothing needs a buffer |
 | make eco | metal-free ECO (threshold-voltage swaps for setup, hold and slew, including RVT loads on a wire-bound slew net) on the buffer ECO's database, the signed database and its GDS |
 | make views | from the ECO database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, layout picture |
-| make checks | the project's own checks on the signed database and views |
+| make judge-cts, make judge-groute | both modes at SS, TT and FF, one session each, and the hold-cell census, on the clock-tree or global-route database (flow/judge.sh) |
+| make census | the hold-repair cells of the global-route database by class and pass |
+| make checks | the project's own checks on the signed database and views, the hold-cell census among them |
 | make signoff | the whole sign-off run and then make checks |
 | make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge |
 
@@ -207,7 +263,7 @@ fakeram7_256x256 (doc/integration.rst, section 11). The RVT views that the
 ECO may use are copied apart to build/kit_eco.
 
 Sign-off reads build/eco/dawn_grf.odb and its GDS. Its open items stand
-in signoff/pending, and runs/signoff.csv holds the figures of run s7 that
+in signoff/pending, and runs/signoff.csv holds the figures of run b0 that
 its record check compares against.
 
 ## Contents
@@ -224,4 +280,4 @@ its record check compares against.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, memory map, design review, models |
 | runs/ | the run table and the record of each run |
-| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode, written by make views (equal on runs t4 and c2) |
+| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode, written by make views (run b0's) |
