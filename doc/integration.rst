@@ -18,10 +18,13 @@ the Dawn-GRF block specification. These notes give what the top level needs
 to place, connect, time and test it.
 
 These notes describe release 1.1: commit 4f3fa8d, signed off in run b0's
-build folder with SIGNOFF PASS and every own check of ``make checks``
-passing. Run b0 built the flow from a fresh clone in an empty build
-folder; release 1.1 changes only the hold repair against release 1.0
-(commit 3253489, runs c5 and c6), and the README's Release 1.1 section
+build folder with SIGNOFF PASS (release bars included, run r4) and every
+own check of ``make checks`` passing. Run b0 built commit 3b7058e from a
+fresh clone in an empty build folder; the ECO's setup target of commit
+eeb9fca then remade its ECO and views in the same folder. Release 1.1's
+own clean ``make signoff`` from a fresh clone has not run yet. Release 1.1
+changes only the hold repair and the ECO's setup target against release
+1.0 (commit 3253489, runs c5 and c6), and the README's Release 1.1 section
 lists what changed. Figures are run b0's unless another run is named.
 
 The hand-off views are made by ``make views`` from the signed database
