@@ -97,7 +97,37 @@ proc half_order {entries band direction} {
 }
 
 set stitch_band_dbu [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-set sorted [lsort -real -index 1 $core_flops]
+
+# The slabs take the flops in west-to-east order of their clock groups (the
+# mean x of each group's flops), each group's flops from west to east, so a
+# group is split only where a chain or a half ends. A link between two
+# groups diverges high in the clock tree, and the early and late derates on
+# the two clock paths below that point take more of its hold than the
+# launching flop's clock-to-output gives: on run b0's tree a third of those
+# links needed a hold cell, against one in a hundred within a group. With
+# the slabs cut from the flops' own x order (SCAN_ORDER=slabs, release 1.1)
+# the chains held 681 links between groups, with this order 148 (run x2).
+set scan_order groups
+if {[info exists ::env(SCAN_ORDER)]} { set scan_order $::env(SCAN_ORDER) }
+if {$scan_order eq "groups"} {
+    set by_group [dict create]
+    foreach entry $core_flops { dict lappend by_group [clock_group [lindex $entry 0]] $entry }
+    set centres {}
+    dict for {group members} $by_group {
+        set x 0.0
+        foreach entry $members { set x [expr {$x + [lindex $entry 1]}] }
+        lappend centres [list $group [expr {$x / [llength $members]}]]
+    }
+    set sorted {}
+    foreach item [lsort -real -index 1 $centres] {
+        set sorted [concat $sorted [lsort -real -index 1 [dict get $by_group [lindex $item 0]]]]
+    }
+    puts "scan stitch: [dict size $by_group] clock groups in west-to-east order"
+} elseif {$scan_order eq "slabs"} {
+    set sorted [lsort -real -index 1 $core_flops]
+} else {
+    error "scan stitch: SCAN_ORDER is groups or slabs, not $scan_order"
+}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set slab [lrange $sorted $start [expr {$start + $quota($chain) - 1}]]
