@@ -17,20 +17,20 @@ given in the Dawn-GRF interface specification, and its implementation in
 the Dawn-GRF block specification. These notes give what the top level needs
 to place, connect, time and test it.
 
-These notes describe release 1.1: commit 4f3fa8d, signed off in run b0's
-build folder with SIGNOFF PASS (release bars included, run r4) and every
-own check of ``make checks`` passing. Run b0 built commit 3b7058e from a
-fresh clone in an empty build folder; the ECO's setup target of commit
-eeb9fca then remade its ECO and views in the same folder. Release 1.1's
-own clean ``make signoff`` from a fresh clone has not run yet. Release 1.1
-changes only the hold repair and the ECO's setup target against release
-1.0 (commit 3253489, runs c5 and c6), and the README's Release 1.1 section
-lists what changed. Figures are run b0's unless another run is named.
+These notes describe release 1.1: commit c516df7 and its clean ``make
+signoff`` run c7, which gave SIGNOFF PASS with every own check of ``make
+checks`` passing, and whose build meets the release bars (run r5). Its
+flow, views and record are those of commit 4f3fa8d, first signed off in
+run b0's build folder (release bars there: run r4); run c7's figures equal
+run b0's to the last digit printed. Release 1.1 changes only the hold
+repair and the ECO's setup target against release 1.0 (commit 3253489,
+runs c5 and c6), and the README's Release 1.1 section lists what changed.
+Figures are run b0's unless another run is named; run c7 repeats each.
 
 The hand-off views are made by ``make views`` from the signed database
 (build/eco/dawn_grf.odb). Those committed under views/ were written by run
-b0's build (commit 87122fb), and its sign-off found the build's own views
-equal to them. The views are listed below.
+b0's build (commit 87122fb), and the sign-offs of runs b0 and c7 found the
+build's own views equal to them. The views are listed below.
 
 .. table:: Hand-off views
 

@@ -348,8 +348,11 @@ setup (section 4). The HB4 cell gives about 33 ps at FF, so small misses
 are over-mended (the SRAM inputs' median FF hold slack at global route is
 31 ps against 24 ps in release 1.0). 226 scan links across clock branches
 and 372 input-port paths keep their cells; chain order after the tree and
-the input ports' extra 12 ps at global route were not changed.
+the input ports' extra 12 ps at global route were not changed in release
+1.1. The scan links' cause was read and the chain order changed after
+release 1.1, in run x2 (runs/x2_scan_order_by_clock_group.rst).
 
-Not run in this session: release 1.1's own clean ``make signoff`` from a
-fresh clone of 4f3fa8d in an empty build folder, and the DRC deck on the
-other 326 windows.
+Release 1.1's own clean ``make signoff`` from a fresh clone in an empty
+build folder ran later as run c7 (runs/c7_release_1_1_clean.rst): SIGNOFF
+PASS, every own check passing, every figure of section 6 repeated. The
+DRC deck has not run on the other 326 windows.

@@ -70,4 +70,9 @@ gives the tool's lines, the diagnosis and the fix that followed.
    b0    87122fb   eco       +0.02     -         +5.02   -          0     -        h1_hold_repair_at_causes.rst
    b0    eeb9fca   eco       +1.08     -         +5.02   -          0     -        h1_hold_repair_at_causes.rst
    r4    4f3fa8d   eco       +1.08     -         +5.02   -          0     -        h1_hold_repair_at_causes.rst
+   x2    57f9822   groute    -3.8      -3.8      0.0     0          -     19271    x2_scan_order_by_clock_group.rst
+   x2b   c516df7   groute    0.0       0.0       -0.2    0          -     19281    x2_scan_order_by_clock_group.rst
+   c7    c516df7   groute    0.0       0.0       -0.2    0          -     19281    c7_release_1_1_clean.rst
+   c7    c516df7   eco       +1.08     -         +5.02   -          0     -        c7_release_1_1_clean.rst
+   r5    c516df7   eco       +1.08     -         +5.02   -          0     -        c7_release_1_1_clean.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

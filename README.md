@@ -13,21 +13,22 @@ per bank, 20 macros in all.
 
 <img src="runs/img/b0_routed.png" width="295" alt="Routed dawn_grf, run b0">
 
-*Routed layout of release 1.1's signed database (run b0, written by make
-views with flow/views.tcl): the 4 x 4 SRAM grid at the west, the owner
+*Routed layout of release 1.1's signed database (written by make views
+with flow/views.tcl in run b0; run c7's clean build wrote the same picture): the 4 x 4 SRAM grid at the west, the owner
 maps in the control spine, the collectors and lane pins at the east.*
 
 ## Targets and results
 
 The table lists each target of the specification against the measured
-results of both releases. Release 1.1 is commit 4f3fa8d, signed off in
-run b0's build folder (see Release 1.1); release 1.0 is commit 3253489
+results of both releases. Release 1.1 is commit c516df7 and its clean
+`make signoff`, run c7, whose figures equal those of run b0's build of the
+same flow (see Release 1.1); release 1.0 is commit 3253489
 and its clean `make signoff`, run c5, whose figures run c6 repeated
 (runs/c6_release_1_0_rebuild.rst). Where run c5's record does not print a
 figure, it is read from run c6's report. Runs are recorded in
 runs/index.rst; run h1 sets the two releases side by side.
 
-| Target | Limit | Release 1.1 (b0, 4f3fa8d) | Release 1.0 (c5, c6; 3253489) |
+| Target | Limit | Release 1.1 (c7, b0; c516df7) | Release 1.0 (c5, c6; 3253489) |
 |---|---|---|---|
 | Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | 4 |
 | Peak throughput | 1.0 op/cycle | 1.000 | 1.000 |
@@ -55,8 +56,9 @@ runs/index.rst; run h1 sets the two releases side by side.
 
 ## Status
 
-Figures are those of commit 4f3fa8d's build (run b0) and of release 1.0
-(runs c5, c6); later commits change documents only.
+Figures are those of release 1.1 (commit c516df7, run c7, equal to run
+b0's) and of release 1.0 (runs c5, c6). Commit 57f9822 and later change
+the scan chain order (see Open); no release holds that change yet.
 
 **Closed.**
 
@@ -65,16 +67,16 @@ Figures are those of commit 4f3fa8d's build (run b0) and of release 1.0
   every own check passed (run c5); run c6 repeated it on a new machine
   with the same figures, and the release bars passed on run c6's build
   (`signoff run --release`: SIGNOFF PASS, 30 passed; run r3).
-* Release 1.1's flow, views and record (4f3fa8d) are signed off in run
-  b0's build folder: run b0 built 3b7058e from a fresh clone in an empty
-  build folder up to its views, the views were committed (87122fb), the
-  ECO's setup target was raised to 1 ps (eeb9fca, which remade the ECO and
-  left the views unchanged), and `signoff run --record` then gave SIGNOFF
-  PASS, 29 passed, every own check of `make checks` passing, with
-  setup +1.08 ps at SS, hold +5.02 ps at FF and 3,669 hold-repair cells
-  against release 1.0's +0.40 ps, +3.39 ps and 7,920.
-  At 4f3fa8d, `signoff run --release` in that folder gave SIGNOFF PASS,
-  30 passed, record among them, nothing open (run r4).
+* Release 1.1 (c516df7): one `make signoff THREADS=12 JOBS=12` from a
+  fresh clone in an empty build folder, started first in the session,
+  gave SIGNOFF PASS, 30 passed, rebuilt passing on the committed views,
+  and every own check passed (run c7, 2 h 30 min,
+  runs/c7_release_1_1_clean.rst). Every sign-off figure equals run b0's,
+  the build in which release 1.1's views (87122fb) and record (4f3fa8d)
+  were made: setup +1.08 ps at SS, hold +5.02 ps at FF and 3,669
+  hold-repair cells, against release 1.0's +0.40 ps, +3.39 ps and 7,920.
+  `signoff run --release` on run c7's build gave SIGNOFF PASS, 30
+  passed, record among them, nothing open (run r5).
 * The hold-repair cells were counted by class and pass and cut at their
   causes (runs/h1_hold_repair_at_causes.rst): the kit's HB delay cells
   for hold repair, and the shift pass's extra margin on the clock
@@ -89,13 +91,14 @@ Figures are those of commit 4f3fa8d's build (run b0) and of release 1.0
 
 **Open.**
 
-* Release 1.1 has not had its own clean `make signoff` from a fresh clone
-  of 4f3fa8d in an empty build folder. Run b0 was such a build of
-  3b7058e, whose flow differs from 4f3fa8d's only in the ECO's setup
-  target, and it was stopped at the start of its sign-off step, where the
-  rebuilt check had to fail on release 1.0's views; the rest was remade
-  and signed in its folder. The clean run takes two to three hours here
-  and is for the start of a session.
+* Scan chains stitched by clock group (commit 57f9822, run x2): at
+  global route against release 1.1, 190 fewer hold cells on scan links
+  (304 to 114; 3,538 cells in all against 3,669), 8,200 um less wire, FF
+  hold +7.51 ps against -0.15 ps, and SS setup -3.86 ps against +0.71 ps
+  on an input into a lane clock gate, which the ECO is to mend
+  (runs/x2_scan_order_by_clock_group.rst).
+  Run b2 builds it from a fresh clone through the detailed route and
+  views; until a clean `make signoff` of it passes, release 1.1 stands.
 * The buffer ECO's scratch route (commits f21ecb3, 4e4fdfa) is not
   sign-off clean. Run e6 took run e5's buffered database of release 1.0
   on through the swap ECO, the views and a whole sign-off: SIGNOFF FAIL,
@@ -111,8 +114,10 @@ Figures are those of commit 4f3fa8d's build (run b0) and of release 1.0
   because the ECO now aims at 1 ps. Hold at FF in release 1.1 is +5.02 ps
   on a scan link; op_slot[0], release 1.0's worst, moves with the register
   that the port budgets refer to (run h1, section 3).
-* 226 scan links across clock branches still carry hold cells; chain
-  order after the tree was not tried.
+* In release 1.1, 226 scan links across clock branches carry hold cells,
+  since the early and late derates below the point where two clock paths
+  part take more hold than a flop's clock-to-output gives (run x2,
+  section 1); the scan order above is the change for it.
 
 Known weaknesses, each written down where it was found:
 
@@ -135,7 +140,10 @@ Known weaknesses, each written down where it was found:
 
 ## Release 1.1
 
-Release 1.1 is commit 4f3fa8d. It changes the hold repair and nothing of
+Release 1.1 is commit c516df7 and its clean `make signoff` run c7
+(runs/c7_release_1_1_clean.rst). Its flow, views and record are those of
+commit 4f3fa8d; the commits between change documents only. It changes the
+hold repair and nothing of
 the RTL, the outline, the pins or the floorplan's data flow, and no limit,
 uncertainty, derate or port budget; the bench and the macro models are
 release 1.0's. Against release 1.0 (3253489):
@@ -161,14 +169,20 @@ hold-repair cells 7,920 to 3,669 (46%), standard-cell area 7,689 to
 7,485 um2, placed cells 51,628 to 47,378, power on the workload 87.62 to
 87.29 mW (leakage 2.66 to 2.65 mW), wire length 584,234 to 579,985 um,
 setup at SS +0.40 to +1.08 ps, hold at FF +3.39 to +5.02 ps. The detailed
-route took 5,898 s in run b0 and 5,342 s in run c6, both sharing the
-machine (run c5, alone: 4,067 s).
+route took 5,948 s in run c7, 5,898 s in run b0 and 5,342 s in run c6,
+all sharing the machine (run c5, alone: 4,067 s).
 
-It was signed off in run b0's build folder (see Status) and the release
-bars were run there at 4f3fa8d (run r4: SIGNOFF PASS, 30 passed, nothing
-open). Its own clean `make signoff` from a
-fresh clone is still to run: `git clone ... && git checkout 4f3fa8d &&
-make signoff THREADS=12 JOBS=12`.
+Run c7 built c516df7 from a fresh clone in an empty build folder with
+`make signoff THREADS=12 JOBS=12`: SIGNOFF PASS, 30 passed, every own
+check passing, every figure equal to run b0's, and the views it wrote
+equal to those committed (so rebuilt passed). The release bars pass on
+its build (run r5: SIGNOFF PASS, 30 passed, nothing open), as they did at 4f3fa8d in run b0's
+folder (run r4). It hands over the routed block (build/eco/dawn_grf.odb
+and its GDS), the views under views/, the memory map and the kit set-up
+script, as release 1.0 does. The release commit stays buildable:
+`git checkout c516df7 && make signoff THREADS=12 JOBS=12`; the commits
+after it that change the flow start at 57f9822 (the scan order, see
+Status).
 
 ## Release 1.0
 
@@ -199,8 +213,9 @@ run c4's views, and supersedes it.
 
 Time: `make signoff` from a clean checkout took 1 h 48 min here with
 twelve threads and nothing else on the machine (run c5; detailed route
-4,067 s, 28.4 GB), 2 h 34 min for run c6, which shared the machine
-with other runs (detailed route 5,342 s), and 6 h 41 min for run c3 at
+4,067 s, 28.4 GB), 2 h 34 min for run c6 and 2 h 30 min for release
+1.1's run c7, which shared the machine with other runs (detailed route
+5,342 s and 5,948 s), and 6 h 41 min for run c3 at
 commit 8923b07, whose detailed route shared the machine. A clean `make
 signoff` of 1ff3aa1 on a slower machine, not one of this project's runs,
 was reported at
@@ -263,7 +278,7 @@ fakeram7_256x256 (doc/integration.rst, section 11). The RVT views that the
 ECO may use are copied apart to build/kit_eco.
 
 Sign-off reads build/eco/dawn_grf.odb and its GDS. Its open items stand
-in signoff/pending, and runs/signoff.csv holds the figures of run b0 that
+in signoff/pending, and runs/signoff.csv holds the figures of run b0 (run c7's equal them) that
 its record check compares against.
 
 ## Contents
@@ -280,4 +295,4 @@ its record check compares against.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, memory map, design review, models |
 | runs/ | the run table and the record of each run |
-| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode, written by make views (run b0's) |
+| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode, written by make views (run b0's; run c7 wrote the same) |
