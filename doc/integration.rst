@@ -30,7 +30,10 @@ Figures are run b0's unless another run is named; run c7 repeats each.
 The hand-off views are made by ``make views`` from the signed database
 (build/eco/dawn_grf.odb). Those committed under views/ were written by run
 b0's build (commit 87122fb), and the sign-offs of runs b0 and c7 found the
-build's own views equal to them. The views are listed below.
+build's own views equal to them; take them from c516df7. From commit
+baf87f3 on, views/ holds the views of run b2, a candidate for the next
+release with the scan chains stitched by clock group, which no release
+holds yet (same LEF, new Liberty and SDC). The views are listed below.
 
 .. table:: Hand-off views
 

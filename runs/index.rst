@@ -75,4 +75,6 @@ gives the tool's lines, the diagnosis and the fix that followed.
    c7    c516df7   groute    0.0       0.0       -0.2    0          -     19281    c7_release_1_1_clean.rst
    c7    c516df7   eco       +1.08     -         +5.02   -          0     -        c7_release_1_1_clean.rst
    r5    c516df7   eco       +1.08     -         +5.02   -          0     -        c7_release_1_1_clean.rst
+   b2    57f9822   groute    -3.8      -3.8      0.0     0          -     19271    x2_scan_order_by_clock_group.rst
+   b2    57f9822   eco       +1.05     -         +5.30   -          0     -        x2_scan_order_by_clock_group.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

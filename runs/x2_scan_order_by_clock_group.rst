@@ -124,9 +124,61 @@ Wire length at global route: 678,284 um against 686,481 um (-1.2%); the
 scan links' flop-to-flop distances sum to 40,132 um against 48,044 um, so
 the grouped chains are also the shorter ones. Neither run overflowed.
 
-4. What follows
-===============
+4. Run b2: the change routed and signed
+======================================
 
-The change is in the flow (commit 57f9822) and run b2 builds it from a
-fresh clone through the whole sign-off. Run x2's and x2b's figures come
-from those scratch builds; their stage logs are not committed.
+Run b2 built commit 57f9822 from a fresh clone in an empty build folder:
+``make groute`` with three threads while run c7 routed, then ``make
+signoff THREADS=12 JOBS=12`` once run c7 had ended (detailed route 4,717 s,
+26.3 GB at most, 0 violations). Its global route equals run x2's in all six
+judge sessions and the census. Its sign-off, against release 1.1's views::
+
+   FAIL  rebuilt      1 of 6 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 132 s
+   PASS  drc          3 of 3 items passed, 616 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL dawn_grf (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+Rebuilt failed as it must: the three Liberty views and both SDC views
+differ from release 1.1's (the LEF is the same). Every own check of ``make
+checks`` passed (3,538 hold cells classified, 8 chains shift their
+pattern through, 164 SLVT of 47,251 cells). Its views were then committed
+(baf87f3), and ``signoff run --out build/signoff-head`` in its folder at
+that commit was started (rebuilt passed on the committed views) and had
+not ended when the session's time ran out; it is not counted.
+
+.. table:: Run b2 against release 1.1 (run c7), sign-off reports (flow/release_compare.py)
+
+   ============================== ======== ========
+   Figure                         1.1 (c7) b2
+   ============================== ======== ========
+   placed cells                   47,378   47,251
+   hold-repair cells              3,669    3,538
+   standard-cell area, um2        7,485.3  7,474.8
+   leakage, mW (TT)               2.652    2.652
+   power on the workload, mW (TT) 87.286   87.262
+   wire length, um                579,985  572,173
+   vias                           658,530  655,349
+   sign-off DRC violations        0        0
+   worst setup, SS, ps            +1.08    +1.05
+   worst hold, func FF, ps        +5.02    +7.46
+   worst hold, shift FF, ps       +5.02    +5.30
+   worst hold, func SS, ps        +24.19   +25.55
+   worst hold, func TT, ps        +13.72   +15.90
+   worst hold, shift SS, ps       +6.81    +7.08
+   worst hold, shift TT, ps       +8.10    +8.57
+   ============================== ======== ========
+
+The SS setup miss of the global route was mended by the ECO: the worst SS
+setup is +1.05 ps (u_op_front.wb_entry_valid[2] into the bank 2, slice 0
+SRAM), the ECO's 1 ps target. The worst FF hold in func is now a scan link
+within one group (collector 3 of slice 2, +7.46 ps), and in shift the
+register port's rp_rdata[4] (+5.30 ps), where release 1.1's +5.02 ps was a
+scan link across two collectors.
+
+What it gained against release 1.1: 131 hold-repair cells (3.6%; 190 on
+the scan links, 59 more elsewhere from the changed placement), 7,812 um of
+wire, 127 placed cells, and 0.3 to 2.4 ps of hold at FF; setup at SS and
+power are unchanged within 0.03 ps and 0.03 mW. It is not a release: a
+clean ``make signoff`` of a commit holding the change and run b2's views
+has not run.

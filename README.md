@@ -58,7 +58,9 @@ runs/index.rst; run h1 sets the two releases side by side.
 
 Figures are those of release 1.1 (commit c516df7, run c7, equal to run
 b0's) and of release 1.0 (runs c5, c6). Commit 57f9822 and later change
-the scan chain order (see Open); no release holds that change yet.
+the scan chain order, and from baf87f3 views/ holds that flow's views (run
+b2, see Open); no release holds that change yet. Take release 1.1's views
+from c516df7.
 
 **Closed.**
 
@@ -91,14 +93,17 @@ the scan chain order (see Open); no release holds that change yet.
 
 **Open.**
 
-* Scan chains stitched by clock group (commit 57f9822, run x2): at
-  global route against release 1.1, 190 fewer hold cells on scan links
-  (304 to 114; 3,538 cells in all against 3,669), 8,200 um less wire, FF
-  hold +7.51 ps against -0.15 ps, and SS setup -3.86 ps against +0.71 ps
-  on an input into a lane clock gate, which the ECO is to mend
-  (runs/x2_scan_order_by_clock_group.rst).
-  Run b2 builds it from a fresh clone through the detailed route and
-  views; until a clean `make signoff` of it passes, release 1.1 stands.
+* Scan chains stitched by clock group (commit 57f9822; runs x2 and b2,
+  runs/x2_scan_order_by_clock_group.rst), the candidate for the next
+  release. Run b2 built it from a fresh clone in an empty build folder:
+  sign-off failed only on rebuilt against release 1.1's views (29 passed,
+  record among them), every own check passed, and against release 1.1
+  it has 3,538 hold-repair cells (3,669; 114 on scan links against 304),
+  572,173 um of wire (579,985), setup +1.05 ps at SS (+1.08) and hold
+  +7.46 ps in func and +5.30 ps in shift at FF (+5.02). Its views are
+  committed (baf87f3); a sign-off in run b2's folder at that
+  commit did not end within the session, so it is not counted. A clean `make signoff` of a commit
+  that holds them has not run; until it passes, release 1.1 stands.
 * The buffer ECO's scratch route (commits f21ecb3, 4e4fdfa) is not
   sign-off clean. Run e6 took run e5's buffered database of release 1.0
   on through the swap ECO, the views and a whole sign-off: SIGNOFF FAIL,
@@ -155,8 +160,8 @@ release 1.0's. Against release 1.0 (3253489):
   margin and gives the clk/rp_clk crossings their extra 5 ps as hold
   uncertainty between the two clocks (flow/cts_shift.tcl; 3b7058e).
 * The ECO's setup swaps aim at 1 ps above zero (flow/eco.tcl; eeb9fca).
-* The views under views/ are run b0's (87122fb), and runs/signoff.csv
-  holds run b0's figures (4f3fa8d).
+* Its views are run b0's (87122fb; views/ at c516df7), and
+  runs/signoff.csv holds run b0's figures (4f3fa8d).
 * New: the hold-cell census (checks/hold_census.tcl, in `make checks`,
   with its self-test in CI), the judging of a flow change at the clock
   tree and global route in both modes at three corners (`make
@@ -295,4 +300,4 @@ its record check compares against.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, memory map, design review, models |
 | runs/ | the run table and the record of each run |
-| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode, written by make views (run b0's; run c7 wrote the same) |
+| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode, written by make views (from baf87f3 run b2's, the next release's candidate; release 1.1's at c516df7) |
