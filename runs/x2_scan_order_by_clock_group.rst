@@ -144,8 +144,8 @@ differ from release 1.1's (the LEF is the same). Every own check of ``make
 checks`` passed (3,538 hold cells classified, 8 chains shift their
 pattern through, 164 SLVT of 47,251 cells). Its views were then committed
 (baf87f3), and ``signoff run --out build/signoff-head`` in its folder at
-that commit was started (rebuilt passed on the committed views) and had
-not ended when the session's time ran out; it is not counted.
+that commit gave SIGNOFF PASS, 30 passed, in 672 s (rebuilt passing on
+the committed views).
 
 .. table:: Run b2 against release 1.1 (run c7), sign-off reports (flow/release_compare.py)
 

@@ -101,8 +101,8 @@ from c516df7.
   it has 3,538 hold-repair cells (3,669; 114 on scan links against 304),
   572,173 um of wire (579,985), setup +1.05 ps at SS (+1.08) and hold
   +7.46 ps in func and +5.30 ps in shift at FF (+5.02). Its views are
-  committed (baf87f3); a sign-off in run b2's folder at that
-  commit did not end within the session, so it is not counted. A clean `make signoff` of a commit
+  committed (baf87f3), and `signoff run` in run b2's folder at that
+  commit gave SIGNOFF PASS, 30 passed, in 672 s. A clean `make signoff` of a commit
   that holds them has not run; until it passes, release 1.1 stands.
 * The buffer ECO's scratch route (commits f21ecb3, 4e4fdfa) is not
   sign-off clean. Run e6 took run e5's buffered database of release 1.0
