@@ -12,9 +12,10 @@ export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen
 
 OPENROAD := openroad -no_init -exit
+LEVELS   := $(DESIGN) $(DESIGN)_1g
 SIGNOFF  := signoff run signoff/$(DESIGN).toml -j $(JOBS)
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC      := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+SDC      := $(foreach level,$(LEVELS),constraints/$(level)_func.sdc constraints/$(level)_shift.sdc)
 SETTINGS := flow/settings.tcl flow/load.tcl
 
 KIT       := $(BUILD)/kit/manifest.txt
@@ -96,7 +97,11 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 early: $(GLOBAL)
-	$(SIGNOFF) --early $(GLOBAL) --out $(BUILD)/signoff-early
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(JOBS) --early $(GLOBAL) --out $(BUILD)/signoff-early-$$level || status=1; \
+	done; \
+	exit $$status
 
 # The own checks that read the RTL alone, the kit set-up's refusal and the
 # self-tests of the ECO wire comparison and the hold-cell census
@@ -132,9 +137,20 @@ checks: $(ECO_GDS) $(FINAL_GDS) views
 	bash checks/macro_clock_gate.sh || status=1; \
 	exit $$status
 
-# The own checks run whatever the verdict, and the rule fails if either does
+# Both speed grades are judged on the one database, side by side with half
+# the jobs each. The own checks run whatever the verdicts, and the rule fails
+# if any does.
+LEVEL_JOBS = $(shell echo $$(( ($(JOBS) + 1) / 2 )))
+
 signoff: $(ECO_GDS) views
-	$(SIGNOFF); status=$$?; $(MAKE) checks || status=1; exit $$status
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(LEVEL_JOBS) > $(BUILD)/signoff-$$level.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(LEVELS); do echo "== $$level"; tail -n 60 $(BUILD)/signoff-$$level.log; done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps

@@ -17,9 +17,11 @@ else
               build/final/$design.def build/final/$design.gds
               build/eco/$design.def build/eco/$design.gds
               build/views/$design.v build/views/${design}_power.v build/views/$design.lef
-              build/views/$design.gds build/views/${design}_func.sdc build/views/${design}_shift.sdc)
+              build/views/$design.gds build/views/${design}_func.sdc build/views/${design}_shift.sdc
+              build/views/${design}_1g_func.sdc build/views/${design}_1g_shift.sdc)
     for corner in SS TT FF; do
-        required+=(build/views/${design}_$corner.lib build/views/${design}_$corner.spef)
+        required+=(build/views/${design}_$corner.lib build/views/${design}_1g_$corner.lib
+                   build/views/${design}_$corner.spef)
     done
     mapfile -t swept < <(find build/kit build/kit_eco build/synth build/floorplan build/place build/cts build/groute \
                               build/droute build/final build/eco_buffer build/views build/eco -type f \

@@ -75,8 +75,9 @@ set_input_delay  {*}$rp_clk_outside -min 0    $register_inputs
 set_output_delay {*}$rp_clk_outside -max 4000 $register_outputs
 set_output_delay {*}$rp_clk_outside -min 0    $register_outputs
 
-# Test, at the budget of ports without an interface of their own
-set port_delay   [expr {0.55 * $clk_period}]
+# Test, at the budget of ports without an interface of their own. It stays
+# in ps, 55% of the 900 MHz period, so that both speed grades share it.
+set port_delay   611.1
 set test_inputs  [get_ports {scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$clk_outside -max $port_delay $test_inputs

@@ -17,10 +17,13 @@ VIEWS  := $(BUILD)/views
 
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
+VIEW_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_LIB     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_LIB_1G  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_1g_$(corner).lib)
+VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_SDC_1G  := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_1g_$(mode).sdc)
 VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
-                $(VIEWS)/$(DESIGN).lef \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
-                $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+                $(VIEWS)/$(DESIGN).lef $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LIB_1G) $(VIEW_SDC) $(VIEW_SDC_1G)
 
 TIMED := /usr/bin/time -f "%e s, %M kB"
 
@@ -129,13 +132,19 @@ $(VIEWS)/$(DESIGN).gds: $(ECO_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN).lef \
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(ECO) $(STAMPS)/views.sum
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN).lef $(VIEW_SPEF) &: $(ECO) $(STAMPS)/views.sum
 	mkdir -p $(VIEWS)
 	$(OPENROAD) -log $(VIEWS)/views.log flow/views.tcl
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef
-	VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS)/liberty_$*.log flow/liberty_view.tcl
+# Liberty and SDC of each speed grade, one corner or mode a session
+$(VIEW_LIB): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef
+	VIEW_GRADE=$(DESIGN) VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS)/liberty_$*.log flow/liberty_view.tcl
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_SS.spef
-	VIEW_MODE=$* $(OPENROAD) -log $(VIEWS)/sdc_$*.log flow/sdc_view.tcl
+$(VIEW_LIB_1G): $(VIEWS)/$(DESIGN)_1g_%.lib: $(VIEWS)/$(DESIGN)_%.spef
+	VIEW_GRADE=$(DESIGN)_1g VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS)/liberty_1g_$*.log flow/liberty_view.tcl
+
+$(VIEW_SDC): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_SS.spef
+	VIEW_GRADE=$(DESIGN) VIEW_MODE=$* $(OPENROAD) -log $(VIEWS)/sdc_$*.log flow/sdc_view.tcl
+
+$(VIEW_SDC_1G): $(VIEWS)/$(DESIGN)_1g_%.sdc: $(VIEWS)/$(DESIGN)_SS.spef
+	VIEW_GRADE=$(DESIGN)_1g VIEW_MODE=$* $(OPENROAD) -log $(VIEWS)/sdc_1g_$*.log flow/sdc_view.tcl

@@ -7,7 +7,7 @@ read_layouts
 read_libraries SS
 read_verilog build/synth/$design.v
 link_design $design
-read_sdc constraints/${design}_func.sdc
+read_sdc constraints/${flow_constraints}_func.sdc
 
 set out_dir build/floorplan
 file mkdir $out_dir

@@ -7,6 +7,7 @@ source flow/eco_kit.tcl
 
 set out_dir build/views
 set corner $::env(VIEW_CORNER)
+set grade  $::env(VIEW_GRADE)
 file mkdir $out_dir/work
 
 read_db build/eco/$design.odb
@@ -16,10 +17,10 @@ read_spef $out_dir/${design}_$corner.spef
 # One corner per session, or every view gets the slow clock-to-output. The
 # driving cell is left out because write_timing_model adds the clock port's
 # driver into every arc.
-set channel [open constraints/${design}_func.sdc]
+set channel [open constraints/${grade}_func.sdc]
 set lines [split [read $channel] "\n"]
 close $channel
-set model_sdc $out_dir/work/${design}_func_$corner.sdc
+set model_sdc $out_dir/work/${grade}_func_$corner.sdc
 set channel [open $model_sdc w]
 foreach line $lines {
     if {![string match set_driving_cell* [string trim $line]]} { puts $channel $line }
@@ -28,4 +29,4 @@ close $channel
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
-write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+write_timing_model -library_name ${grade}_$corner $out_dir/${grade}_$corner.lib

@@ -17,7 +17,7 @@ set_dont_use [get_lib_cells */$slvt_cells]
 
 # Unmatched names in the constraints are errors here
 utl::teeStringBegin
-read_sdc constraints/${design}_func.sdc
+read_sdc constraints/${flow_constraints}_func.sdc
 set sdc_log [utl::teeStringEnd]
 set unmatched [regexp -all -line {^.*(not found|no valid objects).*$} $sdc_log]
 if {$unmatched} { error "place: $unmatched constraints match nothing" }

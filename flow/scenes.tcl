@@ -31,7 +31,7 @@ proc read_scenes {mode corners} {
 # in enqueueRefPinInputDelays once the port delays named a reference pin.
 proc read_mode_sdc {mode} {
     if {[namespace exists ::clock_arrival]} { set ::clock_arrival::referenced {} }
-    read_sdc -mode $mode constraints/${::design}_$mode.sdc
+    read_sdc -mode $mode constraints/${::flow_constraints}_$mode.sdc
 }
 
 # The flow leaves scan_en free so that the shift paths into SI get hold

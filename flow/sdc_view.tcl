@@ -6,7 +6,8 @@ source flow/load.tcl
 source flow/eco_kit.tcl
 
 set out_dir build/views
-set mode $::env(VIEW_MODE)
+set mode   $::env(VIEW_MODE)
+set grade  $::env(VIEW_GRADE)
 
 read_db build/eco/$design.odb
 foreach lib [concat $cell_libs(SS) $macro_libs] { read_liberty $lib }
@@ -15,5 +16,5 @@ read_spef $out_dir/${design}_SS.spef
 # The port delays refer to the register nearest the mean clock arrival at
 # the slow corner, and are written out with that reference pin.
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
-write_sdc -no_timestamp $out_dir/${design}_$mode.sdc
+read_sdc constraints/${grade}_$mode.sdc
+write_sdc -no_timestamp $out_dir/${grade}_$mode.sdc

@@ -6,6 +6,10 @@
 # Design and kit
 # ============================================================================
 set design        dawn_grf
+
+# Every stage closes against the 1 GHz grade, which is at least as tight as
+# the 900 MHz grade on every bar
+set flow_constraints ${design}_1g
 set kit_dir       build/kit
 set thread_count  8
 if {[info exists ::env(THREADS)]} { set thread_count $::env(THREADS) }
@@ -39,7 +43,7 @@ set slvt_cells    *_ASAP7_75t_SL
 # ============================================================================
 # Synthesis
 # ============================================================================
-set synth_period_ps    1111
+set synth_period_ps    1000
 set synth_dont_use     [concat $dont_use {SDF* ICG* DHL* DLL* DFFASRHQN*}]
 set tie_high           {TIEHIx1_ASAP7_75t_L H}
 set tie_low            {TIELOx1_ASAP7_75t_L L}

@@ -98,9 +98,13 @@ committed = "views/*.lef"
 built     = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built     = "build/views/*.lib"
+committed = "views/dawn_grf_??.lib"
+built     = "build/views/dawn_grf_??.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built     = "build/views/*.sdc"
+committed = "views/dawn_grf_func.sdc"
+built     = "build/views/dawn_grf_func.sdc"
+
+[[rebuilt]]
+committed = "views/dawn_grf_shift.sdc"
+built     = "build/views/dawn_grf_shift.sdc"
