@@ -154,7 +154,8 @@ route estimated 20 to 32 ps better: wd_in[6] of the bank 1, slice 3 SRAM
 reads +29.24 ps there and +0.40 ps signed. The SRAM inputs lose 8 ps on
 average from global route to sign-off, and their worst ones most, so the
 thin setup margin is made after global route, on the wires into the
-SRAMs' west-edge pins.
+SRAMs' M4 pins. Every macro is placed mirrored (MY), so those pins face
+east into the macro's own channel.
 
 4. The SRAM clock, a trade read on both sides
 =============================================
