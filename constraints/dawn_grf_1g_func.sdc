@@ -110,14 +110,17 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 # ============================================================================
 set reset_input    [get_ports rst_n]
 set rp_reset_input [get_ports rp_rst_n]
-set_input_delay {*}$clk_outside    -max $port_delay $reset_input
-set_input_delay {*}$clk_outside    -min 0           $reset_input
-set_input_delay {*}$rp_clk_outside -max 4000        $rp_reset_input
-set_input_delay {*}$rp_clk_outside -min 0           $rp_reset_input
+set_input_delay -clock clk    -max $port_delay $reset_input
+set_input_delay -clock clk    -min 0           $reset_input
+set_input_delay -clock rp_clk -max 4000        $rp_reset_input
+set_input_delay -clock rp_clk -min 0           $rp_reset_input
 
 # Each reset asserts asynchronously and is released through its own two-stage
 # synchronizer, so only the wire to that synchronizer is bounded. One period of
-# its clock lets both stages see the edge in the same cycle.
+# its clock lets both stages see the edge in the same cycle. The bound ignores
+# the synchronizer's clock latency, so the input delays count from the ideal
+# edge as well. From the mean clock arrival they would charge the bound with
+# a latency of about 430 ps at SS that its other end leaves out.
 set_max_delay -ignore_clock_latency $clk_period    -from $reset_input
 set_max_delay -ignore_clock_latency $rp_clk_period -from $rp_reset_input
 

@@ -78,12 +78,14 @@ set_output_delay {*}$rp_clk_outside -min 0    $register_outputs
 # Resets
 # ============================================================================
 set reset_inputs [get_ports {rst_n rp_rst_n}]
-set_input_delay {*}$clk_outside -max $port_delay $reset_inputs
-set_input_delay {*}$clk_outside -min 0           $reset_inputs
+set_input_delay -clock clk -max $port_delay $reset_inputs
+set_input_delay -clock clk -min 0           $reset_inputs
 
 # Each reset asserts asynchronously and is released through its own two-stage
 # synchronizer, so only the wire to that synchronizer is bounded. One shift
-# period lets both stages see the edge in the same cycle.
+# period lets both stages see the edge in the same cycle. The bound ignores
+# the synchronizer's clock latency, so the input delays count from the ideal
+# edge as well.
 set_max_delay -ignore_clock_latency $shift_period -from $reset_inputs
 
 # The synchronizer resolves a release that lands close to an edge, so removal
