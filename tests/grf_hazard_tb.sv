@@ -647,6 +647,18 @@ module grf_hazard_tb;
     settle(400);
     check(bank_of(2) == bank_of(5), "registers 2 and 5 are not in one bank");
 
+    // One lane at a time, so that every lane keeps the value of exactly one
+    // write-back of the chain and a lost or reordered merge shows
+    for (int lane = 0; lane < LANES; lane++) begin
+      last_id = write_back(6, 8'(1 << lane), cycle + 2);
+    end
+    chain_op = operation(6, 41, 42, 3'b111, 0, last_id, 1);
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      last_id = write_back(6, 8'(1 << lane), cycle + 2);
+    end
+    chain_op = operation(41, 6, 42, 3'b111, 0, last_id, 0);
+    settle(400);
+
     // Quiet read, three banks, no conflict
     quiet_op = operation(5, 41, 42, 3'b111, cycle + 2);
     settle(400);

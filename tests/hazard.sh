@@ -6,8 +6,8 @@
 # and the macro models, the way the sign-off bench does, and runs each test.
 # HAZARD_RTL names another folder to take the RTL files from (the mutant
 # script's copy), HAZARD_OUT the build folder, PERIOD_NS the clk period.
-# Any test that does not end in BENCH PASS fails the script, and so does a
-# build that fails or a run that hangs.
+# The script exits 1 when a test does not end in BENCH PASS or hangs, and 2
+# when the bench cannot be built.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -21,14 +21,14 @@ mkdir -p "$out"
 # Build
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || {
     echo "hazard.sh: design.json not read"
-    exit 1
+    exit 2
 }
 # The kit ships RVT models only, and the clock gates and reset flops are the
 # same functions in LVT, so a renamed copy goes into the build folder.
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 if [ ! -f "$cells" ]; then
     echo "hazard.sh: kit cell models not found at $cells"
-    exit 1
+    exit 2
 fi
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells" > "$out/cells_seq_lvt.v"
 
@@ -46,7 +46,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 3 \
 if [ $? -ne 0 ] || [ ! -x "$out/obj/hazard_bench" ]; then
     echo "hazard.sh: build failed, see $out/build.log"
     tail -20 "$out/build.log"
-    exit 1
+    exit 2
 fi
 
 # Runs
