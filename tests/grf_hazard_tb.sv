@@ -115,12 +115,12 @@ module grf_hazard_tb;
   localparam int HISTORY_LINES   = 40;
   localparam int MAX_MISSES      = 20;
 
-  string test_name = "partial_chain";
-  real   period_ns = 1.111;
-  int    period_ps = 1111;
-  int    drive_ps  = 222;
-  int    sample_ps = 944;
-  bit    trace     = 1'b0;
+  string test_name  = "partial_chain";
+  real   period_ns  = 1.111;
+  int    period_ps  = 1111;
+  int    drive_ps   = 222;
+  int    sample_ps  = 944;
+  bit    trace      = 1'b0;
   bit    clocks_set = 1'b0;
 
   // ==========================================================================
@@ -185,7 +185,6 @@ module grf_hazard_tb;
   bit disp_refused   = 1'b0;
   int rel_edge       = -1;
   int wb_refused     = 0;
-  int last_refused   = -1;
   int first_refused  = -1;
   string history [$];
 
@@ -327,7 +326,6 @@ module grf_hazard_tb;
       accept_wb();
     end else if (s_wb_valid) begin
       wb_refused++;
-      last_refused = cycle;
       if (first_refused < 0) begin
         first_refused = cycle;
       end
@@ -571,6 +569,8 @@ module grf_hazard_tb;
     do @(driven); while (disp_edge < 0 && cycle < start + READY_TIMEOUT);
     disp_valid = 1'b0;
     check(disp_edge >= 0 && !disp_refused, "dispatch of the test thread not granted");
+
+    // A granule reads undefined data until it is written under the new grant
     foreach (grf_known[register_number]) begin
       grf_known[register_number] = '0;
     end
@@ -610,11 +610,14 @@ module grf_hazard_tb;
                                              8'h5A, 8'h24, 8'hC3, 8'h01, 8'h80, 8'h18};
 
   task automatic run_partial_chain();
+    int first_id;
     int last_id;
     int chain_op;
     int beside_op;
-    int quiet_op;
     int pair_op;
+    int up_op;
+    int down_op;
+    int quiet_op;
     int latency;
 
     fill_registers(0, 47);
@@ -639,25 +642,28 @@ module grf_hazard_tb;
     $display("partial_chain: read beside the last write-back at offset %0d edges",
              op_edge[beside_op] - wb_edge[last_id]);
 
-    // Two granules of one bank, alternating
+    // Two granules of bank 2, alternating
     for (int step = 0; step < 12; step++) begin
       last_id = write_back(step % 2 == 0 ? 2 : 5, CHAIN_MASKS[(step * 5) % 12], cycle + 2);
     end
     pair_op = operation(2, 5, 43, 3'b111, 0, last_id, 1);
     settle(400);
-    check(bank_of(2) == bank_of(5), "registers 2 and 5 are not in one bank");
+    check(op_edge[pair_op] > wb_edge[last_id],
+          "the read of the alternating chain was accepted before its last write-back");
 
     // One lane at a time, so that every lane keeps the value of exactly one
     // write-back of the chain and a lost or reordered merge shows
     for (int lane = 0; lane < LANES; lane++) begin
-      last_id = write_back(6, 8'(1 << lane), cycle + 2);
+      first_id = write_back(6, 8'(1 << lane), cycle + 2);
     end
-    chain_op = operation(6, 41, 42, 3'b111, 0, last_id, 1);
+    up_op = operation(6, 41, 42, 3'b111, 0, first_id, 1);
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       last_id = write_back(6, 8'(1 << lane), cycle + 2);
     end
-    chain_op = operation(41, 6, 42, 3'b111, 0, last_id, 0);
+    down_op = operation(41, 6, 42, 3'b111, 0, last_id, 0);
     settle(400);
+    check(op_edge[up_op] > wb_edge[first_id] && op_edge[down_op] >= wb_edge[last_id],
+          "a read of a single-lane chain was accepted before the chain's last write-back");
 
     // Quiet read, three banks, no conflict
     quiet_op = operation(5, 41, 42, 3'b111, cycle + 2);
@@ -713,7 +719,7 @@ module grf_hazard_tb;
 
     // Two partial write-backs in flight, the read beside the second
     for (int offset = 0; offset <= 2; offset++) begin
-      granule = 90 + offset;
+      granule   = 90 + offset;
       start     = cycle + 3;
       wb_id     = write_back(granule, 8'h96, start);
       second_id = write_back(granule, 8'h3C, start + 1);
@@ -800,7 +806,7 @@ module grf_hazard_tb;
         end
       end
       span = wb_edge[last_id] - fill_edge;
-      $display("drain_one_bank: pool full at edge %0d after %0d partial write-backs, then %0d accepted in %0d edges (%.2f edges each)",
+      $display("drain_one_bank: pool full %0d edges after the first partial write-back (%0d accepted), then %0d accepted in %0d edges (%.2f edges each)",
                fill_edge - wb_edge[first_id], bank_registers.size() - after_fill,
                after_fill, span, real'(span) / real'(after_fill));
       check(span <= 2 * after_fill,
@@ -809,7 +815,10 @@ module grf_hazard_tb;
     end
     read_back_bank();
 
-    // Drain of a full pool, seen at the release that waits for it
+    // Drain of a full pool, seen at the release that waits for it. The
+    // release takes three edges of its own (rel_ready in the second cycle
+    // after rel_valid rises), and six partial write-backs need twelve bank
+    // accesses.
     for (int index = 0; index < 12; index++) begin
       last_id = write_back(bank_registers[index], MERGE_MASKS[index % 4], cycle + 2);
     end

@@ -2,12 +2,19 @@
 # ----------------------------------------------------------------------------
 # hazard.sh  Build and run the write-back hazard bench
 # ----------------------------------------------------------------------------
-# Builds tests/grf_hazard_tb.sv against the RTL files that design.json lists
-# and the macro models, the way the sign-off bench does, and runs each test.
-# HAZARD_RTL names another folder to take the RTL files from (the mutant
-# script's copy), HAZARD_OUT the build folder, PERIOD_NS the clk period.
-# The script exits 1 when a test does not end in BENCH PASS or hangs, and 2
-# when the bench cannot be built.
+# tests/grf_hazard_tb.sv drives dawn_grf at its ports and checks the
+# write-back rules of the interface specification (sections 7 and 8) and of
+# the block specification (sections 2 and 3). Test partial_chain sends
+# chains of partial write-backs to one granule and then reads it, and every
+# lane must hold its newest value. Test read_in_flight reads a granule at the
+# edge of its write-back and up to five edges later, and the operands must
+# show the write-back. Test drain_one_bank fills the write-back pool from
+# bank 0 and fails if the pool drains slower than one bank access a cycle.
+#
+# The bench is built with the sign-off bench's Verilator options. HAZARD_RTL
+# takes the RTL from another folder, HAZARD_OUT sets the build folder and
+# PERIOD_NS the clk period. The exit code is 1 for a failed or hung test and
+# 2 when the bench cannot be built.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"

@@ -37,17 +37,17 @@ mutants=(
     'end else if (granted\[entry\] & ~rmw\[entry\]) begin'
     'end else if (granted[entry]) begin'
 
-    "freed_before_grant"
+    "valid_cleared_before_grant"
     'end else if (granted\[entry\] & ~rmw\[entry\]) begin'
     'end else if (write_ready[entry]) begin'
 
-    "hidden_while_checked"
+    "valid_set_a_cycle_late"
     'if (alloc\[entry\]) begin$'
-    'if (1'"'"'b0) begin'
+    "if (1'b0) begin"
 
     "same_granule_pair_lost"
     'same_pair <= same_granule\[second\];'
-    'same_pair <= 1'"'"'b0;'
+    "same_pair <= 1'b0;"
 
     "merge_reads_not_overlapped"
     'assign read_pool = \(.*\);$'
