@@ -25,7 +25,7 @@ PLACE     := $(BUILD)/place/$(DESIGN).odb
 GLOBAL    := $(BUILD)/place/$(DESIGN)_global.odb
 
 .PHONY: all kit synth floorplan place ci ci-flow ci-signoff ci-checks early floorplan-check \
-        bench model checks signoff clean-flow FORCE
+        bench model hazard checks signoff clean-flow FORCE
 
 all: place
 
@@ -82,6 +82,11 @@ bench:
 model:
 	bash model/run.sh
 
+# Write-back hazard bench, and the faults of the hazard logic it must catch
+hazard:
+	bash tests/hazard.sh
+	bash tests/hazard_mutants.sh
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -108,6 +113,7 @@ early: $(GLOBAL)
 ci-checks: $(KIT)
 	bash checks/four_state.sh
 	bash checks/macro_clock_gate.sh
+	bash tests/hazard.sh
 	bash tests/kit_refusal.sh
 	bash tests/def_wire_diff.sh
 	bash tests/hold_census.sh

@@ -34,6 +34,14 @@ name = "shift"
 sdc  = ["constraints/dawn_grf_1g_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Write-back hazard bench
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "grf_hazard_tb"
+files    = ["tests/grf_hazard_tb.sv"]
+plusargs = ["+test=partial_chain", "+test=read_in_flight", "+test=drain_one_bank"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The kit's 256x64 model ORs new data into old and the 64x28 ships an
