@@ -8,6 +8,8 @@ Dawn-GRF run table
 
 Every run that decided something is listed below, newest last. Slacks are
 in ps at SS in mode func, with ideal clocks until the clock tree is built.
+From run f1 on, the flow closes against the 1 GHz grade, and the slacks of
+its stages are the one-corner sessions of flow/judge.sh at 1 GHz.
 Area is the design area that OpenROAD reports (cells and macros). A dash
 means that the stage did not produce the figure. The record of each run
 gives the tool's lines, the diagnosis and the fix that followed. 
@@ -77,4 +79,6 @@ gives the tool's lines, the diagnosis and the fix that followed.
    r5    c516df7   eco       +1.08     -         +5.02   -          0     -        c7_release_1_1_clean.rst
    b2    57f9822   groute    -3.8      -3.8      0.0     0          -     19271    x2_scan_order_by_clock_group.rst
    b2    57f9822   eco       +1.05     -         +5.30   -          0     -        x2_scan_order_by_clock_group.rst
+   f1    e4f08c5   cts       -100.76   -7580.9   +10.0   -          -     19206    f1_1ghz_baseline.rst
+   f1    e4f08c5   groute    -85.96    -1170.1   -0.6    0          -     19327    f1_1ghz_baseline.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================
