@@ -82,7 +82,7 @@ repair_timing -setup -verbose
 # with 78 loads (59 at placement) that met the limit only after load swaps
 # on the routed block, so the slew repair runs again on what setup left.
 repair_design -slew_margin 40 -cap_margin 20
-repair_hold $hold_margin 40
+repair_hold $hold_margin 40 global_routing
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt

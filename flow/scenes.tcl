@@ -50,78 +50,113 @@ proc release_scan_enable {} {
 # cells is HB4xp67. Every miss then gets 33 ps or more, and the SRAM inputs,
 # which also carry the worst setup paths, cannot pay for that where 10 ps
 # would do. Each miss is therefore mended here with the cell of least delay
-# that covers it, placed at the endpoint pin.
+# that covers it, placed beside the pins that miss.
 #
 # Delay of each cell in ps from the LVT Liberty, the lesser edge at FF
-# (input slew 15 ps) and the greater edge at SS (35 ps), into an SRAM input
-# (5.0 fF pin and 0.5 fF of wire) and into a register pin (1.2 fF). At an
-# SRAM input the delay cells are far slower than at the load that
-# repair_timing rates them by, and a BUFx2 lies below HB1xp67 at every load.
+# (input slew 15 ps) and the greater edge at SS (35 ps), into 1.2 fF (a
+# register pin and its wire) and into 5.5 fF (an SRAM input of 5.0 fF and
+# its wire). At an SRAM input the delay cells are far slower than at the
+# load that repair_timing rates them by, and a BUFx2 lies below HB1xp67 at
+# every load.
 set hold_ladder {
-    BUFx2_ASAP7_75t_L    18.2  12.7   39.1  29.0
-    HB1xp67_ASAP7_75t_L  29.2  15.0   64.7  33.3
-    HB2xp67_ASAP7_75t_L  37.0  21.5   77.8  49.3
-    HB3xp67_ASAP7_75t_L  44.4  28.1   95.9  65.9
-    HB4xp67_ASAP7_75t_L  52.4  35.2  116.6  84.0
+    BUFx2_ASAP7_75t_L    12.7  18.2   29.0   39.1
+    HB1xp67_ASAP7_75t_L  15.0  29.2   33.3   64.7
+    HB2xp67_ASAP7_75t_L  21.5  37.0   49.3   77.8
+    HB3xp67_ASAP7_75t_L  28.1  44.4   65.9   95.9
+    HB4xp67_ASAP7_75t_L  35.2  52.4   84.0  116.6
 }
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_rounds 4
-set hold_index 0
+set hold_light_ff  1.2
+set hold_heavy_ff  5.5
+set sram_pin_ff    5.0
+set other_pin_ff   0.7
+set hold_wire_ff   0.5
+set hold_rounds    6
+set hold_index     0
 
-# Delay of ladder step {cell ff_sram ff_reg ss_sram ss_reg} at FF or SS
-proc step_delay {step corner sram} {
-    set column [expr {($corner eq "FF" ? 1 : 3) + ($sram ? 0 : 1)}]
-    return [lindex $step $column]
+# Delay of a ladder cell at FF or SS into a load, by a straight line
+# through the two tabulated loads
+proc hold_delay {cell corner load} {
+    set row [lsearch -exact $::hold_ladder $cell]
+    set offset [expr {$corner eq "FF" ? 1 : 3}]
+    set light [lindex $::hold_ladder [expr {$row + $offset}]]
+    set heavy [lindex $::hold_ladder [expr {$row + $offset + 1}]]
+    return [expr {$light + ($heavy - $light) * ($load - $::hold_light_ff) / ($::hold_heavy_ff - $::hold_light_ff)}]
 }
 
-# The first step from the bottom whose FF delay above the base covers the
-# need and whose SS delay above it fits the setup slack, else the largest
-# that fits, else nothing
-proc pick_step {need setup sram {base ""}} {
+# The first cell up the ladder from base whose added FF delay covers the
+# need and whose added SS delay fits the setup slack, else the largest that
+# fits, else nothing
+proc pick_hold_cell {need setup load {base ""}} {
     set fitting ""
-    set base_ff [expr {$base eq "" ? 0.0 : [step_delay $base FF $sram]}]
-    set base_ss [expr {$base eq "" ? 0.0 : [step_delay $base SS $sram]}]
+    set base_ff [expr {$base eq "" ? 0.0 : [hold_delay $base FF $load]}]
+    set base_ss [expr {$base eq "" ? 0.0 : [hold_delay $base SS $load]}]
     set above [expr {$base eq ""}]
-    foreach {cell ff_sram ff_reg ss_sram ss_reg} $::hold_ladder {
-        set step [list $cell $ff_sram $ff_reg $ss_sram $ss_reg]
+    foreach {cell light_ff heavy_ff light_ss heavy_ss} $::hold_ladder {
         if {!$above} {
-            if {$cell eq [lindex $base 0]} { set above 1 }
+            if {$cell eq $base} { set above 1 }
             continue
         }
-        if {[step_delay $step SS $sram] - $base_ss > $setup} break
-        set fitting $step
-        if {[step_delay $step FF $sram] - $base_ff >= $need} { return $step }
+        if {[hold_delay $cell SS $load] - $base_ss > $setup} break
+        set fitting $cell
+        if {[hold_delay $cell FF $load] - $base_ff >= $need} { return $cell }
     }
     return $fitting
 }
 
-proc ladder_step {cell} {
-    foreach {name ff_sram ff_reg ss_sram ss_reg} $::hold_ladder {
-        if {$name eq $cell} { return [list $name $ff_sram $ff_reg $ss_sram $ss_reg] }
+proc pin_load {iterm} {
+    return [expr {[[[$iterm getInst] getMaster] isBlock] ? $::sram_pin_ff : $::other_pin_ff}]
+}
+
+proc net_load {net} {
+    set load $::hold_wire_ff
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { set load [expr {$load + [pin_load $iterm]}] }
     }
-    return ""
+    return $load
 }
 
-# A hold cell that drives this pin alone and can take a larger step
-proc sole_hold_driver {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} { return "" }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} { return "" }
-    if {[ladder_step [[$inst getMaster] getName]] eq ""} { return "" }
-    return $inst
+proc is_hold_cell {inst} {
+    return [expr {[regexp {^hold[0-9]+$} [$inst getName]] && [lsearch -exact $::hold_ladder [[$inst getMaster] getName]] >= 0}]
 }
 
-proc insert_hold_cell {cell pin iterm} {
+proc insert_hold_cell {cell pins} {
     set block [ord::get_db_block]
-    while {[$block findInst hold[incr ::hold_index]] ne "NULL"} {}
     set dbu [$block getDbUnitsPerMicron]
-    set box [$iterm getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-        -buffer_name hold$::hold_index -net_name hold_net$::hold_index
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name hold[incr ::hold_index] -net_name hold_net$::hold_index
+}
+
+# The pin where a miss is mended. An SRAM input is mended at the pin, where
+# its 5 fF load makes a cell worth the most delay and no other endpoint
+# shares the cost. Any other miss is mended where its path leaves the
+# launching register or input port, before every load there that misses,
+# as repair_timing does, so one cell serves a whole fanout. Where the setup
+# slack through that pin refuses, the miss is mended at its endpoint.
+proc mend_pin {path} {
+    set endpoint [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $endpoint]
+    if {$iterm ne "" && $iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [llength [$net getITerms]] == 2 && [is_hold_cell [$driver getInst]]} {
+            return [get_pins [[$driver getInst] getName]/A]
+        }
+        return $endpoint
+    }
+    set points [get_property $path points]
+    set first [get_property [lindex $points 0] pin]
+    set start [expr {[get_property $first is_register_clock] ? 1 : 0}]
+    set pin [get_property [lindex $points [expr {$start + 1}]] pin]
+    if {[dict exists $::hold_refused [get_full_name $pin]]} { return $endpoint }
+    return $pin
 }
 
 proc repair_hold {margin buffer_percent {parasitics placement}} {
@@ -130,61 +165,101 @@ proc repair_hold {margin buffer_percent {parasitics placement}} {
     unset_dont_use $cells
     set limit [expr {int($buffer_percent / 100.0 * [llength [[ord::get_db_block] getInsts]])}]
     set inserted [dict create]
-    set swapped 0
-    set refused 0
+    set total 0
+    set enlarged 0
+    set ::hold_refused [dict create]
 
     for {set round 1} {$round <= $::hold_rounds} {incr round} {
-        # A timing update frees the paths found, so every slack is read
-        # before the first query or insertion
-        set ends {}
+        # A timing update frees the paths found, so every path is read
+        # before the first slack query or insertion
+        set pins {}
+        set count 0
         foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
                           -endpoint_path_count 1 -sort_by_slack] {
-            lappend ends [get_property $path endpoint] [get_property $path slack]
+            incr count
+            set pin [mend_pin $path]
+            if {$pin ni $pins} { lappend pins $pin }
         }
-        set misses [lmap {pin hold} $ends { list $pin $hold [get_property $pin slack_max] }]
+
+        # Worst miss through each pin, and the least setup slack
+        set groups [dict create]
+        set swaps {}
         set changes 0
         set refused 0
-        foreach miss $misses {
-            lassign $miss pin hold setup
+        foreach pin $pins {
+            set need [expr {$margin - [get_property $pin slack_min]}]
+            set setup [get_property $pin slack_max]
             set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || $iterm eq ""} continue
-            set need [expr {$margin - $hold}]
-            set sram [[[$iterm getInst] getMaster] isBlock]
-
-            # A lone hold cell at the pin is enlarged first, so that a
-            # miss keeps one cell where one step is enough
-            set holder [sole_hold_driver $iterm]
-            if {$holder ne ""} {
-                set base [ladder_step [[$holder getMaster] getName]]
-                set step [pick_step $need $setup $sram $base]
-                if {$step ne ""} {
-                    $holder swapMaster [[ord::get_db] findMaster [lindex $step 0]]
-                    incr swapped
-                    incr changes
-                    continue
-                }
-                set pin [get_pins -of_objects [get_cells [$holder getName]] -filter "direction == input"]
-                set iterm [sta::sta_to_db_pin $pin]
-                set sram 0
-            }
-
-            set step [pick_step $need $setup $sram]
-            if {$step eq ""} {
-                incr refused
+            if {$iterm eq "" || $iterm eq "NULL" || $need <= 0} continue
+            set inst [$iterm getInst]
+            if {![is_hold_cell $inst]} {
+                dict lappend groups [[$iterm getNet] getName] [list $pin $need $setup]
                 continue
             }
-            if {[tcl::mathop::+ 0 {*}[dict values $inserted]] >= $limit} break
-            insert_hold_cell [lindex $step 0] $pin $iterm
-            dict incr inserted [lindex $step 0]
+
+            # A hold cell on the way is enlarged, or else gets a second
+            # cell behind it
+            set output [[$inst findITerm Y] getNet]
+            set cell [pick_hold_cell $need $setup [net_load $output] [[$inst getMaster] getName]]
+            if {$cell ne ""} {
+                lappend swaps $inst $cell
+                continue
+            }
+            foreach load_pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] {
+                dict lappend groups [$output getName] [list $load_pin $need $setup]
+            }
+        }
+
+        # One cell before all the pins of a net that miss, for the worst
+        # need and the least setup slack among them. A group that the
+        # setup slack refuses is tried again pin by pin.
+        dict for {name members} $groups {
+            if {$total >= $limit} break
+            set tries [list $members]
+            if {[llength $members] > 1} { lappend tries {*}[lmap member $members { list $member }] }
+            foreach try $tries {
+                set need 0.0
+                set setup 1e9
+                set load $::hold_wire_ff
+                set group_pins {}
+                foreach member $try {
+                    lassign $member pin member_need member_setup
+                    lappend group_pins $pin
+                    set need [expr {max($need, $member_need)}]
+                    set setup [expr {min($setup, $member_setup)}]
+                    set load [expr {$load + [pin_load [sta::sta_to_db_pin $pin]]}]
+                }
+                set cell [pick_hold_cell $need $setup $load]
+                if {$cell eq ""} {
+                    if {[llength $try] == 1} {
+                        incr refused
+                        dict set ::hold_refused [get_full_name $group_pins] 1
+                    }
+                    continue
+                }
+                insert_hold_cell $cell $group_pins
+                dict incr inserted $cell
+                incr total
+                incr changes
+                break
+            }
+        }
+
+        # A swap leaves its nets' parasitics stale, and insert_buffer then
+        # stops on EST-0104 (inconsistent parasitics state), so the swaps
+        # of a round follow its insertions
+        foreach {inst cell} $swaps {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            incr enlarged
             incr changes
         }
         estimate_parasitics -$parasitics
-        puts [format "repair_hold: round %d, %d misses under %.1f ps, %d cells placed or enlarged, %d refused by setup" \
-            $round [llength $misses] $margin $changes $refused]
+        puts [format "repair_hold: round %d, %d endpoints under %.1f ps, %d cells placed or enlarged, %d pins refused by setup" \
+            $round $count $margin $changes $refused]
         if {!$changes} break
     }
     set counts [lmap {cell count} $inserted { format "%d %s" $count $cell }]
-    puts "repair_hold: $swapped cells enlarged, [join [concat $counts] {, }] inserted"
+    puts "repair_hold: $enlarged cells enlarged, [join $counts {, }] inserted"
 
     # Buffers mend what the setup slack left, in the finer steps of a BUFx2
     set_dont_use $cells
