@@ -176,9 +176,16 @@ module grf_wb #(
   end
 
   // ==========================================================================
-  // Candidates for the banks
+  // Request for the next bank cycle
   // ==========================================================================
 
+  // Each bank's request is a register, chosen a cycle ahead, so the cycle
+  // into the macros holds only the choice against the collectors' read. The
+  // choice leaves out every entry granted at this edge, which would otherwise
+  // be offered again and lose its bank's next cycle, and lets a younger entry
+  // of the same granule go once the older one is written at this edge.
+  logic [ENTRIES-1:0]      granted;
+  logic [ENTRIES-1:0]      leaving;
   logic [ENTRIES-1:0]      blocked;
   logic [ENTRIES-1:0]      write_ready;
   logic [ENTRIES-1:0]      read_ready;
@@ -187,9 +194,15 @@ module grf_wb #(
   logic [ENTRIES-1:0]      held;
   logic [ENTRIES-1:0]      read_pool;
   logic [ENTRIES-1:0]      read_pick;
-  logic [ENTRIES-1:0]      granted;
-  logic [3:0][ENTRIES-1:0] candidate;
-  logic [3:0][ENTRIES-1:0] winner;
+
+  always_comb begin
+    granted = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      granted = granted | (bank_entry[bank] & {ENTRIES{bank_grant[bank]}});
+    end
+  end
+
+  assign leaving = granted & ~rmw;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ready
     for (genvar slice = 0; slice < 4; slice++) begin : g_slice
@@ -197,9 +210,10 @@ module grf_wb #(
       assign read_slices[entry][slice]  = ^entry_mask[entry][2*slice+1:2*slice];
     end
 
-    assign blocked[entry]     = |(same[entry] & older[entry] & entry_valid);
-    assign write_ready[entry] = entry_valid[entry] & ~fresh[entry] & ~rmw[entry] & ~reading[entry] & ~blocked[entry];
-    assign read_ready[entry]  = entry_valid[entry] & ~fresh[entry] & rmw[entry] & ~blocked[entry];
+    // An entry whose merge completes at this edge can write in the next cycle
+    assign blocked[entry]     = |(same[entry] & older[entry] & entry_valid & ~leaving);
+    assign write_ready[entry] = held[entry] & ~rmw[entry] & ~granted[entry] & ~blocked[entry];
+    assign read_ready[entry]  = held[entry] & rmw[entry] & ~granted[entry] & ~blocked[entry];
     assign urgent[entry]      = (full & oldest[entry]) | entry_wanted[entry] | lost[entry][4];
     assign oldest[entry]      = held[entry] & ~|(held & older[entry]);
     assign held[entry]        = entry_valid[entry] & ~fresh[entry];
@@ -212,13 +226,15 @@ module grf_wb #(
     assign read_pick[entry] = read_pool[entry] & ~|(read_pool & older[entry]);
   end
 
-  // The write winner alone selects the write data, so the data select does
-  // not wait for the partial-write read choice.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [ENTRIES-1:0] write_candidate;
     logic [ENTRIES-1:0] write_winner;
     logic [ENTRIES-1:0] read_candidate;
+    logic [ENTRIES-1:0] candidate;
+    logic [ENTRIES-1:0] winner;
     logic               read_first;
+    logic [7:0]         row;
+    logic [3:0]         slices;
 
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
       assign write_candidate[entry] = write_ready[entry] & entry_bank[entry][bank];
@@ -233,28 +249,36 @@ module grf_wb #(
       end
     end
 
-    assign candidate[bank] = write_candidate | read_candidate;
-    assign winner[bank]    = read_first ? read_candidate : write_winner;
+    assign candidate = write_candidate | read_candidate;
+    assign winner    = read_first ? read_candidate : write_winner;
 
     always_comb begin
-      bank_row[bank]    = 8'd0;
-      bank_slices[bank] = 4'd0;
+      row    = 8'd0;
+      slices = 4'd0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        bank_row[bank]    = bank_row[bank]    | (winner[bank][entry] ? entry_row[entry] : 8'd0);
-        bank_slices[bank] = bank_slices[bank] | (winner[bank][entry] ? (rmw[entry] ? read_slices[entry] : write_slices[entry]) : 4'd0);
+        row    = row    | (winner[entry] ? entry_row[entry] : 8'd0);
+        slices = slices | (winner[entry] ? (rmw[entry] ? read_slices[entry] : write_slices[entry]) : 4'd0);
       end
     end
 
-    assign bank_request[bank] = |candidate[bank];
-    assign bank_first[bank]   = |(candidate[bank] & urgent);
-    assign bank_write[bank]   = ~read_first;
-    assign bank_entry[bank]   = write_winner;
-  end
+    // Request registers
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        bank_request[bank] <= 1'b0;
+        bank_first[bank]   <= 1'b0;
+        bank_write[bank]   <= 1'b0;
+        bank_entry[bank]   <= '0;
+      end else begin
+        bank_request[bank] <= |candidate;
+        bank_first[bank]   <= |(candidate & urgent);
+        bank_write[bank]   <= ~read_first;
+        bank_entry[bank]   <= winner;
+      end
+    end
 
-  always_comb begin
-    granted = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      granted = granted | (winner[bank] & {ENTRIES{bank_grant[bank]}});
+    always_ff @(posedge clk) begin
+      bank_row[bank]    <= row;
+      bank_slices[bank] <= slices;
     end
   end
 
@@ -379,6 +403,10 @@ module grf_wb #(
     if (core_reset_n) begin
       assert (!(accept & ~|free));
       assert ((reading & (reading - 1'b1)) == '0);
+      for (int bank = 0; bank < 4; bank++) begin
+        assert ((bank_entry[bank] & ~held) == '0);
+        assert (bank_request[bank] == |bank_entry[bank]);
+      end
     end
   end
 
