@@ -466,7 +466,7 @@ module dawn_grf #(
   // Write-back
   // ==========================================================================
 
-  logic [3:0][WB_ENTRIES-1:0]          wb_bank_entry;
+  logic [3:0][3:0][WB_ENTRIES-1:0]     wb_write_entry;
   logic [WB_ENTRIES-1:0][7:0]          lane_enable;
   logic [WB_ENTRIES-1:0]               lane_merge;
   logic [3:0]                          merge_bank;
@@ -498,8 +498,8 @@ module dawn_grf #(
     .bank_write     (wb_write),
     .bank_row       (wb_row),
     .bank_slices    (wb_slices),
-    .bank_entry     (wb_bank_entry),
     .bank_grant     (wb_grant),
+    .write_entry    (wb_write_entry),
     .lane_enable    (lane_enable),
     .lane_merge     (lane_merge),
     .merge_bank     (merge_bank),
@@ -549,7 +549,7 @@ module dawn_grf #(
       .lane_enable     (slice_lane_enable),
       .lane_merge      (lane_merge),
       .merge_bank      (merge_bank),
-      .write_entry     (wb_bank_entry)
+      .write_entry     (wb_write_entry[slice])
     );
 
     assign opnd_src0[64*slice +: 64] = operand[0];

@@ -5,50 +5,50 @@
 module grf_wb #(
   parameter int ENTRIES = 6
 ) (
-  input  logic                      clk,
-  input  logic                      core_reset_n,
-  input  logic                      scan_en,
-  input  logic                      maps_ready,
+  input  logic                          clk,
+  input  logic                          core_reset_n,
+  input  logic                          scan_en,
+  input  logic                          maps_ready,
 
   // Write-back port, control fields
-  input  logic                      wb_valid,
-  output logic                      wb_ready,
-  input  logic [3:0]                wb_slot,
-  input  logic [6:0]                wb_reg,
-  input  logic [1:0]                wb_part,
-  input  logic [7:0]                wb_mask,
+  input  logic                          wb_valid,
+  output logic                          wb_ready,
+  input  logic [3:0]                    wb_slot,
+  input  logic [6:0]                    wb_reg,
+  input  logic [1:0]                    wb_part,
+  input  logic [7:0]                    wb_mask,
 
   // Thread table
-  input  logic [15:0]               table_valid,
-  input  logic [15:0][1:0]          table_width,
-  input  logic [15:0][9:0]          table_base,
-  input  logic [15:0][7:0]          table_regs,
+  input  logic [15:0]                   table_valid,
+  input  logic [15:0][1:0]              table_width,
+  input  logic [15:0][9:0]              table_base,
+  input  logic [15:0][7:0]              table_regs,
 
   // Names for the operation hazard check
-  output logic [ENTRIES-1:0]        entry_valid,
-  output logic [ENTRIES-1:0][3:0]   entry_slot,
-  output logic [ENTRIES-1:0][6:0]   entry_reg,
-  output logic [ENTRIES-1:0][1:0]   entry_part,
-  input  logic [ENTRIES-1:0]        entry_wanted,
+  output logic [ENTRIES-1:0]            entry_valid,
+  output logic [ENTRIES-1:0][3:0]       entry_slot,
+  output logic [ENTRIES-1:0][6:0]       entry_reg,
+  output logic [ENTRIES-1:0][1:0]       entry_part,
+  input  logic [ENTRIES-1:0]            entry_wanted,
 
   // Requests to the bank arbiter
-  output logic [3:0]                bank_request,
-  output logic [3:0]                bank_first,
-  output logic [3:0]                bank_write,
-  output logic [3:0][7:0]           bank_row,
-  output logic [3:0][3:0]           bank_slices,
-  output logic [3:0][ENTRIES-1:0]   bank_entry,
-  input  logic [3:0]                bank_grant,
+  output logic [3:0]                    bank_request,
+  output logic [3:0]                    bank_first,
+  output logic [3:0]                    bank_write,
+  output logic [3:0][7:0]               bank_row,
+  output logic [3:0][3:0]               bank_slices,
+  input  logic [3:0]                    bank_grant,
 
   // Entry data control in the slices
-  output logic [ENTRIES-1:0][7:0]   lane_enable,
-  output logic [ENTRIES-1:0]        lane_merge,
-  output logic [3:0]                merge_bank,
+  output logic [3:0][3:0][ENTRIES-1:0]  write_entry,
+  output logic [ENTRIES-1:0][7:0]       lane_enable,
+  output logic [ENTRIES-1:0]            lane_merge,
+  output logic [3:0]                    merge_bank,
 
-  output logic [15:0]               wb_busy,
-  output logic                      wb_error_free,
-  output logic                      wb_error_range,
-  output logic                      wb_error_part
+  output logic [15:0]                   wb_busy,
+  output logic                          wb_error_free,
+  output logic                          wb_error_range,
+  output logic                          wb_error_part
 );
 
   // Write-backs take first priority from this many held entries on
@@ -179,30 +179,34 @@ module grf_wb #(
   // Request for the next bank cycle
   // ==========================================================================
 
-  // Each bank's request is a register, chosen a cycle ahead, so the cycle
-  // into the macros holds only the choice against the collectors' read. The
-  // choice leaves out every entry granted at this edge, which would otherwise
-  // be offered again and lose its bank's next cycle, and lets a younger entry
-  // of the same granule go once the older one is written at this edge.
+  // Each bank's request is a register chosen a cycle ahead, so the cycle into
+  // the macros holds only the choice against the collectors' read. An entry
+  // granted at the coming edge must not be chosen again, but the grant comes
+  // late. Every choice is therefore made both with the present requests still
+  // waiting and with them gone, and the grants select one at the registers.
+  logic [3:0][ENTRIES-1:0] bank_entry;
   logic [ENTRIES-1:0]      granted;
-  logic [ENTRIES-1:0]      leaving;
+  logic [ENTRIES-1:0]      read_offered;
+  logic                    read_granted;
   logic [ENTRIES-1:0]      blocked;
   logic [ENTRIES-1:0]      write_ready;
   logic [ENTRIES-1:0]      read_ready;
   logic [ENTRIES-1:0]      urgent;
   logic [ENTRIES-1:0]      oldest;
   logic [ENTRIES-1:0]      held;
-  logic [ENTRIES-1:0]      read_pool;
-  logic [ENTRIES-1:0]      read_pick;
+  logic [ENTRIES-1:0]      read_stays;
+  logic [ENTRIES-1:0]      read_goes;
 
   always_comb begin
-    granted = '0;
+    granted      = '0;
+    read_offered = '0;
+    read_granted = 1'b0;
     for (int bank = 0; bank < 4; bank++) begin
-      granted = granted | (bank_entry[bank] & {ENTRIES{bank_grant[bank]}});
+      granted      = granted | (bank_entry[bank] & {ENTRIES{bank_grant[bank]}});
+      read_offered = read_offered | (bank_entry[bank] & {ENTRIES{~bank_write[bank]}});
+      read_granted = read_granted | (bank_grant[bank] & ~bank_write[bank]);
     end
   end
-
-  assign leaving = granted & ~rmw;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ready
     for (genvar slice = 0; slice < 4; slice++) begin : g_slice
@@ -210,47 +214,74 @@ module grf_wb #(
       assign read_slices[entry][slice]  = ^entry_mask[entry][2*slice+1:2*slice];
     end
 
-    // An entry whose merge completes at this edge can write in the next cycle
-    assign blocked[entry]     = |(same[entry] & older[entry] & entry_valid & ~leaving);
-    assign write_ready[entry] = held[entry] & ~rmw[entry] & ~granted[entry] & ~blocked[entry];
-    assign read_ready[entry]  = held[entry] & rmw[entry] & ~granted[entry] & ~blocked[entry];
+    // An entry whose merge completes at the coming edge can write in the
+    // next cycle, so reading does not hold back its write
+    assign blocked[entry]     = |(same[entry] & older[entry] & entry_valid);
+    assign write_ready[entry] = held[entry] & ~rmw[entry] & ~blocked[entry];
+    assign read_ready[entry]  = held[entry] & rmw[entry] & ~blocked[entry];
     assign urgent[entry]      = (full & oldest[entry]) | entry_wanted[entry] | lost[entry][4];
     assign oldest[entry]      = held[entry] & ~|(held & older[entry]);
     assign held[entry]        = entry_valid[entry] & ~fresh[entry];
   end
 
   // One partial-write read a cycle, an urgent one first, then the oldest
-  assign read_pool = |(read_ready & urgent) ? read_ready & urgent : read_ready;
+  function automatic logic [ENTRIES-1:0] pick_read(input logic [ENTRIES-1:0]              ready,
+                                                   input logic [ENTRIES-1:0]              first,
+                                                   input logic [ENTRIES-1:0][ENTRIES-1:0] order);
+    logic [ENTRIES-1:0] pool;
+    pool = |(ready & first) ? ready & first : ready;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pick_read[entry] = pool[entry] & ~|(pool & order[entry]);
+    end
+  endfunction
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_read_pick
-    assign read_pick[entry] = read_pool[entry] & ~|(read_pool & older[entry]);
-  end
+  assign read_stays = pick_read(read_ready, urgent, older);
+  assign read_goes  = pick_read(read_ready & ~read_offered, urgent, older);
+
+  // The oldest write, or the read when it is older than every write
+  function automatic logic [ENTRIES-1:0] choose(input logic [ENTRIES-1:0]              write_candidate,
+                                                input logic [ENTRIES-1:0]              read_candidate,
+                                                input logic [ENTRIES-1:0][ENTRIES-1:0] order);
+    logic [ENTRIES-1:0] write_winner;
+    logic               read_first;
+    read_first = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      write_winner[entry] = write_candidate[entry] & ~|(write_candidate & order[entry]);
+      read_first          = read_first | (read_candidate[entry] & ~|(write_candidate & order[entry]));
+    end
+    choose = read_first ? read_candidate : write_winner;
+  endfunction
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic [ENTRIES-1:0] write_candidate;
-    logic [ENTRIES-1:0] write_winner;
-    logic [ENTRIES-1:0] read_candidate;
-    logic [ENTRIES-1:0] candidate;
+    logic [ENTRIES-1:0] in_bank;
+    logic [ENTRIES-1:0] write_stays;
+    logic [ENTRIES-1:0] write_goes;
+    logic [3:0]         first;
     logic [ENTRIES-1:0] winner;
-    logic               read_first;
     logic [7:0]         row;
     logic [3:0]         slices;
 
+    logic [3:0][ENTRIES-1:0] choice;
+
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      assign write_candidate[entry] = write_ready[entry] & entry_bank[entry][bank];
-      assign read_candidate[entry]  = read_pick[entry] & entry_bank[entry][bank];
-      assign write_winner[entry]    = write_candidate[entry] & ~|(write_candidate & older[entry]);
+      assign in_bank[entry] = entry_bank[entry][bank];
     end
 
-    always_comb begin
-      read_first = 1'b0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        read_first = read_first | (read_candidate[entry] & ~|(write_candidate & older[entry]));
-      end
-    end
+    assign write_stays = write_ready & in_bank;
+    assign write_goes  = write_stays & ~bank_entry[bank];
 
-    assign candidate = write_candidate | read_candidate;
-    assign winner    = read_first ? read_candidate : write_winner;
+    // Choices by bit 1 the bank's grant and bit 0 the read's grant
+    assign choice[0] = choose(write_stays, read_stays & in_bank, older);
+    assign choice[1] = choose(write_stays, read_goes & in_bank, older);
+    assign choice[2] = choose(write_goes, read_stays & in_bank, older);
+    assign choice[3] = choose(write_goes, read_goes & in_bank, older);
+
+    assign first[0] = |((write_stays | read_stays & in_bank) & urgent);
+    assign first[1] = |((write_stays | read_goes & in_bank) & urgent);
+    assign first[2] = |((write_goes | read_stays & in_bank) & urgent);
+    assign first[3] = |((write_goes | read_goes & in_bank) & urgent);
+
+    assign winner = choice[{bank_grant[bank], read_granted}];
 
     always_comb begin
       row    = 8'd0;
@@ -269,9 +300,9 @@ module grf_wb #(
         bank_write[bank]   <= 1'b0;
         bank_entry[bank]   <= '0;
       end else begin
-        bank_request[bank] <= |candidate;
-        bank_first[bank]   <= |(candidate & urgent);
-        bank_write[bank]   <= ~read_first;
+        bank_request[bank] <= |winner;
+        bank_first[bank]   <= first[{bank_grant[bank], read_granted}];
+        bank_write[bank]   <= ~|(winner & rmw);
         bank_entry[bank]   <= winner;
       end
     end
@@ -279,6 +310,20 @@ module grf_wb #(
     always_ff @(posedge clk) begin
       bank_row[bank]    <= row;
       bank_slices[bank] <= slices;
+    end
+
+    // Each slice keeps its own copy of the entry select, so that no select
+    // flop drives write data in more than one stripe. keep stops synthesis
+    // from merging the copies back into one.
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!core_reset_n) begin
+          write_entry[slice][bank] <= '0;
+        end else begin
+          write_entry[slice][bank] <= winner;
+        end
+      end
     end
   end
 
@@ -403,6 +448,7 @@ module grf_wb #(
     if (core_reset_n) begin
       assert (!(accept & ~|free));
       assert ((reading & (reading - 1'b1)) == '0);
+      assert ((read_offered & (read_offered - 1'b1)) == '0);
       for (int bank = 0; bank < 4; bank++) begin
         assert ((bank_entry[bank] & ~held) == '0);
         assert (bank_request[bank] == |bank_entry[bank]);
