@@ -124,23 +124,42 @@ Each bank makes one access a cycle, which reads or writes its four slices at
 one row. ``grf_bank_arb`` grants each bank to the first of these that wants
 it:
 
-1. the write-backs for the bank, when any of them has first priority
+1. the write-back request of the bank, when it has first priority
 2. the read of the oldest collector with a pending source in the bank, and
    after the collectors the part leaving relocation
-3. the other write-backs for the bank
+3. the write-back request of the bank otherwise
 
-When the write-backs get a bank, the oldest one for it that can go is
-served, whether that is a full write, the write that follows a merge or the
-read of a partial write-back. At most one partial write-back reads in a
+The write-back pool (section 3) presents one request per bank from
+registers: a valid bit, first priority, read or write, the row, the slices
+and the entry that it names. The request is chosen in the cycle before it is
+presented, so the arbiter's cycle holds only the choice between it and the
+collectors' read, and the SRAM address, chip and write enables and the bank
+clock-gate enable see no select among the entries. The next request leaves
+out every entry that is granted at the edge ending the present cycle. The
+grants are known only late in that cycle, so each bank's next request is
+chosen four times, with its own present request and the present read request
+each either granted or not, and the grants select one of the four at the
+registers. An entry therefore never stands in the request after the edge
+that wrote it, and a bank can write one entry at each edge while the pool
+holds work for it.
+
+A request names the oldest entry for its bank that can go, whether that is
+a full write, the write that follows a merge or the read of a partial
+write-back. At most one partial write-back is requested for a read in a
 cycle in the whole block, because the slices have one merge path. One with
-first priority reads first, and otherwise the oldest.
+first priority is requested first, and otherwise the oldest.
 
 A write-back has first priority in the cases below:
 
-* it is the oldest entry while the write-back pool (section 3) held four or
-  more entries in the cycle before
+* it is the oldest entry while the write-back pool held four or more
+  entries in the cycle before
 * the part in lookup waits for it (section 2.5)
 * it has lost 16 bank cycles while eligible
+
+These conditions are taken in the cycle in which the request is chosen, so
+first priority reaches the bank one cycle after them. The pool level is
+itself taken from the cycle before to keep the entry count out of the
+choice.
 
 An entry is eligible while no earlier unwritten write-back names its
 granule, and its lost cycles are counted only then (decision D7). The count
@@ -149,11 +168,11 @@ that follows the merge can again lose 16 cycles before it takes first
 priority. A stream of reads to one bank therefore cannot hold a write-back
 back indefinitely, and a release that waits for it completes.
 
-Decision D7 gives first priority to the oldest entry alone while the buffer
-is full. The workload run measured 0.83 operations per cycle with this rule,
-against 0.81 when every eligible entry had first priority. The
-pool level is taken from the cycle before to keep the entry count out of the
-arbitration path, which delays first priority by one cycle.
+Decision D7 gives first priority to the oldest entry alone while the pool
+is full. With the request chosen in the same cycle as the grant, the
+workload run measured 0.83 operations per cycle with this rule, against 0.81
+when every eligible entry had first priority. With the registered request
+it measures 0.847.
 
 One read serves every pending source, in every collector and in relocation,
 that names the same bank and row (decision D3). A part in relocation
@@ -253,6 +272,23 @@ slices of a write-back that also merges one (decision D6), so an operation
 never sees half of a granule updated. A write-back to a granule does not
 start while an earlier one to that granule is unwritten, so no partial write
 is lost and write-backs to one granule take effect in acceptance order.
+
+An entry is first chosen for its bank's request (section 2.4) in the cycle
+after its check and first presented in the cycle after that. A write-back
+accepted at edge A therefore writes at edge A + 3 at the earliest, or reads
+at A + 3 and writes at A + 5 when it merges. An entry keeps its valid bit,
+its name and its hold on later write-backs to its granule until the edge at
+which the macro is written. The next write-back to that granule is chosen
+in the cycle after that edge, so it writes, or makes its merge read, two
+edges after the earlier write at the earliest, and a merge read sees the
+earlier write in the macro. A part in lookup that waits for an entry
+(section 2.5) leaves lookup only after the edge that writes it.
+
+The write data reach the macros from the lane registers of the entry that
+the request names. Each slice has its own copy of the request's entry
+select, so the select is one register and a 6-to-1 choice away from the
+macro pins. No further write register sits between the pool and the
+macros.
 
 4. Allocator
 ============
