@@ -17,8 +17,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Outline
 # ============================================================================
-# Core area = (cell area + macro area) / starting utilization, with the east
-# edge 1.4 times the north edge. Height and width snap to rows and sites.
+# The outline was fixed at RTL freeze from the cell and macro area at the
+# starting utilization, with the east edge 1.4 times the north edge. Later
+# RTL keeps it, since a core one row taller put the top macro row off the
+# core grid. The utilization it gives the present netlist is reported.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,7 +32,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 
 foreach lib [[$block getDb] getLibs] {
     set found [$lib findSite $site]
@@ -39,9 +40,8 @@ foreach lib [[$block getDb] getLibs] {
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 
-set core_width  [expr {sqrt($core_area / $east_north_ratio)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $east_north_ratio / $row_height) * $row_height}]
+set core_width  [expr {round($core_width_um / $site_width) * $site_width}]
+set core_height [expr {round($core_height_um / $row_height) * $row_height}]
 
 # The die margin holds the pins clear of the rails and straps
 set margin [expr {4 * $row_height}]
@@ -50,7 +50,8 @@ set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
-puts [format "outline: cells %.0f um2, macros %.0f um2, utilization %.2f" $cell_area $macro_area $start_utilization]
+puts [format "outline: cells %.0f um2, macros %.0f um2, utilization %.3f" $cell_area $macro_area \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "outline: core %.0f um2, %.3f x %.3f um (east/north %.3f)" \
     [expr {$core_width * $core_height}] $core_width $core_height [expr {$core_height / $core_width}]]
 

@@ -55,6 +55,8 @@ set abc_load_ff        3.898 ;# four BUFx2 inputs, as the kit assumes
 # ============================================================================
 set start_utilization  0.46
 set east_north_ratio   1.4
+set core_width_um      165.780
+set core_height_um     232.200
 set stripe_macro_um    42.0
 set stripe_channel_um  8.0
 set column_channel_um  9.0
