@@ -32,6 +32,11 @@ foreach {ports outside} [list $::dispatch_inputs $::clk_outside $::operation_inp
 # had to mend from the clock side. Their setup slack is over 500 ps, so
 # those four ports get the gate's 40 ps on top.
 set_input_delay {*}$::clk_outside -min [expr {-$port_hold_margin - 40}] [get_ports {wb_slot[*]}]
+
+# SRAM input setup is judged with the allowance of flow/sram_clock.tcl
+source flow/sram_clock.tcl
+apply_sram_clock_allowance func
+
 set_estimates
 set_dont_use $dont_use
 

@@ -91,5 +91,11 @@ set clock_min_layer    M4
 set clock_max_layer    M7
 set routing_adjustment 0.25
 
+# Setup allowance at the SRAM clock pins for the global-route estimate, ps
+# (flow/sram_clock.tcl). On release 1.1 the estimate clocked the SRAMs
+# 7.3 ps late against their launching registers, on average over the 1,328
+# SRAM inputs, compared with the extraction of the routed block.
+set sram_clock_allowance 7.0
+
 # Experiments override any of the above from a file of their own
 if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
