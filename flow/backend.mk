@@ -28,7 +28,7 @@ VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_p
 TIMED := /usr/bin/time -f "%e s, %M kB"
 
 SOURCES_cts    := flow/cts.tcl flow/cts_shift.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
-SOURCES_groute := flow/groute.tcl flow/report.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
+SOURCES_groute := flow/groute.tcl flow/sram_clock.tcl flow/report.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
 SOURCES_droute := flow/droute.tcl $(SETTINGS)
 SOURCES_final  := flow/final.tcl flow/stream.py $(SETTINGS)
 SOURCES_views  := flow/views.tcl flow/liberty_view.tcl flow/sdc_view.tcl flow/eco_kit.tcl $(SETTINGS) $(SDC)
