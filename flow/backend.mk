@@ -28,7 +28,7 @@ VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_p
 TIMED := /usr/bin/time -f "%e s, %M kB"
 
 SOURCES_cts    := flow/cts.tcl flow/cts_shift.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
-SOURCES_groute := flow/groute.tcl flow/sram_clock.tcl flow/report.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
+SOURCES_groute := flow/groute.tcl flow/groute_shift.tcl flow/sram_clock.tcl flow/report.tcl flow/scenes.tcl $(SETTINGS) $(SDC)
 SOURCES_droute := flow/droute.tcl $(SETTINGS)
 SOURCES_final  := flow/final.tcl flow/stream.py $(SETTINGS)
 SOURCES_views  := flow/views.tcl flow/liberty_view.tcl flow/sdc_view.tcl flow/eco_kit.tcl $(SETTINGS) $(SDC)
@@ -43,7 +43,8 @@ STREAM = klayout -b -r flow/stream.py -rd tech=$(BUILD)/kit/klayout/asap7.lyt \
 .PHONY: cts groute droute final eco_buffer eco views census judge-cts judge-groute
 
 # Hold-repair passes in flow order, for checks/hold_census.tcl
-CENSUS_STAGES := cts_func=$(BUILD)/cts/$(DESIGN)_func.odb cts_shift=$(CTS) groute=$(GROUTE)
+CENSUS_STAGES := cts_func=$(BUILD)/cts/$(DESIGN)_func.odb cts_shift=$(CTS) \
+                 groute=$(BUILD)/groute/$(DESIGN)_func.odb groute_shift=$(GROUTE)
 
 # ============================================================================
 # Clock tree and routing
@@ -58,6 +59,7 @@ groute: $(GROUTE)
 $(GROUTE): $(CTS) $(STAMPS)/groute.sum
 	mkdir -p $(BUILD)/groute
 	$(TIMED) $(OPENROAD) -log $(BUILD)/groute/groute.log flow/groute.tcl
+	$(TIMED) $(OPENROAD) -log $(BUILD)/groute/groute_shift.log flow/groute_shift.tcl
 	REPORT_STAGE=groute REPORT_MODE=shift $(OPENROAD) -log $(BUILD)/groute/report_shift.log flow/report.tcl
 
 # A flow change is judged here, before routing: both modes at SS, TT and FF,

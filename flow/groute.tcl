@@ -106,7 +106,7 @@ report_design_area
 
 puts "groute: [expr {[clock seconds] - $start}] s"
 
-# Clock and repair buffers came in after the last connect
+# Clock and repair buffers came in after the last connect. The shift pass
+# (groute_shift.tcl) reads this database and writes the stage's own.
 global_connect
-write_guides $out_dir/$design.guide
-write_db $out_dir/$design.odb
+write_db $out_dir/${design}_func.odb

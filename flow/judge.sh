@@ -26,7 +26,7 @@ for mode in func shift; do
     done
 done
 stages="cts_func=$build/cts/${design}_func.odb cts_shift=$build/cts/$design.odb"
-[ "$stage" = groute ] && stages="$stages groute=$build/groute/$design.odb"
+[ "$stage" = groute ] && stages="$stages groute=$build/groute/${design}_func.odb groute_shift=$build/groute/$design.odb"
 CENSUS_DB=$db CENSUS_STAGES="$stages" CENSUS_OUT=$out/hold_census.txt \
     openroad -no_init -exit -log $out/hold_census.log checks/hold_census.tcl > /dev/null 2>&1
 status=$?
