@@ -489,5 +489,6 @@ puts "cts: [expr {[clock seconds] - $start}] s"
 
 # Clock and repair buffers came in after the last connect. The shift pass
 # (cts_shift.tcl) reads this database and writes the stage's own.
+write_setup_budget $out_dir/setup_budget.txt
 global_connect
 write_db $out_dir/${design}_func.odb

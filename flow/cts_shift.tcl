@@ -18,6 +18,7 @@ read_db $out_dir/${design}_func.odb
 read_scenes shift {SS FF}
 set ::clock_tree_built 1
 read_mode_sdc shift
+read_setup_budget $out_dir/setup_budget.txt
 set_estimates
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use

@@ -108,5 +108,6 @@ puts "groute: [expr {[clock seconds] - $start}] s"
 
 # Clock and repair buffers came in after the last connect. The shift pass
 # (groute_shift.tcl) reads this database and writes the stage's own.
+write_setup_budget $out_dir/setup_budget.txt
 global_connect
 write_db $out_dir/${design}_func.odb

@@ -21,6 +21,7 @@ set_estimates
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_mode_sdc shift
+read_setup_budget $out_dir/setup_budget.txt
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 

@@ -219,6 +219,45 @@ proc port_nets {} {
     return $nets
 }
 
+# A shift pass sees the shift period's setup slack alone, so its hold cells
+# could take the functional setup slack of the pins they sit on. The
+# functional pass of a stage therefore writes the setup slack of every pin
+# on a path within the budget limit, and the shift pass holds its cells to
+# it. On run f3 the clock-tree shift pass, without it, placed 96 cells and
+# enlarged 42 on input paths and took functional setup from 0.0 to -21.55 ps.
+set setup_budget [dict create]
+set budget_limit 150.0
+
+proc write_setup_budget {file} {
+    set slack [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $::budget_limit -group_path_count 1000000 \
+                      -endpoint_path_count 4] {
+        set path_slack [get_property $path slack]
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
+            if {![dict exists $slack $name] || $path_slack < [dict get $slack $name]} {
+                dict set slack $name $path_slack
+            }
+        }
+    }
+    set channel [open $file w]
+    dict for {name value} $slack { puts $channel "$name $value" }
+    close $channel
+    puts "write_setup_budget: [dict size $slack] pins within $::budget_limit ps written to $file"
+}
+
+proc read_setup_budget {file} {
+    if {![file exists $file]} { error "read_setup_budget: $file does not exist" }
+    set ::setup_budget [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] != 2} { error "read_setup_budget: unread line in $file: $line" }
+        dict set ::setup_budget {*}$line
+    }
+    close $channel
+    puts "read_setup_budget: [dict size $::setup_budget] pins from $file"
+}
+
 proc repair_hold {margin buffer_percent {parasitics placement}} {
     set nets [port_nets]
     set_dont_touch $nets
@@ -251,6 +290,10 @@ proc repair_hold {margin buffer_percent {parasitics placement}} {
         foreach pin $pins {
             set need [expr {$margin - [get_property $pin slack_min]}]
             set setup [get_property $pin slack_max]
+            set name [get_full_name $pin]
+            if {[dict exists $::setup_budget $name]} {
+                set setup [expr {min($setup, [dict get $::setup_budget $name])}]
+            }
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "" || $iterm eq "NULL" || $need <= 0} continue
             set inst [$iterm getInst]
@@ -323,9 +366,16 @@ proc repair_hold {margin buffer_percent {parasitics placement}} {
     set counts [lmap {cell count} $inserted { format "%d %s" $count $cell }]
     puts "repair_hold: $enlarged cells enlarged, [join $counts {, }] inserted"
 
-    # Buffers mend what the setup slack left, in the finer steps of a BUFx2
+    # Buffers mend what the setup slack left, in the finer steps of a BUFx2.
+    # repair_timing cannot see a functional budget, so a shift pass leaves
+    # its last misses standing.
     set_dont_use $cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -verbose
+    if {[dict size $::setup_budget]} {
+        set left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
+        puts "repair_hold: $left hold misses left to the functional setup budget"
+    } else {
+        repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -verbose
+    }
     unset_dont_touch $nets
 }
 
