@@ -736,10 +736,20 @@ module grf_hazard_tb;
   // ==========================================================================
   // Every bank access reads or writes one row, a full write-back takes one
   // access and a partial one two, so a full pool drains at one full write or
-  // half a partial write-back a cycle.
+  // half a partial write-back a cycle. Full write-backs are streamed into
+  // each bank in turn, because every bank chooses its own next request.
   localparam bit [7:0] MERGE_MASKS [4] = '{8'h55, 8'hAA, 8'h96, 8'h69};
 
   int bank_registers [$];
+
+  function automatic void select_bank(input int bank);
+    bank_registers.delete();
+    for (int register_number = 0; register_number < REGS; register_number++) begin
+      if (bank_of(register_number) == bank) begin
+        bank_registers.push_back(register_number);
+      end
+    end
+  endfunction
 
   task automatic read_back_bank();
     int count;
@@ -763,30 +773,29 @@ module grf_hazard_tb;
     int drain;
     int full_drain;
 
-    for (int register_number = 0; register_number < REGS; register_number++) begin
-      if (bank_of(register_number) == 0) begin
-        bank_registers.push_back(register_number);
+    // Full write-backs, back to back, one bank at a time
+    for (int bank = 0; bank < 4; bank++) begin
+      select_bank(bank);
+      wb_refused = 0;
+      foreach (bank_registers[index]) begin
+        last_id = write_back(bank_registers[index], 8'hFF, cycle + 2);
+        if (index == 0) begin
+          first_id = last_id;
+        end
       end
+      settle(400);
+      span = wb_edge[last_id] - wb_edge[first_id] + 1;
+      $display("drain_one_bank: %0d full write-backs to bank %0d accepted in %0d edges, %0d refused",
+               bank_registers.size(), bank, span, wb_refused);
+      check(span == bank_registers.size(),
+            $sformatf("full write-backs to bank %0d took %0d edges for %0d, slower than one a cycle",
+                      bank, span, bank_registers.size()));
+      read_back_bank();
     end
 
-    // Full write-backs, back to back
-    wb_refused = 0;
-    foreach (bank_registers[index]) begin
-      last_id = write_back(bank_registers[index], 8'hFF, cycle + 2);
-      if (index == 0) begin
-        first_id = last_id;
-      end
-    end
-    settle(400);
-    span = wb_edge[last_id] - wb_edge[first_id] + 1;
-    $display("drain_one_bank: %0d full write-backs to bank 0 accepted in %0d edges, %0d refused",
-             bank_registers.size(), span, wb_refused);
-    check(span == bank_registers.size(),
-          $sformatf("full write-backs to one bank took %0d edges for %0d, slower than one a cycle",
-                    span, bank_registers.size()));
-    read_back_bank();
-
-    // Partial write-backs, back to back, until the pool is full and after
+    // Partial write-backs to bank 0, back to back, until the pool is full
+    // and after
+    select_bank(0);
     wb_refused    = 0;
     first_refused = -1;
     foreach (bank_registers[index]) begin
@@ -830,17 +839,22 @@ module grf_hazard_tb;
                     drain, 2 * POOL_ENTRIES + 3));
     settle(100);
 
-    dispatch(REGS);
-    for (int index = 0; index < 12; index++) begin
-      last_id = write_back(bank_registers[index], 8'hFF, cycle + 2);
+    // The same with full write-backs, in each bank
+    for (int bank = 0; bank < 4; bank++) begin
+      select_bank(bank);
+      dispatch(REGS);
+      for (int index = 0; index < 12; index++) begin
+        last_id = write_back(bank_registers[index], 8'hFF, cycle + 2);
+      end
+      release_after(last_id, released);
+      full_drain = released - wb_edge[last_id];
+      $display("drain_one_bank: release accepted %0d edges after the last of 12 full write-backs to bank %0d",
+               full_drain, bank);
+      check(full_drain <= POOL_ENTRIES + 3,
+            $sformatf("full write-backs to bank %0d took %0d edges to drain and release, above %0d",
+                      bank, full_drain, POOL_ENTRIES + 3));
+      settle(100);
     end
-    release_after(last_id, released);
-    full_drain = released - wb_edge[last_id];
-    $display("drain_one_bank: release accepted %0d edges after the last of 12 full write-backs", full_drain);
-    check(full_drain <= POOL_ENTRIES + 3,
-          $sformatf("full write-backs took %0d edges to drain and release, above %0d",
-                    full_drain, POOL_ENTRIES + 3));
-    settle(100);
   endtask
 
   // ==========================================================================
