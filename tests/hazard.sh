@@ -2,19 +2,10 @@
 # ----------------------------------------------------------------------------
 # hazard.sh  Build and run the write-back hazard bench
 # ----------------------------------------------------------------------------
-# tests/grf_hazard_tb.sv drives dawn_grf at its ports and checks the
-# write-back rules of the interface specification (sections 7 and 8) and of
-# the block specification (sections 2 and 3). Test partial_chain sends
-# chains of partial write-backs to one granule and then reads it, and every
-# lane must hold its newest value. Test read_in_flight reads a granule at the
-# edge of its write-back and up to five edges later, and the operands must
-# show the write-back. Test drain_one_bank fills the write-back pool from
-# bank 0 and fails if the pool drains slower than one bank access a cycle.
-#
-# The bench is built with the sign-off bench's Verilator options. HAZARD_RTL
-# takes the RTL from another folder, HAZARD_OUT sets the build folder and
-# PERIOD_NS the clk period. The exit code is 1 for a failed or hung test and
-# 2 when the bench cannot be built.
+# The bench checks the write-back rules of the interface specification
+# (sections 7 and 8) and of the block specification (sections 2 and 3) at the
+# ports of dawn_grf. It is built with the sign-off bench's Verilator options.
+# A failed or hung test exits with 1, a failed build with 2.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -44,9 +35,15 @@ for file in $files; do
     sources="$sources $rtl_dir/$(basename "$file")"
 done
 
+# HAZARD_ASSERT=off leaves out the RTL's own assertions, because sign-off
+# simulates its mutants without them.
+assert_option=""
+if [ "${HAZARD_ASSERT:-on}" = "off" ]; then
+    assert_option="--no-assert"
+fi
 verilator --binary --timing --timescale 1ns/1ps -j 3 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-    --x-initial unique --x-assign unique \
+    --x-initial unique --x-assign unique $assert_option \
     --Mdir "$out/obj" --top-module grf_hazard_tb -o hazard_bench \
     models/fakeram_256x64.v models/fakeram7_64x28.v "$out/cells_seq_lvt.v" $sources tests/grf_hazard_tb.sv \
     > "$out/build.log" 2>&1
