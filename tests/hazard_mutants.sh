@@ -2,10 +2,12 @@
 # ----------------------------------------------------------------------------
 # hazard_mutants.sh  Hazard bench against faults of the write-back pool
 # ----------------------------------------------------------------------------
-# Each mutant below is one edit of rtl/grf_wb.sv, made on a copy of rtl/.
+# Each mutant below is a fault of rtl/grf_wb.sv, made on a copy of rtl/.
 # The script passes when the hazard bench passes on the unchanged copy and
 # fails at least one test on every mutant. A mutant whose text is no longer
-# in the RTL fails the script by name, since it then tests nothing.
+# in the RTL fails the script by name, since it then tests nothing. Every
+# copy is built without the RTL's own assertions, so that a fault counts as
+# caught only by the bench's checks, as in sign-off's mutant runs.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -19,19 +21,28 @@ mkdir -p "$out"
 # Mutants
 # ============================================================================
 # Name, then the text searched for (a sed pattern that must match exactly
-# one line), then its replacement.
+# one line), then its replacement. A fault of several edits repeats its name
+# on each.
 mutants=(
     "write_ignores_older"
-    ' & ~reading\[entry\] & ~blocked\[entry\];'
-    ' \& ~reading[entry];'
+    ' & ~rmw\[entry\] & ~blocked\[entry\];'
+    ' \& ~rmw[entry];'
 
     "merge_read_before_older_write"
     ' & rmw\[entry\] & ~blocked\[entry\];'
     ' \& rmw[entry];'
 
+    # The granted merge read is offered again at once as the write, which then
+    # goes at the edge that loads the merge data into the lanes
     "write_before_merge_data"
-    ' & ~rmw\[entry\] & ~reading\[entry\] & ~blocked'
-    ' \& ~rmw[entry] \& ~blocked'
+    'assign write_goes  = write_stays & ~bank_entry\[bank\];'
+    'assign write_goes  = (write_stays \& ~bank_entry[bank]) | (bank_entry[bank] \& rmw \& {ENTRIES{~bank_write[bank]}});'
+    "write_before_merge_data"
+    '(rmw\[entry\] ? read_slices\[entry\]'
+    '(rmw[entry] \& ~granted[entry] ? read_slices[entry]'
+    "write_before_merge_data"
+    'bank_write\[bank\]   <= ~|(winner & rmw);'
+    'bank_write[bank]   <= ~|(winner \& rmw \& ~granted);'
 
     "freed_at_merge_read"
     'end else if (granted\[entry\] & ~rmw\[entry\]) begin'
@@ -49,9 +60,17 @@ mutants=(
     'same_pair <= same_granule\[second\];'
     "same_pair <= 1'b0;"
 
+    # No merge read is chosen behind a granted one, so reads go every second
+    # cycle at best
     "merge_reads_not_overlapped"
-    'assign read_pool = \(.*\);$'
-    'assign read_pool = (\1) \& {ENTRIES{~|reading}};'
+    'assign read_goes  = pick_read(read_ready & ~read_offered, '
+    'assign read_goes  = pick_read(read_ready \& ~read_offered \& {ENTRIES{~|read_offered}}, '
+
+    # Bank 3 offers entry 2 again in the cycle after writing it, which costs
+    # one bank cycle and writes the same data
+    "bank3_entry2_offered_after_write"
+    'assign write_goes  = write_stays & ~bank_entry\[bank\];'
+    "assign write_goes  = write_stays \\& ~(bank_entry[bank] \\& ~(ENTRIES'(bank == 3) << 2));"
 )
 
 # ============================================================================
@@ -60,7 +79,7 @@ mutants=(
 failed=0
 caught_by=""
 cp -r rtl "$work/base"
-HAZARD_RTL=$work/base HAZARD_OUT=$out/base bash tests/hazard.sh > "$out/base.log" 2>&1
+HAZARD_ASSERT=off HAZARD_RTL=$work/base HAZARD_OUT=$out/base bash tests/hazard.sh > "$out/base.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
     echo "hazard_mutants.sh: the unchanged RTL does not pass (exit $status), see $out/base.log"
@@ -73,20 +92,30 @@ fi
 # ============================================================================
 # One run for each mutant
 # ============================================================================
-for ((index = 0; index < ${#mutants[@]}; index += 3)); do
+index=0
+while [ $index -lt ${#mutants[@]} ]; do
     name=${mutants[index]}
-    pattern=${mutants[index + 1]}
-    replacement=${mutants[index + 2]}
     copy=$work/$name
     cp -r rtl "$copy"
 
-    matches=$(grep -c -- "$pattern" "$copy/grf_wb.sv")
-    if [ "$matches" -ne 1 ]; then
-        echo "hazard_mutants.sh: mutant $name no longer applies ($matches lines match '$pattern' in rtl/grf_wb.sv)"
+    # Edits
+    applies=1
+    while [ $index -lt ${#mutants[@]} ] && [ "${mutants[index]}" = "$name" ]; do
+        pattern=${mutants[index + 1]}
+        replacement=${mutants[index + 2]}
+        index=$((index + 3))
+        matches=$(grep -c -- "$pattern" "$copy/grf_wb.sv")
+        if [ "$matches" -ne 1 ]; then
+            echo "hazard_mutants.sh: mutant $name no longer applies ($matches lines match '$pattern' in rtl/grf_wb.sv)"
+            applies=0
+            continue
+        fi
+        sed -i "s#$pattern#$replacement#" "$copy/grf_wb.sv"
+    done
+    if [ $applies -eq 0 ]; then
         failed=1
         continue
     fi
-    sed -i "s#$pattern#$replacement#" "$copy/grf_wb.sv"
     if cmp -s rtl/grf_wb.sv "$copy/grf_wb.sv"; then
         echo "hazard_mutants.sh: mutant $name changed nothing"
         failed=1
@@ -94,7 +123,8 @@ for ((index = 0; index < ${#mutants[@]}; index += 3)); do
     fi
     diff rtl/grf_wb.sv "$copy/grf_wb.sv" > "$out/$name.diff"
 
-    HAZARD_RTL=$copy HAZARD_OUT=$out/$name bash tests/hazard.sh > "$out/$name.log" 2>&1
+    # Run
+    HAZARD_ASSERT=off HAZARD_RTL=$copy HAZARD_OUT=$out/$name bash tests/hazard.sh > "$out/$name.log" 2>&1
     status=$?
     caught=$(grep -o '^hazard.sh: [a-z_]* FAILED' "$out/$name.log" | awk '{print $2}' | tr '\n' ' ')
     caught_by="$caught_by $caught"
