@@ -246,3 +246,49 @@ No fault was found in change (g). While the merged entry is unwritten, every
 later write-back to its granule stays blocked and every new part that reads
 it waits by name, so the second count of 16 only lengthens the finite wait
 of a release behind it.
+
+3. Speed grade at 1 GHz
+=======================
+
+The plan for a second grade, one layout signed off at 900 MHz and at 1 GHz
+(dawn_grf_1g), was reviewed in the same way, against the requirements and
+release 1.1's reports. Its findings are listed below. Run f1 is release
+1.1's flow against the 1 GHz constraints, and runs f2 to f4 judge the
+changes at the clock tree and at global route, one mode and corner a
+session (runs/f1_1ghz_baseline.rst and runs/f2_1ghz_changes.rst).
+
+.. table:: Review of the 1 GHz grade
+
+   ===== ============================================ ======== ============================================ ================================================
+   No.   Failing case                                 Severity Fix, or reason for none                      Covered by
+   ===== ============================================ ======== ============================================ ================================================
+   G1    Port budgets scaled to the 900 MHz share of  serious  Every port budget keeps the specification's  The 1 GHz limits and constraints
+         the cycle (351, 450, 549 ps). A lane that             value in ns (390, 500, 610 and 611.1 ps,     (constraints/dawn_grf_1g_func.sdc), which
+         drives wb_data 390 ps after the clock into a          register port 4 ns) at both grades.          differ from the 900 MHz ones in the clk period
+         block closed for 351 ps leaves 1,006 ps of                                                         alone. Port paths at SS in runs f1 to f4; the
+         path in a 967 ps cycle.                                                                            sign-off timing of dawn_grf_1g has not run.
+   G2    The worst global-route path, wb_entry_valid  serious  The write-back pool presents a registered    Run f1 against the change at the clock tree:
+         to addr_in, runs through the pool's age pick          request per bank, chosen a cycle ahead, so   wd_in -51.30 ps (258 failing) against +195.4 ps,
+         into the bank address select, and the SRAM            the macro cycle holds only the choice        addr_in 0.0 against +12.9 ps. No SRAM input is
+         inputs stay about 110 ps short at 1 GHz.              between it and the collectors' read. Each    under 111 ps of setup at the clock tree of the
+                                                               slice has its own copy of the entry select.  change (runs f3 and f4).
+   G3    A registered grant offers the entry written  serious  The next request leaves out every entry      Hazard bench tests partial_chain,
+         at that edge again, which loses the bank's            granted at the edge. The entry keeps its     read_in_flight and drain_one_bank, each seen
+         write cycle and halves the drain of a full            valid bit, name and same-granule block until to fail on planted faults of the hazard logic
+         pool. A column write register would let a             the macro is written. No column write        (tests/hazard.sh, tests/hazard_mutants.sh).
+         younger partial write-back merge stale                register is added, since wd_in has 195 ps    Locked bench workload 0.847 op/cycle, peak
+         lanes.                                                of slack without it.                         1.0, latency 4.
+   G4    A fifth operand cycle after the SRAM outputs minor    Removed from the plan. Operand latency       None needed. Bench run latency, 4 cycles.
+         shortens none of the failing input paths and          stays 4 cycles.
+         holds each collector a cycle longer.
+   G5    rst_n recovery at the reset synchronizer     serious  The synchronizer already sat 2.7 um from the Run f1: -81.6 ps at global route with the old
+         (about -63 ps at 1 GHz), rel_ready behind it          pin, and 1,040 ps of the arrival was the     reset input delay; +371 ps with the new one on
+         (about -24 ps), and inputs into clock-gate            611.1 ps budget counted from the reference   the same database. rel_ready +40.5 ps at global
+         enables (-78.7 ps at the clock tree at 900            register's 430 ps clock arrival. The reset   route (run f1). Gate enables behind opnd_ready
+         MHz) were not on the plan's list.                     inputs now count from the ideal edge, as     -100.76 ps in run f1 and +1.31 ps in run f2 at
+                                                               the bound does. The gate enables lost        the clock tree. Sign-off after routing has not
+                                                               161 ps to hold cells on the input port's net run at 1 GHz.
+                                                               and 15 ps to the flow's reference register;
+                                                               hold cells now sit behind the input buffer
+                                                               and the flow chooses references at SS.
+   ===== ============================================ ======== ============================================ ================================================

@@ -796,6 +796,29 @@ RTL until placed timing at SS, with scan flops, clock gates, OCV and
 uncertainty, is within 5% of the period, which run p3 reaches. Its one
 failing endpoint is the chip enable of the bank 3, slice 3 macro.
 
+The block is also binned at 1 GHz (level dawn_grf_1g), with the same
+netlist and layout. The neighbours' delays at the pins do not shrink with
+the clock, so every port budget keeps its value in ns, and the flow closes
+against the 1 GHz constraints, which are at least as tight as the 900 MHz
+ones on every bar. The table below gives what each path class has left at
+that grade.
+
+.. table:: Timing budget at 1 GHz
+
+   ============== ================================================= =========================
+   Path           Outside delay                                     Available
+   ============== ================================================= =========================
+   register       none                                              1,000 - 33 = 967 ps
+   opnd\_, wb\_   390 ps                                            577 ps
+   op\_           500 ps                                            467 ps
+   disp\_, rel\_  610 ps                                            357 ps
+   other ports    611.1 ps (55% of the 900 MHz period)              355.9 ps
+   rp\_           4,000 ps at rp_clk                                5,967 ps
+   ============== ================================================= =========================
+
+The port skew limit is 5% of the period, 50.0 ps against 55.6 ps at 900
+MHz.
+
 13. Test
 ========
 

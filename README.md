@@ -59,8 +59,11 @@ runs/index.rst; run h1 sets the two releases side by side.
 Figures are those of release 1.1 (commit c516df7, run c7, equal to run
 b0's) and of release 1.0 (runs c5, c6). Commit 57f9822 and later change
 the scan chain order, and from baf87f3 views/ holds that flow's views (run
-b2, see Open); no release holds that change yet. Take release 1.1's views
-from c516df7.
+b2, see Open). From e4f08c5 on, main is being closed at a second speed
+grade, 1 GHz (level dawn_grf_1g), and from f854faa its RTL differs from
+release 1.1's (the write-back pool's registered bank request), so views/
+no longer matches a build of main. No release holds any of these changes
+yet. Take release 1.1's views from c516df7.
 
 **Closed.**
 
@@ -93,6 +96,21 @@ from c516df7.
 
 **Open.**
 
+* The 1 GHz grade (dawn_grf_1g: signoff/dawn_grf_1g.toml, the locked
+  signoff/dawn_grf_1g.limits.toml, constraints/dawn_grf_1g_*.sdc). Every
+  flow stage now closes against it, `make signoff` judges both levels on
+  the one database and `make early` both levels. Run f1, release 1.1's
+  flow at 1 GHz, read -85.96 ps of setup at SS and -0.63 ps of shift hold
+  at FF at global route (runs/f1_1ghz_baseline.rst). The changes made at
+  its causes are judged at the clock tree and at global route in runs f2
+  to f4 (runs/f2_1ghz_changes.rst): the reset inputs timed from the ideal
+  edge, port budgets referred to the register that sign-off's SS session
+  chooses, hold cells of least delay placed behind the input buffers,
+  shift-mode hold passes held to the functional setup budget and repeated
+  after global route, and the write-back pool's registered bank request
+  (design review rows G1 to G5). No layout has been routed at 1 GHz, so
+  neither level has been signed off on main, and the views of both
+  grades have not been written from a build of main.
 * Scan chains stitched by clock group (commit 57f9822; runs x2 and b2,
   runs/x2_scan_order_by_clock_group.rst), the candidate for the next
   release. Run b2 built it from a fresh clone in an empty build folder:
@@ -247,9 +265,10 @@ The test command, also run by CI (.ci/run), is:
 
 It runs `signoff run signoff/dawn_grf.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with the floorplan check,
-`signoff run --early` on the placed database, and the own checks that
-read the RTL alone (four_state, macro_clock_gate) with the kit set-up's
-refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
+`signoff run --early` of both levels (dawn_grf and dawn_grf_1g) on the
+placed database, and the own checks that read the RTL alone (four_state,
+macro_clock_gate, the write-back hazard bench tests/hazard.sh) with the
+kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
 (tests/hold_census.sh). From a fresh clone of commit 4f3fa8d, with an
 empty HOME and `THREADS=3 JOBS=3` in the environment, `.ci/run` passed all
@@ -259,14 +278,15 @@ Other targets:
 | Target | Does |
 |---|---|
 | make place | kit set-up, synthesis, floorplan, power grid, placement with scan |
-| make cts groute droute final | clock tree (and a shift-mode hold pass), routing, fill, extraction and GDS |
+| make cts groute droute final | clock tree and global route (each with a shift-mode hold pass), detailed routing, fill, extraction and GDS |
 | make eco_buffer | buffer ECO on the routed database for a slew miss that an SLVT driver cannot mend, with its own detailed route and extraction; passes the final database on when nothing needs a buffer |
 | make eco | metal-free ECO (threshold-voltage swaps for setup, hold and slew, including RVT loads on a wire-bound slew net) on the buffer ECO's database, the signed database and its GDS |
-| make views | from the ECO database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, layout picture |
+| make views | from the ECO database: GDS, LEF, Liberty per corner and SDC per mode of each grade, netlist, SPEF, layout picture |
 | make judge-cts, make judge-groute | both modes at SS, TT and FF, one session each, and the hold-cell census, on the clock-tree or global-route database (flow/judge.sh) |
 | make census | the hold-repair cells of the global-route database by class and pass |
 | make checks | the project's own checks on the signed database and views, the hold-cell census among them |
-| make signoff | the whole sign-off run and then make checks |
+| make signoff | the whole sign-off run of both levels, side by side, and then make checks |
+| make hazard | the write-back hazard bench and the planted faults of the hazard logic that it must catch |
 | make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge |
 
 From a clean checkout `make signoff` remakes every stage: 1 h 48 min to
