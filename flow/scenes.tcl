@@ -305,7 +305,13 @@ proc repair_hold {margin buffer_percent {parasitics placement}} {
             # A hold cell on the way is enlarged, or else gets a second
             # cell behind it
             set output [[$inst findITerm Y] getNet]
-            set cell [pick_hold_cell $need $setup [net_load $output] [[$inst getMaster] getName]]
+            # A swap inside the incremental global route left the estimator
+            # inconsistent (EST-0104 at the route's end, run f3), so on the
+            # global routes a second cell goes behind the first instead
+            set cell ""
+            if {$parasitics ne "global_routing"} {
+                set cell [pick_hold_cell $need $setup [net_load $output] [[$inst getMaster] getName]]
+            }
             if {$cell ne ""} {
                 lappend swaps $inst $cell
                 continue
@@ -354,7 +360,7 @@ proc repair_hold {margin buffer_percent {parasitics placement}} {
         # stops on EST-0104 (inconsistent parasitics state), so the swaps
         # of a round follow its insertions
         foreach {inst cell} $swaps {
-            $inst swapMaster [[ord::get_db] findMaster $cell]
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
             incr enlarged
             incr changes
         }
