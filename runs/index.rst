@@ -81,4 +81,10 @@ gives the tool's lines, the diagnosis and the fix that followed.
    b2    57f9822   eco       +1.05     -         +5.30   -          0     -        x2_scan_order_by_clock_group.rst
    f1    e4f08c5   cts       -100.76   -7580.9   +10.0   -          -     19206    f1_1ghz_baseline.rst
    f1    e4f08c5   groute    -85.96    -1170.1   -0.6    0          -     19327    f1_1ghz_baseline.rst
+   f2    2191e23   cts       -1.65     -3.7      -2.2    -          -     19230    f2_1ghz_changes.rst
+   f2    2191e23   groute    -1.72     -4.0      -0.7    0          -     19352    f2_1ghz_changes.rst
+   f3    92723e8   cts       -21.55    -301.4    +10.0   -          -     19123    f2_1ghz_changes.rst
+   f3    92723e8   groute    -         -         -       -          -     -        f2_1ghz_changes.rst
+   f4    0ac2b0a   cts       -0.26     -0.4      +10.0   -          -     19123    f2_1ghz_changes.rst
+   f4    9024d80   groute    -0.24     -0.2      +8.4    0          -     19223    f2_1ghz_changes.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

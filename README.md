@@ -108,9 +108,14 @@ yet. Take release 1.1's views from c516df7.
   chooses, hold cells of least delay placed behind the input buffers,
   shift-mode hold passes held to the functional setup budget and repeated
   after global route, and the write-back pool's registered bank request
-  (design review rows G1 to G5). No layout has been routed at 1 GHz, so
-  neither level has been signed off on main, and the views of both
-  grades have not been written from a build of main.
+  (design review rows G1 to G5). Run f4 (0ac2b0a through the clock
+  tree, global route by 9024d80) reads -0.26 ps of setup at SS placed and
+  -0.24 ps at global route, hold at FF +8.41 ps in both modes, 2,464
+  hold-repair cells against run f1's 3,727, and at 900 MHz no endpoint
+  under 110 ps. No layout has been routed at 1 GHz, so neither level has
+  been signed off on main, and the views of both grades have not been
+  written from a build of main. The next step is one clean `make signoff`
+  of main, which judges both levels.
 * Scan chains stitched by clock group (commit 57f9822; runs x2 and b2,
   runs/x2_scan_order_by_clock_group.rst), the candidate for the next
   release. Run b2 built it from a fresh clone in an empty build folder:
@@ -270,9 +275,9 @@ placed database, and the own checks that read the RTL alone (four_state,
 macro_clock_gate, the write-back hazard bench tests/hazard.sh) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
-(tests/hold_census.sh). From a fresh clone of commit 4f3fa8d, with an
+(tests/hold_census.sh). From a fresh clone of commit 9024d80, with an
 empty HOME and `THREADS=3 JOBS=3` in the environment, `.ci/run` passed all
-four steps in 966 s while run r4's release bars shared the machine.
+four steps in 1,021 s while run f4's global route shared the machine.
 Other targets:
 
 | Target | Does |
