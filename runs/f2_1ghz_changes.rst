@@ -31,7 +31,7 @@ database on placement estimates.
                    clock pins at global route
    f4    0ac2b0a   the shift passes held to the functional setup budget and
                    repeated after global route; global route from 9024d80
-                   (section 4)
+                   (section 5)
    ===== ========= ============================================================
 
 2. Run f2, the flow at its causes
@@ -114,7 +114,48 @@ The enlargements were made in the database alone (swapMaster), which
 left the estimator's parasitics behind, and the last buffer round stopped
 on them. They are now made with the timer's replace_cell.
 
-4. Run f4
+4. The SRAM inputs after routing
+================================
+
+Every change above is judged before routing, and at release 1.1 the SRAM
+inputs read 7.03 ps worse on average (stdev 14.39, worst 51.61 ps) signed
+than on the global routes. flow/net_compare.tcl and flow/net_compare.py
+split that loss pin by pin on run c7's global-route database against its
+routed, extracted final database, which has the same netlist (all 1,328
+pins compared, none left out), at 900 MHz, mode func, SS.
+
+.. table:: Routed minus estimated setup slack of the SRAM inputs, run c7 (ps)
+
+   ============================= ======== ======== ======== ========
+   Part                          Mean     Stdev    Min      Max
+   ============================= ======== ======== ======== ========
+   worst slack                   -7.03    14.39    -51.61   +36.51
+   clock share at the macro      -7.30    4.73     -        -
+   register to driver input      -2.59    12.74    -        -
+   driver cell delay             +2.15    2.24     -        -
+   wire delay, driver to pin     +0.26    4.70     -        -
+   ============================= ======== ======== ======== ========
+
+The SRAM nets themselves hold: 9.95 fF of wire estimated against 9.47 fF
+extracted, the guides' layers and lengths within 2% of the routed wire on
+every layer, no detours, and about 1.8 um of M4 stub and 1.2 vias at each
+of the macros' M4 pins, which face east into the channels. The loss is in
+the clock. The three column clock trunks on M5 over the channels
+(sram_column_clock0 to 2) are estimated at 33.5 fF and extract at 18 to
+21 fF, and the 320 clock nets under the tree's double-spacing rule extract
+at 0.73 of their estimate, which charges the spacing nothing. The SRAMs
+are therefore clocked about 7.3 ps later in the estimate, relative to the
+registers that feed them, than after routing (bank 0 about 12 ps, bank 3,
+whose trunk went on M7, about 1 ps).
+
+OpenROAD gives no capacitance per class of net, so global route now
+times the SRAM clock pins with 7 ps of setup uncertainty on top of the
+constraints' (flow/sram_clock.tcl, flow only). On run c7's layout that
+moves the class mean to -0.03 ps; the pin-by-pin spread of 14.4 ps stays.
+Run f4's global route includes it. Whether it holds after routing is read
+once a 1 GHz layout is routed; flow/judge.tcl does not apply it.
+
+5. Run f4
 =========
 
 Run f4 built commit 0ac2b0a from a fresh clone through the clock tree.
@@ -169,6 +210,11 @@ and 19,223 um2 at global route, with 679,151 um of wire and no overflow.
 Read against the 900 MHz constraints (the same session with the 900 MHz
 SDC), run f4's global route has a single endpoint under 111 ps at SS, a
 gate enable at +110.76 ps.
+
+The checks added here were each seen to fail once on a bad input:
+flow/slack_classes.tcl stops on a missing database, read_setup_budget on
+an unread line, tests/hazard_mutants.sh on a planted fault that changes
+nothing, and flow/net_compare.py on a missing file and a short line.
 
 Against the aim for the grade, placed timing at SS is -0.26 ps, within
 -50 ps, global route reads -0.24 ps of setup at SS, and no hold misses at

@@ -165,6 +165,19 @@ Known weaknesses, each written down where it was found:
   the fix holds by construction (doc/design_review.rst).
 * Power and IR drop rest on the SRAMs' typical-only views and are
   estimates, as sign-off notes.
+* On main, global route times the SRAM clock pins with 7 ps of extra
+  setup uncertainty, because the estimate over-counts the capacitance of
+  the column clock trunks and of the clock nets under the double-spacing
+  rule (runs/f2_1ghz_changes.rst, section 4). It moves run c7's mean to
+  -0.03 ps but leaves a spread of 14.4 ps pin by pin, flow/judge.tcl does
+  not apply it, and no routed layout has tested it yet.
+* On main, hold cells for input ports sit behind the input buffer, so one
+  serves fewer paths: run f4 has 1,033 there against run f1's 413.
+* A shift pass leaves a hold miss standing where the functional setup
+  budget refuses every cell; run f4 had none left.
+* The hazard bench's release bound after full write-backs (9 edges) is
+  loose: a fault that costs bank 3 four cycles still meets it, and only
+  the per-bank acceptance count catches it.
 
 ## Release 1.1
 
