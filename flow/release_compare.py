@@ -2,12 +2,13 @@
 # ----------------------------------------------------------------------------
 # release_compare.py  Sign-off figures of two builds side by side
 # ----------------------------------------------------------------------------
-# Reads the sign-off folder (build/signoff/dawn_grf) of two builds: the
-# figures of report.json, and the path of least slack in each
-# timing/MODE/CORNER/setup.rpt and hold.rpt (its slack from report.json). Prints two reStructuredText tables: figures, and
-# the worst setup and hold path of each mode and corner.
+# Reads the sign-off folders (build/signoff/LEVEL) of two or more builds or
+# levels: the figures of report.json, and the path of least slack in each
+# timing/MODE/CORNER/setup.rpt and hold.rpt (its slack from report.json).
+# Prints two reStructuredText tables: figures, and the worst setup and hold
+# slack of each mode and corner, with the path of each column after it.
 #
-#   flow/release_compare.py LABEL_A FOLDER_A LABEL_B FOLDER_B
+#   flow/release_compare.py LABEL_A FOLDER_A LABEL_B FOLDER_B [LABEL FOLDER ...]
 #
 # Exit 2 on a missing report, figure or path report.
 import json
@@ -17,6 +18,11 @@ import sys
 
 FIGURES = [
     ("verdict", "verdict", None),
+    ("period_clk_ns", "clk period, ns", "{:.3f}"),
+    ("bench_ops_per_cycle", "bench operands per cycle", "{:.3f}"),
+    ("bench_peak_ops_per_cycle", "bench peak operands per cycle", "{:.3f}"),
+    ("bench_operand_latency_cycles", "bench operand latency, cycles", "{:.0f}"),
+    ("synth_cells", "synthesized cells", "{:,.0f}"),
     ("placed_cells", "placed cells", "{:,.0f}"),
     ("cell_area_um2", "standard-cell area, um2", "{:,.1f}"),
     ("utilisation_pct", "utilization, %", "{:.2f}"),
@@ -27,9 +33,12 @@ FIGURES = [
     ("macro_power_mw", "SRAM macros, mW (TT)", "{:.3f}"),
     ("power_mw", "power on the workload, mW (TT)", "{:.3f}"),
     ("wire_length_um", "wire length, um", "{:,.0f}"),
+    ("wire_capacitance_SS_pf", "wire capacitance, pF", "{:.2f}"),
     ("vias", "vias", "{:,.0f}"),
     ("drc_violations", "sign-off DRC violations", "{:.0f}"),
     ("ir_drop_pct", "static IR drop, % of VDD", "{:.3f}"),
+    ("clock_arrival_clk_func_SS_ns", "clk arrival at SS, ps", "ps"),
+    ("clock_arrival_clk_func_FF_ns", "clk arrival at FF, ps", "ps"),
     ("setup_slack_ns", "worst setup, ps", "ps"),
     ("hold_slack_ns", "worst hold, ps", "ps"),
 ]
@@ -92,33 +101,37 @@ def table(header, rows):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: release_compare.py LABEL_A FOLDER_A LABEL_B FOLDER_B")
-    label_a, folder_a, label_b, folder_b = sys.argv[1:]
-    reports = [report(folder_a), report(folder_b)]
+    args = sys.argv[1:]
+    if len(args) < 4 or len(args) % 2:
+        fail("usage: release_compare.py LABEL_A FOLDER_A LABEL_B FOLDER_B [LABEL FOLDER ...]")
+    labels, folders = args[0::2], args[1::2]
+    reports = [report(folder) for folder in folders]
     rows = []
     for key, name, style in FIGURES:
         cells = []
-        for data, folder in zip(reports, (folder_a, folder_b)):
+        for data, folder in zip(reports, folders):
             cells.append(data["verdict"] if key == "verdict" else value(data["figures"], key, style, folder))
         rows.append([name] + cells)
-    print(f"Written by flow/release_compare.py from {folder_a} and {folder_b}.\n")
-    print(table(["Figure", label_a, label_b], rows))
+    print(f"Written by flow/release_compare.py from {', '.join(folders)}.\n")
+    print(table(["Figure"] + labels, rows))
     print()
     rows = []
+    paths = []
     for mode in ("func", "shift"):
         for corner in ("SS", "TT", "FF"):
             for check in ("setup", "hold"):
                 cells = [mode, corner, check]
-                for data, folder in zip(reports, (folder_a, folder_b)):
+                for label, data, folder in zip(labels, reports, folders):
                     key = f"{check}_slack_{mode}_{corner}_ns"
                     if key not in data["figures"]:
                         fail(f"{folder}: no figure {key}")
                     start, end = worst_path(os.path.join(folder, "timing", mode, corner, f"{check}.rpt"))
                     cells.append(f"{data['figures'][key] * 1000.0:+.2f}")
-                    cells.append(f"{start} to {end}")
+                    paths.append([mode, corner, check, label, f"{start} to {end}"])
                 rows.append(cells)
-    print(table(["Mode", "Corner", "Check", f"{label_a} ps", f"{label_a} path", f"{label_b} ps", f"{label_b} path"], rows))
+    print(table(["Mode", "Corner", "Check"] + [f"{label} ps" for label in labels], rows))
+    print()
+    print(table(["Mode", "Corner", "Check", "Column", "Path of least slack"], paths))
 
 
 if __name__ == "__main__":

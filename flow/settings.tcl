@@ -10,6 +10,9 @@ set design        dawn_grf
 # Every stage closes against the 1 GHz grade, which is at least as tight as
 # the 900 MHz grade on every bar
 set flow_constraints ${design}_1g
+# FLOW_GRADE names another grade's constraints, for a reading at that grade
+# (flow/correlate.tcl on the routed database at 900 MHz)
+if {[info exists ::env(FLOW_GRADE)]} { set flow_constraints $::env(FLOW_GRADE) }
 set kit_dir       build/kit
 set thread_count  8
 if {[info exists ::env(THREADS)]} { set thread_count $::env(THREADS) }
