@@ -18,9 +18,14 @@ gds   = "build/eco/dawn_grf.gds"
 # drop is fed at the block's own supply pins on M9 (10 for VDD, 11 for VSS),
 # also the default, because the bumps of the top are not known to the block;
 # the top adds its own drop to it. The macro powers are the specification's,
-# scaled to the clock. The bench runs clk at 1.111 ns unless told otherwise.
+# scaled to the clock. The workload is given as the bench's plusargs, the
+# run test=workload,seed=1 with clk at 1.000 ns, so that the activity is
+# that of the 1 GHz clock: sign-off appends design.json's +period_ns=1.111
+# after them, and the bench takes the first, as its log shows ("period
+# 1000 ps", run c9). Written as "test=workload +seed=1 ...", a run name
+# that the bench does not have, it stopped power and ir in run c9.
 [power]
-workload = "test=workload +seed=1 +period_ns=1.0"
+workload = "+test=workload +seed=1 +period_ns=1.0"
 
 # ----------------------------------------------------------------------------
 # Modes
