@@ -87,4 +87,8 @@ gives the tool's lines, the diagnosis and the fix that followed.
    f3    92723e8   groute    -         -         -       -          -     -        f2_1ghz_changes.rst
    f4    0ac2b0a   cts       -0.26     -0.4      +10.0   -          -     19123    f2_1ghz_changes.rst
    f4    9024d80   groute    -0.24     -0.2      +8.4    0          -     19223    f2_1ghz_changes.rst
+   c8    dd91161   groute    -0.24     -         +8.4    0          -     -        c9_both_grades.rst
+   c9    62028f8   groute    -0.24     -0.2      +8.4    0          -     19223    c9_both_grades.rst
+   c9    62028f8   final     -4.9      -6.9      -       -          0     -        c9_both_grades.rst
+   c9    62028f8   eco       +1.24     -         +5.65   -          0     -        c9_both_grades.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -7,177 +7,179 @@ thread to a slot and the block allocates a contiguous run of granules,
 decoded operations read up to three 256-bit sources through operand
 collectors to the eight 32-bit lanes, the lanes write results back with a
 lane mask, and a release frees the run. The block is implemented flat in
-ASAP7 on the new SRAM release at 900 MHz (SS, 0.63 V, 100 C): each bank is
-rebanked on four fakeram_256x64 macros, with one fakeram7_64x28 owner map
-per bank, 20 macros in all.
+ASAP7 on the new SRAM release at 900 MHz (SS, 0.63 V, 100 C), and the same
+netlist and layout are also binned at 1 GHz (level dawn_grf_1g): each bank
+is rebanked on four fakeram_256x64 macros, with one fakeram7_64x28 owner
+map per bank, 20 macros in all.
 
-<img src="runs/img/b0_routed.png" width="295" alt="Routed dawn_grf, run b0">
+<img src="runs/img/c9_routed.png" width="295" alt="Routed dawn_grf, run c9">
 
-*Routed layout of release 1.1's signed database (written by make views
-with flow/views.tcl in run b0; run c7's clean build wrote the same picture): the 4 x 4 SRAM grid at the west, the owner
-maps in the control spine, the collectors and lane pins at the east.*
+*Routed layout of the database signed off at both grades (written by make
+views with flow/views.tcl in run c9): the 4 x 4 SRAM grid at the west, the
+owner maps in the control spine, the collectors and lane pins at the
+east.*
 
 ## Targets and results
 
 The table lists each target of the specification against the measured
-results of both releases. Release 1.1 is commit c516df7 and its clean
-`make signoff`, run c7, whose figures equal those of run b0's build of the
-same flow (see Release 1.1); release 1.0 is commit 3253489
-and its clean `make signoff`, run c5, whose figures run c6 repeated
-(runs/c6_release_1_0_rebuild.rst). Where run c5's record does not print a
-figure, it is read from run c6's report. Runs are recorded in
-runs/index.rst; run h1 sets the two releases side by side.
+results. Release 1.2 is commit 567f997, whose views and record were made
+by run c9's build of the same flow (commit 62028f8; runs/c9_both_grades.rst),
+and its clean `make signoff`, run c10 (runs/c10_release_1_2_clean.rst).
+Its figures are run c9's; see Status for run c10. Release 1.1 is commit
+c516df7 (runs b0 and c7); release 1.0's figures stand in the Release 1.0
+section. Runs are recorded in runs/index.rst; runs/c10_release_1_2_clean.rst
+sets the releases side by side.
 
-| Target | Limit | Release 1.1 (c7, b0; c516df7) | Release 1.0 (c5, c6; 3253489) |
-|---|---|---|---|
-| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | 4 |
-| Peak throughput | 1.0 op/cycle | 1.000 | 1.000 |
-| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.832 | 0.832 (cycle model 0.830 on the same mix, m1) |
-| Coverage | 90% of lines and branches | 100% (589 of 589) and 100% (196 of 196) | the same |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | the same |
-| Placed instances | about 48,000 | 47,378 placed; 54,540 cells and 20 macros with taps (1.14) | 51,628 placed; 58,790 cells and 20 macros with taps (1.22) |
-| Starting utilization | 46% | 46.0% (50.1% in the signed database) | 46.0% (50.6%) |
-| Outline | east edge 1.4 x north, die at most 39,372 um2 | die 167.94 x 234.36 um (39,358 um2), core 165.78 x 232.20 um (1.401) | the same |
-| Setup at SS, placed, func | within 5% of 1,111 ps (-56 ps) | +56.66 ps (run t3, 21e3cbd) | the same |
-| Setup and hold after global route, func, one corner a session | no negative slack | setup +0.71 ps (SS), hold -0.15 ps (FF), no overflow | setup -1.74 ps (SS), hold +9.50 ps (FF), no overflow |
-| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +1.08 ps (func, SS); hold func +24.19 (SS), +13.72 (TT), +5.02 ps (FF), shift +6.81 (SS), +8.10 (TT), +5.02 ps (FF) | setup +0.40 ps; hold func +14.49, +9.45, +3.39 ps, shift +7.57, +8.03, +3.39 ps |
-| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | the same |
-| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.253 ns at SS, 0.235 ns at FF; 15.47 fF against 23.04 | 0 over: 0.237 ns at SS, 0.231 ns at FF; 16.01 fF |
-| Clock-pin slew | at most 60 ps at TT | 36.1 ps; port skew of clk 43.3 ps in func at SS (limit 55.6) | 39.0 ps; 48.2 ps |
-| Power on the workload | reported | 87.29 mW at TT (macros 74.77 mW, estimated; leakage 2.65 mW) | 87.62 mW (74.78; 2.66) |
-| Static IR drop | 2% of VDD per rail | VDD 0.74% (5.16 mV), VSS 0.58% (4.04 mV) | the same |
-| SLVT share | at most 25% | 0.3% (135 of 47,378 cells) | 0.2% (79 of 51,628) |
-| Scan | eight chains, balanced within 5% | 8 chains of 983/984, shift simulation passes on the final netlist | the same |
-| Clock skew and insertion at SS | reported | clk 401.4 to 483.7 ps (82.4 ps), rp_clk 428.7 to 431.6 ps | clk 397.6 to 486.6 ps (89.0 ps), rp_clk 429.5 to 432.3 ps |
-| Hold-repair cells | reported | 3,669 (7.7% of the instances), 3,648 of them HB4xp67 | 7,920 (15.3%), all but three BUFx2 |
-| Withdrawn fakeram7_256x256 | in no view, refused by the kit set-up | absent from all 106 views and databases; kit.sh refuses it in LEF and Liberty (k1) | the same |
-| Four-state reset check | no unknown control output | 6,600 checks pass | the same |
-| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 591 busy and 5,385 idle macro cycles pass | the same |
+| Target | Limit | Release 1.2 at 900 MHz (c9; 567f997) | Release 1.2 at 1 GHz (c9; 567f997) | Release 1.1 (c7, b0; c516df7) |
+|---|---|---|---|---|
+| Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | 4 | 4 |
+| Peak throughput | 1.0 op/cycle | 1.000 | 1.000 | 1.000 |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.847 | 0.847 | 0.832 |
+| Coverage | 90% of lines and branches | 100% (624 of 624) and 100% (200 of 200) | the same | 100% (589 of 589) and 100% (196 of 196) |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | the same | the same |
+| Placed instances | about 48,000 | 47,204 placed; 54,366 cells and 20 macros with taps (1.13) | the same layout | 47,378; 54,540 (1.14) |
+| Starting utilization | 46% | 46.3% (50.0% in the signed database) | the same | 46.0% (50.1%) |
+| Outline | east edge 1.4 x north, die at most 39,372 um2 | die 167.94 x 234.36 um (39,358 um2), core 165.78 x 232.20 um (1.401) | the same | the same |
+| Setup at SS, placed, func | within 5% of the period | flow closes at 1 GHz | -0.26 ps (run f4; limit -50 ps) | +56.66 ps (run t3; limit -56 ps) |
+| Setup and hold after global route, func, one corner a session | 1.1: no negative slack; 1 GHz: setup not under -10 ps, no hold miss at FF | flow closes at 1 GHz | setup -0.24 ps (SS), hold +8.41 ps (FF, both modes), no overflow (runs f4, c8) | setup +0.71 ps, hold -0.15 ps |
+| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +112.24 ps (func, SS); hold func +16.35 (SS), +16.62 (TT), +7.38 ps (FF), shift +5.81, +8.27, +5.65 ps | setup +1.24 ps (func, SS); hold as at 900 MHz | setup +1.08 ps; hold func +24.19, +13.72, +5.02 ps, shift +6.81, +8.10, +5.02 ps |
+| Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | the same | the same |
+| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.227 ns at SS, 0.213 ns at FF; 13.60 fF against 23.04 | the same | 0 over: 0.253 ns, 0.235 ns; 15.47 fF |
+| Clock-pin slew, port skew of clk (func, SS) | 60 ps at TT; 5% of the period | 32.07 ps; 21.9 ps (limit 55.6) | 32.07 ps; 21.9 ps (limit 50.0) | 36.1 ps; 43.3 ps (limit 55.6) |
+| Power on the workload at TT | reported | 87.05 mW (macros 74.19 mW, estimated; leakage 2.65 mW) | 96.05 mW (81.93 mW; 2.65 mW) | 87.29 mW (74.77; 2.65) |
+| Static IR drop | 2% of VDD per rail | VDD 0.73% (5.11 mV), VSS 0.65% (4.55 mV) | VDD 0.81% (5.64 mV), VSS 0.72% (5.05 mV) | VDD 0.74%, VSS 0.58% |
+| SLVT share | at most 25% | 0.3% (122 of 47,204 cells) | the same | 0.3% (135 of 47,378) |
+| Scan | eight chains, balanced within 5% | 8 chains of 1,002/1,003, shift simulation passes on the final netlist | the same | 8 chains of 983/984 |
+| Clock skew and insertion at SS | reported | clk 398.9 to 481.5 ps (82.6 ps), rp_clk 424.3 to 431.5 ps | the same | clk 401.4 to 483.7 ps (82.4 ps) |
+| Hold-repair cells | reported | 2,464 (5.2% of the instances, 179.8 um2), 1,789 BUFx2 and 675 HB1 to HB4 | the same | 3,669 (7.7%, 373.8 um2), 3,648 HB4xp67 |
+| Withdrawn fakeram7_256x256 | in no view, refused by the kit set-up | absent from all 120 views and databases; kit.sh refuses it (k1) | the same | absent from 106 views |
+| Four-state reset check | no unknown control output | 6,600 checks pass | the same | the same |
+| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 587 busy and 5,389 idle macro cycles pass | the same | 591 busy, 5,385 idle |
 
 ## Status
 
-Figures are those of release 1.1 (commit c516df7, run c7, equal to run
-b0's) and of release 1.0 (runs c5, c6). Commit 57f9822 and later change
-the scan chain order, and from baf87f3 views/ holds that flow's views (run
-b2, see Open). From e4f08c5 on, main is being closed at a second speed
-grade, 1 GHz (level dawn_grf_1g), and from f854faa its RTL differs from
-release 1.1's (the write-back pool's registered bank request), so views/
-no longer matches a build of main. No release holds any of these changes
-yet. Take release 1.1's views from c516df7.
+Release 1.2 (commit 567f997) carries the 1 GHz grade: the same netlist
+and layout judged by two levels, dawn_grf at 900 MHz and dawn_grf_1g at
+1 GHz, with the scan order by clock group, the write-back pool's
+registered bank request and the flow changes of runs f2 to f4. Figures
+are run c9's build of the same flow (62028f8); the views and the record
+of both levels committed at 567f997 come from it.
 
 **Closed.**
 
-* Release 1.0 (3253489): one `make signoff THREADS=12 JOBS=12` from a
-  fresh clone in an empty build folder gave SIGNOFF PASS, 30 passed, and
-  every own check passed (run c5); run c6 repeated it on a new machine
-  with the same figures, and the release bars passed on run c6's build
-  (`signoff run --release`: SIGNOFF PASS, 30 passed; run r3).
-* Release 1.1 (c516df7): one `make signoff THREADS=12 JOBS=12` from a
-  fresh clone in an empty build folder, started first in the session,
-  gave SIGNOFF PASS, 30 passed, rebuilt passing on the committed views,
-  and every own check passed (run c7, 2 h 30 min,
-  runs/c7_release_1_1_clean.rst). Every sign-off figure equals run b0's,
-  the build in which release 1.1's views (87122fb) and record (4f3fa8d)
-  were made: setup +1.08 ps at SS, hold +5.02 ps at FF and 3,669
-  hold-repair cells, against release 1.0's +0.40 ps, +3.39 ps and 7,920.
-  `signoff run --release` on run c7's build gave SIGNOFF PASS, 30
-  passed, record among them, nothing open (run r5).
-* The hold-repair cells were counted by class and pass and cut at their
-  causes (runs/h1_hold_repair_at_causes.rst): the kit's HB delay cells
-  for hold repair, and the shift pass's extra margin on the clock
-  crossings alone. The SRAM inputs keep most of them (2,854), since their
-  hold time is 50 ps and moving the SRAM clock would cost the setup of the
-  SRAM inputs, the block's critical endpoints.
-* The project's own OpenSTA reading of a signed database equals sign-off's
-  on every endpoint: the +6.82 ps read before came from a session that
-  left out the RVT Liberty of the ECO's swapped cells (run h1, section 3).
-  The view SPEF and sign-off's own extraction give the same slack at every
-  endpoint.
+* Both levels signed off on one database (run c9,
+  runs/c9_both_grades.rst): dawn_grf SIGNOFF PASS, 29 passed with
+  `--record`, and dawn_grf_1g 27 passed with `--record`, slack among
+  them (setup +1.24 ps at SS at 1 GHz). Its power and ir checks did not
+  start on the first run, because signoff/dawn_grf_1g.toml named the
+  power workload with a run name that the bench does not have; with the
+  workload given as plusargs (567f997), both passed (96.05 mW, 0.81%).
+  Every own check of `make checks` passed. The release run that judges
+  both levels in full from a clean checkout is run c10 (below).
+* The 1 GHz baseline and each change at its cause, judged at the clock
+  tree and global route (runs f1 to f4; runs/f1_1ghz_baseline.rst,
+  runs/f2_1ghz_changes.rst), and the design review rows G1 to G5
+  (doc/design_review.rst, section 3).
+* Worst SS setup of the routed database before the ECO, at both grades
+  (run c9): -4.9 ps at 1 GHz (TNS -6.9 ps; the ECO's 3 setup swaps took
+  it to +1.24 ps) and +106.13 ps at 900 MHz, so the ECO took the last
+  picoseconds of the 1 GHz grade and nothing of the 900 MHz margin.
+* The SRAM inputs' global-route estimate holds after routing: routed
+  minus estimate +4.61 ps on average (stdev 12.17 ps, worst -29.48 ps)
+  with the 7 ps SRAM clock allowance, against -7.03 ps (14.39, -51.61)
+  on release 1.1 without it (run c9, section 5).
+* Release 1.1 (c516df7) and release 1.0 (3253489) stand as their
+  sections below say.
 
 **Open.**
 
-* The 1 GHz grade (dawn_grf_1g: signoff/dawn_grf_1g.toml, the locked
-  signoff/dawn_grf_1g.limits.toml, constraints/dawn_grf_1g_*.sdc). Every
-  flow stage now closes against it, `make signoff` judges both levels on
-  the one database and `make early` both levels. Run f1, release 1.1's
-  flow at 1 GHz, read -85.96 ps of setup at SS and -0.63 ps of shift hold
-  at FF at global route (runs/f1_1ghz_baseline.rst). The changes made at
-  its causes are judged at the clock tree and at global route in runs f2
-  to f4 (runs/f2_1ghz_changes.rst): the reset inputs timed from the ideal
-  edge, port budgets referred to the register that sign-off's SS session
-  chooses, hold cells of least delay placed behind the input buffers,
-  shift-mode hold passes held to the functional setup budget and repeated
-  after global route, and the write-back pool's registered bank request
-  (design review rows G1 to G5). Run f4 (0ac2b0a through the clock
-  tree, global route by 9024d80) reads -0.26 ps of setup at SS placed and
-  -0.24 ps at global route, hold at FF +8.41 ps in both modes, 2,464
-  hold-repair cells against run f1's 3,727, and at 900 MHz no endpoint
-  under 110 ps. No layout has been routed at 1 GHz, so neither level has
-  been signed off on main, and the views of both grades have not been
-  written from a build of main. The next step is one clean `make signoff`
-  of main, which judges both levels.
-* Scan chains stitched by clock group (commit 57f9822; runs x2 and b2,
-  runs/x2_scan_order_by_clock_group.rst), the candidate for the next
-  release. Run b2 built it from a fresh clone in an empty build folder:
-  sign-off failed only on rebuilt against release 1.1's views (29 passed,
-  record among them), every own check passed, and against release 1.1
-  it has 3,538 hold-repair cells (3,669; 114 on scan links against 304),
-  572,173 um of wire (579,985), setup +1.05 ps at SS (+1.08) and hold
-  +7.46 ps in func and +5.30 ps in shift at FF (+5.02). Its views are
-  committed (baf87f3), and `signoff run` in run b2's folder at that
-  commit gave SIGNOFF PASS, 30 passed, in 672 s. A clean `make signoff` of a commit
-  that holds them has not run; until it passes, release 1.1 stands.
-* The buffer ECO's scratch route (commits f21ecb3, 4e4fdfa) is not
-  sign-off clean. Run e6 took run e5's buffered database of release 1.0
-  on through the swap ECO, the views and a whole sign-off: SIGNOFF FAIL,
-  with routing failing on two corner-spacing violations (M3, M4) between
-  the buffered net and two held nets, which the scratch router had not
-  reported, and rebuilt failing as it must on the changed views; slack,
-  DRC deck and record passed (runs/e6_buffer_eco_signoff.rst). No release
-  holds such wires: the stage finds no net over its 320 ps threshold and
-  passes the final database on.
-* Setup at SS stays thin in both releases, at an SRAM data pin: those
-  paths read 20 to 30 ps better at global route than signed, as the SRAM
-  inputs do by 8 ps on average, and release 1.1 holds +1.08 ps only
-  because the ECO now aims at 1 ps. Hold at FF in release 1.1 is +5.02 ps
-  on a scan link; op_slot[0], release 1.0's worst, moves with the register
-  that the port budgets refer to (run h1, section 3).
-* In release 1.1, 226 scan links across clock branches carry hold cells,
-  since the early and late derates below the point where two clock paths
-  part take more hold than a flop's clock-to-output gives (run x2,
-  section 1); the scan order above is the change for it.
+* Release 1.2's clean run: one `make signoff THREADS=12 JOBS=12` of
+  567f997 from a fresh clone in an empty build folder (run c10), and
+  `signoff run --release` at both levels on its build. Not yet finished
+  when this text was written; runs/c10_release_1_2_clean.rst records it.
 
 Known weaknesses, each written down where it was found:
 
+* Setup at SS at 1 GHz is +1.24 ps, a register path inside slice 0
+  (u_op_front.wb_entry_valid[2] to write_entry[1]), and the ECO's setup
+  swaps made the last 6 ps of it. The SRAM inputs read +0.29 ps before
+  the ECO at 1 GHz (addr_in[4] of the bank 0, slice 0 SRAM), so several
+  classes sit at the edge of the grade.
+* The SRAM inputs' estimate is right on average, but a pin can still
+  read up to 29.5 ps worse after routing than at global route (wd_in pins
+  of banks 0 and 1, where the routed clock reaches the macro 37 to 40 ps
+  earlier than estimated and the launching register 30 to 36 ps earlier).
+* Hold at FF is +5.65 ps in mode shift (rp_request_addr[7] to
+  u_regs.access_addr[7], across clk and rp_clk) and +7.38 ps in func (an
+  SRAM input).
 * Control mutant 105 of the sign-off draw (grf_bank_arb.sv:182, the bank
   clock enable in reset) survives, because it changes only the macro
   clocks, which the ports do not show. The own check macro_clock_gate
   catches it on the RTL (tests/cases/macro_clock_gate_always_on.sv).
-* The cycle model now follows the RTL edge for edge on the workload run's
-  stream (0.830 against 0.826 on the testbench's mix, run m1), but no
-  other bench run has been replayed on it.
+* The cycle model follows the RTL edge for edge on release 1.1's
+  workload run's stream (0.830 against 0.826 on the testbench's mix, run
+  m1); it has not been replayed on release 1.2's RTL (0.847), nor on
+  any other bench run.
 * The sign-off DRC deck ran on 82 of the die's 408 windows, drawn at
   random (runs s5, s7).
-* Release 1.1's HB4xp67 cells give about 33 ps at FF each, so a small
-  hold miss gets more delay than it needs: the SRAM inputs' median FF hold
-  slack at global route is 31 ps against 24 ps in release 1.0 (run h1).
 * Review row R23 (a core reset racing a register-port read) has no test;
   the fix holds by construction (doc/design_review.rst).
 * Power and IR drop rest on the SRAMs' typical-only views and are
-  estimates, as sign-off notes.
-* On main, global route times the SRAM clock pins with 7 ps of extra
-  setup uncertainty, because the estimate over-counts the capacitance of
-  the column clock trunks and of the clock nets under the double-spacing
-  rule (runs/f2_1ghz_changes.rst, section 4). It moves run c7's mean to
-  -0.03 ps but leaves a spread of 14.4 ps pin by pin, flow/judge.tcl does
-  not apply it, and no routed layout has tested it yet.
-* On main, hold cells for input ports sit behind the input buffer, so one
-  serves fewer paths: run f4 has 1,033 there against run f1's 413.
+  estimates, as sign-off notes. The 1 GHz level's power run takes its
+  clock from the workload's plusargs: sign-off appends design.json's
+  900 MHz period after them, and the bench reads the first.
+* Hold cells for input ports sit behind the input buffer, so one serves
+  fewer paths: 1,033 cells at input ports against release 1.1's 372.
 * A shift pass leaves a hold miss standing where the functional setup
-  budget refuses every cell; run f4 had none left.
+  budget refuses every cell; runs f4 and c9 had none left.
 * The hazard bench's release bound after full write-backs (9 edges) is
   loose: a fault that costs bank 3 four cycles still meets it, and only
   the per-bank acceptance count catches it.
+* The buffer ECO's scratch route (commits f21ecb3, 4e4fdfa) is not
+  sign-off clean (run e6: two corner-spacing violations between the
+  buffered net and held nets). No release holds such wires: the stage
+  finds no net over its 320 ps threshold and passes the final database
+  on.
+
+## Release 1.2
+
+Release 1.2 is commit 567f997: its flow is that of 62028f8 (run c9's
+build), and it adds the views of both grades and the record of both
+levels from run c9, with the power workload of dawn_grf_1g given as
+plusargs. The commits after it change documents only. Its clean `make
+signoff` is run c10 (see Status). It keeps the outline, the pins, the 4 x
+4 macro grid and the data flow from the SRAMs in the west to the lanes in
+the east, and eases no limit, uncertainty, derate or port budget at
+either grade; the locked bench and the macro models are release 1.1's.
+Against release 1.1 (c516df7):
+
+* A second level, dawn_grf_1g (signoff/dawn_grf_1g.toml, the locked
+  signoff/dawn_grf_1g.limits.toml, constraints/dawn_grf_1g_func.sdc and
+  _shift.sdc), with its own views (views/dawn_grf_1g_*.lib and .sdc);
+  `make signoff` judges both levels on the one database, and `make
+  early` both. Every flow stage closes against the 1 GHz constraints.
+* RTL: the write-back pool presents a registered bank request per bank,
+  computed a cycle ahead, so the macro cycle holds only the choice
+  between that request and the read (design review row G2, f854faa);
+  the hazard rules of G3 with their directed tests (tests/hazard.sh, in
+  CI and in sign-off as an extra bench).
+* Scan chains stitched by clock group (57f9822, run x2); run c9 has 142
+  hold cells on scan links against release 1.1's 304.
+* Flow: the reset inputs timed from the ideal edge, port budgets referred
+  to the register that sign-off's SS session chooses, hold cells of least
+  delay (HB1 to HB4 and BUFx2) placed behind the input buffers, shift
+  passes held to the functional setup budget and repeated after global
+  route, and 7 ps of setup allowance at the SRAM clock pins at global
+  route (runs f2 to f4).
+
+What it gained, from runs b0 and c9: hold-repair cells 3,669 to 2,464
+(179.8 against 373.8 um2), standard-cell area 7,485 to 7,436 um2, placed
+cells 47,378 to 47,204, power on the workload at 900 MHz 87.29 to
+87.05 mW, wire length 579,985 to 571,809 um, setup at SS at 900 MHz
++1.08 to +112.24 ps, hold at FF +5.02 to +5.65 ps, and the 1 GHz grade at
++1.24 ps. The bench's mixed workload rose from 0.832 to 0.847 operands a
+cycle with the registered bank request. The detailed route took 4,482 s
+in run c9 (run c7: 5,948 s, sharing the machine).
 
 ## Release 1.1
 
@@ -223,7 +225,7 @@ and its GDS), the views under views/, the memory map and the kit set-up
 script, as release 1.0 does. The release commit stays buildable:
 `git checkout c516df7 && make signoff THREADS=12 JOBS=12`; the commits
 after it that change the flow start at 57f9822 (the scan order, see
-Status).
+Release 1.2).
 
 ## Release 1.0
 
@@ -288,9 +290,12 @@ placed database, and the own checks that read the RTL alone (four_state,
 macro_clock_gate, the write-back hazard bench tests/hazard.sh) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
-(tests/hold_census.sh). From a fresh clone of commit 9024d80, with an
+(tests/hold_census.sh). From a fresh clone of commit 1b25cc9, with an
 empty HOME and `THREADS=3 JOBS=3` in the environment, `.ci/run` passed all
-four steps in 1,021 s while run f4's global route shared the machine.
+four steps in 1,153 s while run c9 shared the machine. `.ci/run` installs
+the Debian packages make and coreutils where they are missing; the other
+tools below are the machine's own builds, and it fails when one is
+missing.
 Other targets:
 
 | Target | Does |
@@ -309,7 +314,10 @@ Other targets:
 
 From a clean checkout `make signoff` remakes every stage: 1 h 48 min to
 6 h 41 min so far with twelve threads, most of it in the detailed route
-(28 GB at most); see the Release 1.0 section for the runs.
+(28 GB at most); see the Release 1.0 section for the runs. Run c9 reached
+the sign-off step of both levels in 1 h 59 min, with the machine to
+itself but for a CI run (detailed route 4,482 s), and each level's
+sign-off takes about half an hour.
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
@@ -320,9 +328,10 @@ flow/kit.sh, which refuses a platform whose copied files name the withdrawn
 fakeram7_256x256 (doc/integration.rst, section 11). The RVT views that the
 ECO may use are copied apart to build/kit_eco.
 
-Sign-off reads build/eco/dawn_grf.odb and its GDS. Its open items stand
-in signoff/pending, and runs/signoff.csv holds the figures of run b0 (run c7's equal them) that
-its record check compares against.
+Sign-off reads build/eco/dawn_grf.odb and its GDS at both levels. Its
+open items stand in signoff/pending (none), and runs/signoff.csv holds the
+figures of both levels from run c9 that its record check compares
+against.
 
 ## Contents
 
@@ -332,10 +341,10 @@ its record check compares against.
 | models/ | simulation models of the two SRAM macros |
 | tb/ | the self-checking testbench, reference model and test plan |
 | model/ | the cycle-level throughput model and the Murphi models |
-| constraints/ | SDC for the modes func and shift |
+| constraints/ | SDC for the modes func and shift of each grade |
 | flow/ | one Tcl script per flow stage, and the kit set-up |
 | checks/ | the project's own checks of targets that signoff does not measure |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, memory map, design review, models |
 | runs/ | the run table and the record of each run |
-| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode, written by make views (from baf87f3 run b2's, the next release's candidate; release 1.1's at c516df7) |
+| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode of both grades, written by make views (release 1.2's, from run c9; release 1.1's at c516df7) |
