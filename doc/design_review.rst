@@ -265,13 +265,15 @@ session (runs/f1_1ghz_baseline.rst and runs/f2_1ghz_changes.rst).
    G1    Port budgets scaled to the 900 MHz share of  serious  Every port budget keeps the specification's  The 1 GHz limits and constraints
          the cycle (351, 450, 549 ps). A lane that             value in ns (390, 500, 610 and 611.1 ps,     (constraints/dawn_grf_1g_func.sdc), which
          drives wb_data 390 ps after the clock into a          register port 4 ns) at both grades.          differ from the 900 MHz ones in the clk period
-         block closed for 351 ps leaves 1,006 ps of                                                         alone. Port paths at SS in runs f1 to f4; the
-         path in a 967 ps cycle.                                                                            sign-off timing of dawn_grf_1g has not run.
+         block closed for 351 ps leaves 1,006 ps of                                                         alone. Port paths at SS in runs f1 to f4, and
+         path in a 967 ps cycle.                                                                            dawn_grf_1g's sign-off of run c9: input ports
+                                                                                                            +13.28 ps, output ports +54.62 ps at SS.
    G2    The worst global-route path, wb_entry_valid  serious  The write-back pool presents a registered    Run f1 against the change at the clock tree:
          to addr_in, runs through the pool's age pick          request per bank, chosen a cycle ahead, so   wd_in -51.30 ps (258 failing) against +195.4 ps,
          into the bank address select, and the SRAM            the macro cycle holds only the choice        addr_in 0.0 against +12.9 ps. No SRAM input is
          inputs stay about 110 ps short at 1 GHz.              between it and the collectors' read. Each    under 111 ps of setup at the clock tree of the
-                                                               slice has its own copy of the entry select.  change (runs f3 and f4).
+                                                               slice has its own copy of the entry select.  change (runs f3 and f4). Signed at 1 GHz in run
+                                                                                                            c9: SRAM inputs +12.21 ps, wd_in +193.9 ps.
    G3    A registered grant offers the entry written  serious  The next request leaves out every entry      Hazard bench tests partial_chain,
          at that edge again, which loses the bank's            granted at the edge. The entry keeps its     read_in_flight and drain_one_bank, each seen
          write cycle and halves the drain of a full            valid bit, name and same-granule block until to fail on planted faults of the hazard logic
@@ -286,9 +288,9 @@ session (runs/f1_1ghz_baseline.rst and runs/f2_1ghz_changes.rst).
          (about -24 ps), and inputs into clock-gate            611.1 ps budget counted from the reference   the same database. rel_ready +40.5 ps at global
          enables (-78.7 ps at the clock tree at 900            register's 430 ps clock arrival. The reset   route (run f1). Gate enables behind opnd_ready
          MHz) were not on the plan's list.                     inputs now count from the ideal edge, as     -100.76 ps in run f1 and +1.31 ps in run f2 at
-                                                               the bound does. The gate enables lost        the clock tree. Sign-off after routing has not
-                                                               161 ps to hold cells on the input port's net run at 1 GHz.
-                                                               and 15 ps to the flow's reference register;
+                                                               the bound does. The gate enables lost        the clock tree. Signed at 1 GHz in run c9:
+                                                               161 ps to hold cells on the input port's net recovery +365.49 ps, rel_ready +80.11 ps,
+                                                               and 15 ps to the flow's reference register;  gate enables +31.69 ps.
                                                                hold cells now sit behind the input buffer
                                                                and the flow chooses references at SS.
    ===== ============================================ ======== ============================================ ================================================

@@ -12,28 +12,31 @@ Dawn-GRF integration notes
 ``dawn_grf`` is delivered as one hard block for each execution unit. It is
 implemented flat in ASAP7 on the new SRAM release, with 16 fakeram_256x64
 bank macros and 4 fakeram7_64x28 owner maps inside, and it closes at
-900 MHz at SS (0.63 V, 100 C). Its ports, protocols and registers are
+900 MHz at SS (0.63 V, 100 C); the same layout is also signed off at 1 GHz
+(section 12). Its ports, protocols and registers are
 given in the Dawn-GRF interface specification, and its implementation in
 the Dawn-GRF block specification. These notes give what the top level needs
 to place, connect, time and test it.
 
-These notes describe release 1.1: commit c516df7 and its clean ``make
-signoff`` run c7, which gave SIGNOFF PASS with every own check of ``make
-checks`` passing, and whose build meets the release bars (run r5). Its
-flow, views and record are those of commit 4f3fa8d, first signed off in
-run b0's build folder (release bars there: run r4); run c7's figures equal
-run b0's to the last digit printed. Release 1.1 changes only the hold
-repair and the ECO's setup target against release 1.0 (commit 3253489,
-runs c5 and c6), and the README's Release 1.1 section lists what changed.
-Figures are run b0's unless another run is named; run c7 repeats each.
+These notes describe release 1.2: commit 567f997, whose flow is that of
+62028f8, with the views of both speed grades and the record of both
+levels from run c9's build of that flow. The same netlist and layout are
+signed off twice: at 900 MHz (level dawn_grf) and at 1 GHz (level
+dawn_grf_1g). Run c9 gave SIGNOFF PASS at dawn_grf and passed every check
+of dawn_grf_1g, its power and ir once the 1 GHz level's power workload
+was given as plusargs (runs/c9_both_grades.rst); every own check of
+``make checks`` passed. Release 1.2's clean ``make signoff`` is run c10
+(runs/c10_release_1_2_clean.rst). The README's Release 1.2 section lists
+what changed against release 1.1 (commit c516df7, runs b0 and c7).
+Figures are run c9's at 900 MHz unless another run or the 1 GHz grade is
+named; section 12 gives the 1 GHz grade.
 
 The hand-off views are made by ``make views`` from the signed database
-(build/eco/dawn_grf.odb). Those committed under views/ were written by run
-b0's build (commit 87122fb), and the sign-offs of runs b0 and c7 found the
-build's own views equal to them; take them from c516df7. From commit
-baf87f3 on, views/ holds the views of run b2, a candidate for the next
-release with the scan chains stitched by clock group, which no release
-holds yet (same LEF, new Liberty and SDC). The views are listed below.
+(build/eco/dawn_grf.odb). Those committed under views/ at 567f997 were
+written by run c9's build, and its sign-off found the build's own views
+equal to them at both levels. The two grades share the LEF, the GDS, the
+netlists and the SPEF; their Liberty files and SDC differ in the clk
+period alone. Release 1.1's views are those of c516df7. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -46,6 +49,11 @@ holds yet (same LEF, new Liberty and SDC). The views are listed below.
    dawn_grf_FF.lib          timing model at FF, mode func
    dawn_grf_func.sdc        constraints of mode func as resolved on the block
    dawn_grf_shift.sdc       constraints of mode shift as resolved on the block
+   dawn_grf_1g_SS.lib       timing model of the 1 GHz grade at SS, mode func
+   dawn_grf_1g_TT.lib       timing model of the 1 GHz grade at TT, mode func
+   dawn_grf_1g_FF.lib       timing model of the 1 GHz grade at FF, mode func
+   dawn_grf_1g_func.sdc     constraints of mode func at 1 GHz as resolved
+   dawn_grf_1g_shift.sdc    constraints of mode shift of the 1 GHz grade
    dawn_grf.gds             layout, the SRAMs as empty cells
    dawn_grf.v               netlist without fill and tap cells
    dawn_grf_power.v         netlist with supplies and tap cells
@@ -63,7 +71,7 @@ both stay empty cells in the GDS.
 The block is a rectangle with its origin at the lower left corner. Every
 coordinate in these notes is in um from that origin, as in the LEF. The
 outline figures are listed below (build/floorplan/floorplan.log and the
-LEF, run b0).
+LEF, run c9).
 
 .. table:: Outline
 
@@ -223,46 +231,46 @@ the block leaves. Sign-off fed the block at its own M9 pins, at TT in mode
 func with the workload's activity, and with every fakeram_256x64 at 3 mW
 and every fakeram7_64x28 at 0.5 mW on top of their Liberty power. Each
 rail was held ideal over all of its M9 pin shapes. The shares are listed
-below (run b0; release 1.0 gave the same). At the TT supply of 0.70 V, 2% is 14.0 mV.
+below (run c9 at 900 MHz; section 12 gives 1 GHz). At the TT supply of 0.70 V, 2% is 14.0 mV.
 
 .. table:: IR-drop budget per rail
 
    ======= ======= ================== ========================== ===============================
-   Rail    Limit   Block (run b0)     Left to the top            Worst point in the block
+   Rail    Limit   Block (run c9)     Left to the top            Worst point in the block
    ======= ======= ================== ========================== ===============================
-   VDD     2%      0.74% (5.16 mV)    1.26% (8.84 mV at 0.70 V)  bank 0, slice 0 SRAM,
+   VDD     2%      0.73% (5.11 mV)    1.27% (8.89 mV at 0.70 V)  bank 0, slice 0 SRAM,
                                                                  (9.44, 212.448)
-   VSS     2%      0.58% (4.04 mV)    1.42% (9.96 mV at 0.70 V)  bank 3, slice 0 SRAM,
-                                                                 (86.6, 212.064)
+   VSS     2%      0.65% (4.55 mV)    1.35% (9.45 mV at 0.70 V)  clkbuf_0_clk_regs,
+                                                                 (75.492, 154.98)
    ======= ======= ================== ========================== ===============================
 
 The block's figures hold for the analysed load and with every M9 stripe
-fed. They equal those of runs s5 and s7 on earlier builds. The SRAM power
+fed. Release 1.1 read 0.74% and 0.58% (run b0). The SRAM power
 in them is an estimate (section 6.5).
 
 4.3 Power on the workload
 -------------------------
 
 Power is that of the testbench's sustained workload in mode func at TT,
-over 10,125 ns of activity from a simulation without cell delays, so
+over 10,665 ns of activity from a simulation without cell delays, so
 glitch power is left out. The SRAM part holds the specified 3 mW and
 0.5 mW per macro (50.0 mW in all) on top of the SRAM Liberty power, and it
-is an estimate. The figures are listed below (run b0; release 1.0 gave
-87.62 mW).
+is an estimate. The figures are listed below (run c9 at 900 MHz; release
+1.1 gave 87.29 mW in run b0; section 12 gives 1 GHz).
 
-.. table:: Power on the workload, run b0
+.. table:: Power on the workload, run c9
 
    ============================== ============
    Group                          Power
    ============================== ============
-   SRAM macros                    74.77 mW
-   combinational cells            5.49 mW
-   clock network                  3.72 mW
-   sequential cells               3.31 mW
-   total                          87.29 mW
+   SRAM macros                    74.19 mW
+   combinational cells            5.53 mW
+   clock network                  3.89 mW
+   sequential cells               3.43 mW
+   total                          87.05 mW
    ============================== ============
 
-Leakage is 2.65 mW of the total (release 1.0: 2.66 mW).
+Leakage is 2.65 mW of the total (release 1.1: 2.65 mW).
 
 5. Clocks
 =========
@@ -279,13 +287,13 @@ listed below. The pin capacitance is that of the committed SS model.
    ======== ================= ======================= ===================== ==============
    Clock    Pin               func                    shift                 Capacitance
    ======== ================= ======================= ===================== ==============
-   clk      north, M5,        1.111 ns (900 MHz)      10 ns                 23.0 fF
-            x 123.900
+   clk      north, M5,        1.111 ns (900 MHz),     10 ns                 24.7 fF
+            x 123.900         1.000 ns at 1 GHz
    rp_clk   west, M4,         10 ns, asynchronous     10 ns, in phase       4.9 fF
             y 132.300         to clk                  with clk
    ======== ================= ======================= ===================== ==============
 
-The largest data input capacitance is 9.9 fF (wb_mask[7]).
+The largest data input capacitance is 13.9 fF (wb_mask[7]).
 
 5.2 Insertion delay and skew
 ----------------------------
@@ -300,51 +308,54 @@ maximum clock-tree arcs on each clock pin, listed below for a rising edge
    ======= ================ ================ ================ ================
    Corner  clk min          clk max          rp_clk min       rp_clk max
    ======= ================ ================ ================ ================
-   SS      323.7 ps         425.5 ps         380.0 ps         396.5 ps
-   TT      244.9 ps         327.0 ps         281.1 ps         292.2 ps
-   FF      200.1 ps         271.2 ps         223.1 ps         231.6 ps
+   SS      324.4 ps         422.8 ps         375.5 ps         396.4 ps
+   TT      244.0 ps         325.4 ps         277.5 ps         292.6 ps
+   FF      199.0 ps         269.7 ps         220.1 ps         232.1 ps
    ======= ================ ================ ================ ================
 
 The own check checks/clock_report.tcl measures the latest arrival at every
 register with the SDC's BUFx4 driver on the clock pin, so its figures
-differ from the arcs above. They are listed below for run b0's signed
-database.
+differ from the arcs above. They are listed below for run c9's signed
+database; the two grades share it.
 
 .. table:: Clock arrival at the registers
 
    ======== ======= =========== ========== ========== ========== ==========
    Clock    Corner  Registers   Earliest   Mean       Latest     Skew
    ======== ======= =========== ========== ========== ========== ==========
-   clk      SS      7,815       401.4 ps   427.7 ps   483.7 ps   82.4 ps
-   clk      FF      7,815       241.9 ps   259.2 ps   299.5 ps   57.6 ps
-   rp_clk   SS      57          428.7 ps   430.5 ps   431.6 ps   2.8 ps
-   rp_clk   FF      57          248.8 ps   249.6 ps   250.3 ps   1.5 ps
+   clk      SS      7,971       398.9 ps   428.4 ps   481.5 ps   82.6 ps
+   clk      FF      7,971       243.3 ps   260.0 ps   297.9 ps   54.6 ps
+   rp_clk   SS      57          424.3 ps   428.1 ps   431.5 ps   7.1 ps
+   rp_clk   FF      57          245.4 ps   248.4 ps   250.8 ps   5.5 ps
    ======== ======= =========== ========== ========== ========== ==========
 
-The clock reaches the SRAM clock pins at 394.1 to 426.3 ps at SS and 232.9
-to 254.0 ps at FF.
+The clock reaches the SRAM clock pins at 394.9 to 421.1 ps at SS and 231.5
+to 255.0 ps at FF.
 
 Every port budget is counted from the mean clock arrival at the registers
-on port paths, 2,679 of them on clk and 54 on rp_clk in mode func. The SDC
+on port paths, 2,678 of them on clk and 54 on rp_clk in mode func. The SDC
 names that arrival by a reference pin, chosen afresh in each session from
 the clock arrivals at its corner; in the committed SDC of mode func (SS)
-it is ``g_slice[3].u_slice.g_collector[0].g_source[2].capture_q[4]$_DFF_P_/CLK``
-for clk and ``rp_rdata[28]$_DFF_P_/CLK`` for rp_clk. Sign-off measured the mean and the port skew, the largest
-distance of a port register from the mean, as listed below (run b0, mode
-func, with the SDC's BUFx4 driver).
+it is ``g_slice[3].u_slice.g_collector[2].g_source[0].capture_q[23]$_DFF_P_/CLK``
+for clk and ``rp_rdata[2]$_DFF_P_/CLK`` for rp_clk, in both grades' SDC. Sign-off measured the mean and the port skew, the largest
+distance of a port register from the mean, as listed below (run c9, mode
+func, with the SDC's BUFx4 driver; the same at both grades).
 
-.. table:: Clock arrival at the port registers, run b0
+.. table:: Clock arrival at the port registers, run c9
 
    ======= ============= ============= ============= =============
    Corner  clk mean      clk skew      rp_clk mean   rp_clk skew
    ======= ============= ============= ============= =============
-   SS      397.7 ps      43.3 ps       403.1 ps      1.1 ps
-   TT      297.7 ps      31.9 ps       296.8 ps      1.8 ps
-   FF      241.8 ps      28.0 ps       234.4 ps      1.8 ps
+   SS      398.6 ps      21.9 ps       400.7 ps      3.5 ps
+   TT      298.5 ps      18.0 ps       295.2 ps      3.0 ps
+   FF      242.7 ps      15.4 ps       233.2 ps      2.8 ps
    ======= ============= ============= ============= =============
 
 Sign-off limits the port skew to 5% of the clock period, which is 55.6 ps
-for clk. The worst clock-pin slew is 36.1 ps at TT, against 60 ps. To keep
+for clk at 900 MHz and 50.0 ps at 1 GHz. The port register farthest from
+the mean is g_slice[2].u_slice.entry_data[346], 21.9 ps early at SS
+(release 1.1: 43.3 ps). The worst clock-pin slew is 32.1 ps at TT, against
+60 ps. To keep
 the budgets, the top must balance the registers of the lanes, the
 dispatcher and the register-port master against the block's clk or rp_clk
 pin plus the mean above.
@@ -418,27 +429,33 @@ them, and every port has 40% of the 10 ns shift period.
 6.4 Worst slacks
 ----------------
 
-The worst slacks of release 1.1 are listed below (run b0).
+The worst slacks of release 1.2 at 900 MHz are listed below (run c9);
+section 12 gives the 1 GHz grade, where every setup figure of mode func
+is 111 ps less on the same path and every hold figure is the same.
 
-.. table:: Worst slacks, run b0
+.. table:: Worst slacks, run c9, 900 MHz
 
-   ============================ ========== ===========================================================
-   Check                        Slack      Path
-   ============================ ========== ===========================================================
-   setup, func, SS              +1.08 ps   u_wb.g_first[3].g_second[5].g_pair.first_older to the
-                                           wd_in[56] pin of the bank 1, slice 3 SRAM
-   hold, func, FF               +5.02 ps   a scan link, capture_q[60] to capture_q[29]/SI in slice 0
-   hold, func, SS               +24.19 ps  wb_data[39] to g_slice[0].u_slice.entry_data[103]
-   output setup, func, SS       +87.2 ps   core reset synchronizer to rel_ready
-   output hold, func, FF        +34.6 ps   output register to opnd_src0[194]
-   recovery, func, SS           +47.6 ps   rst_n to the core reset synchronizer
-   hold, shift, SS              +6.81 ps   regs_read_data[23] to rp_rdata[23]
-   ============================ ========== ===========================================================
+   ============================ =========== ===========================================================
+   Check                        Slack       Path
+   ============================ =========== ===========================================================
+   setup, func, SS              +112.24 ps  u_op_front.wb_entry_valid[2] to g_slice[0].u_slice.
+                                            write_entry[1]
+   setup at an SRAM input, SS   +123.20 ps  collector_bank[44] to addr_in[4] of the bank 0, slice 0
+                                            SRAM
+   input setup, func, SS        +124.28 ps  wb_valid to a lane clock-gate enable in slice 0
+   hold, func, FF               +7.38 ps    u_bank_arb.wb_slices[15] to ce_in of the bank 3, slice 3
+                                            SRAM
+   input hold, func, FF         +8.35 ps    wb_data[42] to g_slice[0].u_slice.entry_data[298]
+   hold, func, SS               +16.35 ps   op_slot[2] to u_op_front.g_entry[0].slot_q[2]
+   output setup, func, SS       +165.62 ps  core reset synchronizer to disp_ready
+   output hold, func, FF        +36.84 ps   output register to opnd_src0[57]
+   recovery, func, SS           +476.49 ps  rst_n to the core reset synchronizer
+   hold, shift, FF              +5.65 ps    rp_request_addr[7] to u_regs.access_addr[7]
+   hold, shift, SS              +5.81 ps    regs_read_data[17] to rp_rdata[17]
+   ============================ =========== ===========================================================
 
-The worst hold of an input path at FF, op_slot[0] in release 1.0
-(+3.39 ps), is no longer the block's worst. Every input has a minimum
-input delay of 0, so the top must hold each input at the block's pin
-until the mean clock arrival of section 5.2.
+Every input has a minimum input delay of 0, so the top must hold each
+input at the block's pin until the mean clock arrival of section 5.2.
 
 6.5 Figures on the typical-only SRAM views
 ------------------------------------------
@@ -447,8 +464,9 @@ The SRAM macros have a typical Liberty only, which every corner reads. The
 SDC gives the SRAM cells a derate of 0.90 early and 1.10 late, twice the
 cell derate. The figures that rest on these views are estimates:
 
-* every path into or out of an SRAM, among them the worst setup path of
-  section 6.4 (+1.08 ps, ending at an SRAM data pin)
+* every path into or out of an SRAM, among them the worst hold path of
+  section 6.4 (+7.38 ps at FF, ending at an SRAM chip enable) and, at
+  1 GHz, the SRAM inputs' +12.21 ps of setup (section 12)
 * the SRAM power in the workload power and in the IR-drop analysis
 * the SRAM clock arrivals of section 5.2
 
@@ -508,28 +526,35 @@ rp_rst_n one of 4 ns.
 9. Scan
 =======
 
-Full scan uses eight chains, stitched by location after global placement.
+Full scan uses eight chains, stitched after global placement: each chain
+takes the flops in west-to-east order of their clock groups (the flops
+behind one clock gate), so that a link between two clock groups, which
+needs more hold than one within a group, comes only where a group or a
+chain ends (flow/scan_stitch.tcl, run x2).
 Flip-flops are swapped to SDFH scan flops, which have only a QN output, so
 every stage inverts. The chains are listed below (build/place/place.log of
-run b0 and checks/scan_shift.sh on its netlist).
+run c9 and checks/scan_shift.sh on its netlist; the pins are those of
+release 1.1).
 
 .. table:: Scan chains
 
    ======== =========== ============ ========= =========== =========================================
    Chain    scan_in x   scan_out x   Length    Inverts     Contents
    ======== =========== ============ ========= =========== =========================================
-   0        95.964      100.332      984       no          clk flip-flops
-   1        104.700     109.068      983       yes         clk flip-flops
-   2        113.436     117.804      983       yes         clk flip-flops
-   3        122.172     126.540      983       yes         clk flip-flops
-   4        135.276     139.644      983       yes         clk flip-flops
-   5        144.012     148.380      983       yes         clk flip-flops
-   6        152.748     157.116      983       yes         clk flip-flops
-   7        161.484     165.852      983       yes         clk flip-flops, scan_lockup_latch, then
+   0        95.964      100.332      1,003     yes         clk flip-flops
+   1        104.700     109.068      1,003     yes         clk flip-flops
+   2        113.436     117.804      1,003     yes         clk flip-flops
+   3        122.172     126.540      1,003     yes         clk flip-flops
+   4        135.276     139.644      1,003     yes         clk flip-flops
+   5        144.012     148.380      1,002     no          clk flip-flops
+   6        152.748     157.116      1,002     no          clk flip-flops
+   7        161.484     165.852      1,002     no          clk flip-flops, scan_lockup_latch, then
                                                            the register-port flip-flops on rp_clk
    ======== =========== ============ ========= =========== =========================================
 
-The chains hold 7,865 scan flops. The four reset-synchronizer
+The chains hold 8,021 scan flops (release 1.1: 7,865; the write-back
+pool's registered bank request, the one RTL change, adds 156). The four
+reset-synchronizer
 stages and the first stages of the two register-port synchronizers
 (u_regport.u_ack_sync.stage1 and u_regs.u_request_sync.stage1) are not
 scanned.
@@ -541,13 +566,15 @@ scan_out[7] counts from rp_clk. The lockup latch (DLLx1_ASAP7_75t_L) is
 transparent while clk is low, so the register-port flops take the last clk
 flop's data half a cycle late and hold is met across the two trees.
 The shift simulation of checks/scan_shift.sh passes through every chain on
-the final netlists of runs c5, c6 and b0.
+the final netlists of runs c5, c6, b0 and c9.
 
 The shift-mode hold pass after the clock tree (flow/cts_shift.tcl) repairs
 with the functional 10 ps margin, and the clk/rp_clk crossings get 5 ps
-more as hold uncertainty between the clocks. It adds 28 cells in release
-1.1, where release 1.0's pass, at a 15 ps margin on every path, added
-2,131 (run h1).
+more as hold uncertainty between the clocks. In release 1.2 it runs again
+after global route, and it inserts a cell only where the path's setup
+slack in mode func takes it. It adds 99 cells at the clock tree and 125
+at global route in release 1.2 (run c9), 28 in release 1.1, and release
+1.0's pass, at a 15 ps margin on every path, added 2,131 (run h1).
 
 10. Known weaknesses
 ====================
@@ -560,29 +587,27 @@ written down in the run named.
    ================================== ================================ =============== ==============================================
    Weakness                           Figure                           Run             Note
    ================================== ================================ =============== ==============================================
-   setup margin at SS                 +1.08 ps, at an SRAM data pin    b0, h1          rests on the typical-only SRAM view and on
-                                                                                       the ECO's 1 ps target; the SRAM input paths
-                                                                                       read 20 to 30 ps better at global route
-   hold margin at FF                  +5.02 ps on a scan link          b0, h1          inputs keep a minimum delay of 0; op_slot[0]
-                                                                                       read +3.39 ps in release 1.0 and moves with
-                                                                                       the register the port budgets refer to
-   hold-repair cells                  3,669, 7.7% of the instances     b0, h1          2,854 at SRAM inputs, whose hold time is
-                                                                                       50 ps; release 1.0 had 7,920
-   port skew of clk, func, SS         43.3 ps against 55.6 ps          b0              the capture-side swaps of the ECO bring some
-                                                                                       port registers' clocks early
-   DRC deck coverage                  82 of the die's 408 windows,     s4 to s7, b0    most of the block has not been through the
+   setup margin at SS, 1 GHz          +1.24 ps, register to register   c9              the ECO's setup swaps took the last 6 ps;
+                                                                                       +112.24 ps at 900 MHz on the same path
+   SRAM inputs at 1 GHz               +12.21 ps at SS                  c9              rest on the typical-only SRAM view; one pin
+                                                                                       read 29.5 ps worse routed than at global
+                                                                                       route (mean +4.6 ps)
+   hold margin at FF                  +5.65 ps, shift, across clk and  c9              inputs keep a minimum delay of 0; func
+                                      rp_clk                                           hold at FF is +7.38 ps at an SRAM input
+   hold-repair cells                  2,464, 5.2% of the instances     c9              1,107 at SRAM inputs, whose hold time is
+                                                                                       50 ps, and 1,033 at input ports, behind
+                                                                                       the input buffers; release 1.1 had 3,669
+   DRC deck coverage                  82 of the die's 408 windows,     s4 to s7, c9    most of the block has not been through the
                                       drawn at random                                  sign-off deck
-   control mutant 105                 survives                         b1, c6, b0      grf_bank_arb.sv:182, the bank clock enable in
+   control mutant 105                 survives                         b1, b0, c9      grf_bank_arb.sv:182, the bank clock enable in
                                                                                        reset, shows only at the macro clocks. The
                                                                                        own check macro_clock_gate catches it on the
                                                                                        RTL.
-   cycle model replay                 workload run only                m1              the model follows the RTL edge for edge on the
-                                                                                       workload run's stream (0.830 against 0.826 on
-                                                                                       the testbench's mix), but no other bench run
-                                                                                       was replayed on it
-   HB4 delay steps                    about 33 ps at FF a cell         h1              a small hold miss gets more delay than it
-                                                                                       needs; SRAM inputs' median FF hold at global
-                                                                                       route is 31 ps against 24 ps in release 1.0
+   cycle model replay                 release 1.1's workload run only  m1              the model follows release 1.1's RTL edge for
+                                                                                       edge on the workload run's stream (0.830
+                                                                                       against 0.826 on the testbench's mix); it was
+                                                                                       not replayed on release 1.2's RTL (0.847)
+                                                                                       nor on any other bench run
    buffer ECO route                   2 corner-spacing violations at   e5, e6          routed in a scratch session with the other
                                       sign-off                                         nets held (0 violations there); sign-off's
                                                                                        routing check finds two markers between the
@@ -679,3 +704,115 @@ their outcomes are listed below (run k1).
 
 Run with a copy of kit.sh whose check was removed (through KIT_SCRIPT), the
 test failed with exit status 1, as it must.
+
+12. Speed grade at 1 GHz
+========================
+
+12.1 Level and views
+--------------------
+
+The block is binned at 1 GHz as level dawn_grf_1g, with the netlist,
+layout, LEF, GDS and SPEF of the 900 MHz grade. Only the clk period
+changes (1.000 ns in mode func); rp_clk stays at 10 ns, mode shift at
+10 ns, and no uncertainty, derate, load or driver differs. A top that
+runs the block at 1 GHz reads views/dawn_grf_1g_SS.lib, _TT.lib and
+_FF.lib and views/dawn_grf_1g_func.sdc and _shift.sdc in place of the
+900 MHz files. Run c9 signed the grade off on the same database as the
+900 MHz grade (runs/c9_both_grades.rst).
+
+12.2 Budgets, clock arrivals and port skew
+------------------------------------------
+
+The neighbours' delays at the pins do not shrink with the clock, so every
+port keeps its budget in ns, and the block has what is left of the
+shorter period (Dawn-GRF block specification, section 12):
+
+.. table:: Port budgets at 1 GHz
+
+   ============== ===================================== =============================== ====================
+   Ports          Outside delay, held by the top        Left to the block at 1 GHz      At 900 MHz
+   ============== ===================================== =============================== ====================
+   opnd\_, wb\_   390 ps                                577 ps                          688 ps
+   op\_           500 ps                                467 ps                          578 ps
+   disp\_, rel\_  610 ps                                357 ps                          468 ps
+   other ports    611.1 ps (55% of the 900 MHz period)  355.9 ps                        466.9 ps
+   rp\_           4,000 ps at rp_clk                    5,967 ps                        5,967 ps
+   ============== ===================================== =============================== ====================
+
+The "left" column is the period less 33 ps of setup uncertainty less the
+outside delay. The block's clock arrivals are those of section 5.2, the
+same database: the mean at the port registers is 398.6 ps at SS, 298.5 ps
+at TT and 242.7 ps at FF for clk, and every port budget counts from it
+through the reference pin that the SDC names. The port skew limit is 5%
+of the period, 50.0 ps at 1 GHz; the block's port skew of clk is 21.9 ps
+at SS, 18.0 ps at TT and 15.4 ps at FF in mode func. The clock-tree arcs
+of the 1 GHz Liberty equal those of the 900 MHz Liberty (section 5.2).
+
+12.3 Power at 1 GHz
+-------------------
+
+Power on the same workload (test=workload, seed 1) run with clk at
+1.000 ns, in mode func at TT, over 9,740 ns of activity (run c9). The
+limits scale the specified SRAM power with the clock, to 3.34 mW a
+fakeram_256x64 and 0.56 mW a fakeram7_64x28.
+
+.. table:: Power on the workload at 1 GHz, run c9
+
+   ============================== ============ ============
+   Group                          1 GHz        900 MHz
+   ============================== ============ ============
+   SRAM macros                    81.93 mW     74.19 mW
+   combinational cells            6.05 mW      5.53 mW
+   clock network                  4.30 mW      3.89 mW
+   sequential cells               3.77 mW      3.43 mW
+   total                          96.05 mW     87.05 mW
+   ============================== ============ ============
+
+Leakage is 2.65 mW at both clocks. The static IR drop at 1 GHz is 0.81%
+of VDD (5.64 mV, at the bank 0, slice 0 SRAM) and 0.72% on VSS (5.05 mV,
+at clkbuf_0_clk_regs), against 2% per rail; the top has 1.19% (8.36 mV)
+and 1.28% (8.95 mV) left at 0.70 V. The SRAM part is an estimate, as at
+900 MHz.
+
+12.4 Worst paths at 1 GHz
+-------------------------
+
+The worst setup slack of each class of endpoint at SS, and the worst hold
+at FF, mode func, from run c9's sign-off of dawn_grf_1g:
+
+.. table:: Worst slack by class at 1 GHz, run c9
+
+   ===================== ============ ==================================================================
+   Class                 Slack        Path
+   ===================== ============ ==================================================================
+   register to register  +1.24 ps     u_op_front.wb_entry_valid[2] to g_slice[0].u_slice.write_entry[1]
+   SRAM inputs           +12.21 ps    collector_bank[44] to addr_in[4] of the bank 0, slice 0 SRAM
+   input ports           +13.28 ps    wb_valid to a lane clock-gate enable in slice 0
+   clock-gate enables    +31.69 ps    u_op_front.g_entry[0].slot_q[1] to u_op_front.g_entry[2]'s gate
+   output ports          +54.62 ps    core reset synchronizer to disp_ready
+   recovery              +365.49 ps   rst_n to the core reset synchronizer
+   hold, func, FF        +7.38 ps     u_bank_arb.wb_slices[15] to ce_in of the bank 3, slice 3 SRAM
+   hold, shift, FF       +5.65 ps     rp_request_addr[7] to u_regs.access_addr[7]
+   ===================== ============ ==================================================================
+
+At TT and FF the worst setup is disp_regs[6] into u_alloc.dispatch_regs_bad
+(+122.50 ps and +172.00 ps). Mode shift has over 3.7 ns of setup.
+
+12.5 Weaknesses of the 1 GHz grade
+----------------------------------
+
+* Setup at SS is +1.24 ps. Before the ECO the routed database read
+  -4.9 ps at 1 GHz (TNS -6.9 ps), and the ECO's three setup swaps made up
+  the rest; the same database had +106.13 ps at 900 MHz. The grade has
+  no margin left for a slower macro or a longer wire at the top.
+* The SRAM inputs and the input ports are within 14 ps of the grade's
+  edge, and the SRAM figures rest on the typical-only SRAM views
+  (section 6.5).
+* The global-route estimate of the SRAM inputs holds on average (routed
+  minus estimate +4.61 ps with the flow's 7 ps SRAM clock allowance), but
+  one pin read 29.5 ps worse routed, so a change judged before routing can
+  still lose a few picoseconds after it (runs/c9_both_grades.rst,
+  section 5).
+* The grade is signed off with the same bench, coverage and mutant draw
+  as the 900 MHz grade; the bench runs its functional tests at the
+  900 MHz period, and only the power run takes the 1 GHz clock.
