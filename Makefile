@@ -148,12 +148,17 @@ checks: $(ECO_GDS) $(FINAL_GDS) views
 # if any does.
 LEVEL_JOBS = $(shell echo $$(( ($(JOBS) + 1) / 2 )))
 
+# make runs a rule in /bin/sh, where $(jobs -p) lists no job (the command
+# substitution is a subshell of its own): keep each run's process number and
+# wait for each. Run c10's make ended before its two runs did, with their
+# verdicts still to come, until this was mended.
 signoff: $(ECO_GDS) views
-	@status=0; \
+	@status=0; pids=""; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(LEVEL_JOBS) > $(BUILD)/signoff-$$level.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do echo "== $$level"; tail -n 60 $(BUILD)/signoff-$$level.log; done; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -263,3 +263,26 @@ checks/clock_report.tcl, with the SDC's BUFx4 driver on the clock pins:
    rp_clk   SS      57          424.3 ps   428.1 ps   431.5 ps   7.1 ps     -
    rp_clk   FF      57          245.4 ps   248.4 ps   250.8 ps   5.5 ps     -
    ======== ======= =========== ========== ========== ========== ========== ==================
+
+8. More draws of the DRC deck (run d1)
+======================================
+
+Sign-off's DRC deck runs on 82 of the die's 408 windows, drawn at random,
+in every run. On run c9's build, ``signoff run signoff/dawn_grf.toml
+--only drc --seed N -j 3`` drew other windows, each draw in a run of its
+own with its own --out:
+
+.. table:: DRC draws on run c9's build
+
+   ======= ==================== ========= ==========================================
+   Seed    Verdict              Time      Markers in the rules stock blocks break
+   ======= ==================== ========= ==========================================
+   2       passed, 0 violations 1,102 s   52,135 in 16 rules, not judged
+   3       passed, 0 violations 1,007 s   52,479 in 14 rules, not judged
+   4       passed, 0 violations 966 s     50,458 in 18 rules, not judged
+   5       passed, 0 violations 973 s     53,763 in 15 rules, not judged
+   ======= ==================== ========= ==========================================
+
+Each draw holds 82 windows; how far the draws overlap one another and the
+default draw was not counted, so the share of the die that the deck has
+now seen is not given here.

@@ -91,4 +91,5 @@ gives the tool's lines, the diagnosis and the fix that followed.
    c9    62028f8   groute    -0.24     -0.2      +8.4    0          -     19223    c9_both_grades.rst
    c9    62028f8   final     -4.9      -6.9      -       -          0     -        c9_both_grades.rst
    c9    62028f8   eco       +1.24     -         +5.65   -          0     -        c9_both_grades.rst
+   d1    62028f8   eco       -         -         -       -          0     -        c9_both_grades.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================
