@@ -15,9 +15,86 @@ folder made a link to an empty folder, and built with one command::
 
    make signoff THREADS=12 JOBS=12
 
-It started at 21:57 in the session's first hour, once run c9's views and
-record were committed. Status: running when this record was written; its
-outcome is not recorded yet.
+It started at 21:57, 2 h 40 min into the session, as soon as run c9's
+views and record were committed. Beside it ran the judge of run c9's
+global route (six one-thread sessions, a few minutes from 22:00) and run
+d1's DRC draws on run c9's build (three threads, 22:10 to 23:55).
+
+.. table:: Stage times of run c10 (from the stage logs)
+
+   ====================== ============ ==========================================
+   Stage                  Time         Note
+   ====================== ============ ==========================================
+   clock tree             455 s        and the shift-mode hold pass, 112 s
+   global route           702 s        and the shift-mode hold pass, 97 s
+   detailed route         3,903 s      0 violations
+   final                  29 s         fill, database, extraction
+   buffer ECO             55 s         nothing to buffer
+   ECO                    140 s        func pass 75 s, shift pass 65 s
+   to the sign-off step   1 h 51 min   views of both grades included
+   ====================== ============ ==========================================
+
+Every result equals run c9's: the synthesized netlist, the global-route
+guide, the final DEF, the signed database (build/eco/dawn_grf.odb) and
+every view byte for byte; the final SPEF but for its date line; the GDS
+in every shape (KLayout's LayoutDiff: equal, 140 cells each), its bytes
+differing in the GDS records' dates.
+
+1.1 The sign-off step, and a fault of the make rule
+---------------------------------------------------
+
+The rule ``make signoff`` starts both levels' sign-off runs in the
+background and was meant to wait for them. It did not: under /bin/sh
+(dash), ``$(jobs -p)`` runs in a subshell of its own and lists no job, so
+the rule printed the two logs while they were still empty, ran ``make
+checks`` (every own check passed) and exited 0 at 23:51:58, after
+1 h 54 min, with both sign-off runs still going. Commit b66a1b9 mends the
+rule (each run's process number is kept and waited for); on a two-rule
+make file the old rule returns 0 at once and the new one waits and fails
+when one of its two jobs fails.
+
+A watcher that was to start the release bars once the make had ended
+started them at 23:52, so four sign-off runs shared the 47 GB machine,
+and the kernel's out-of-memory killer stopped the routing check's
+OpenROAD in both of the make's runs. Those two runs had then passed every
+check they had finished, rebuilt and slack among them, and showed the
+routing check as ERROR (openroad exited with -9):
+
+::
+
+   dawn_grf:    PASS lock rebuilt placement size structure design grid crossings lvs
+                electrical parasitics corners slack equiv rtl; ERROR routing
+   dawn_grf_1g: PASS lock rebuilt placement size structure design grid crossings lvs
+                equiv parasitics electrical corners slack macros; ERROR routing
+
+All four runs were stopped at 00:00, and nothing else ran beside the
+release runs of section 1.2. So the make of run c10 built every stage from
+a fresh clone of 567f997 in an empty build folder and passed every own
+check, but its own sign-off runs did not reach a verdict.
+
+1.2 Release bars
+----------------
+
+``signoff run signoff/LEVEL.toml --release -j 7 --out
+build/signoff-release-LEVEL`` on run c10's build (run r6), the two levels
+side by side in two copies of the run's folder, from 00:00 to 00:22::
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  slack        42 of 42 items passed, 239 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dawn_grf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  slack        42 of 42 items passed, 165 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dawn_grf_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+
+(four of the 31 lines of each shown). Both reports say release true,
+nothing not run and nothing open; routing passed in both. Setup +112.24 ps
+at 900 MHz and +1.24 ps at 1 GHz, hold +5.65 ps, power 87.05 and
+96.05 mW: run c9's figures, which the record check compared and passed.
+So release 1.2's own build meets the release bars at both levels with
+nothing open, and its views equal those committed.
 
 2. Release 1.1 and release 1.2 side by side
 ===========================================
@@ -27,8 +104,8 @@ release 1.1), whose every figure run c7, release 1.1's clean build,
 repeated (runs/h1_hold_repair_at_causes.rst, section 6, and
 runs/c7_release_1_1_clean.rst); that build folder is not on this machine
 any more, so its column is copied from those records. Release 1.2 is run
-c9's build at both levels (runs/c9_both_grades.rst), read from its
-sign-off reports (build/signoff/LEVEL/report.json and the timing reports
+c9's build at both levels (runs/c9_both_grades.rst), whose every result
+run c10 repeated (section 1), read from its sign-off reports (build/signoff/LEVEL/report.json and the timing reports
 under it) by flow/release_compare.py and by the commands that section 5
 of the run c9 record names.
 
