@@ -25,8 +25,10 @@ signed off twice: at 900 MHz (level dawn_grf) and at 1 GHz (level
 dawn_grf_1g). Run c9 gave SIGNOFF PASS at dawn_grf and passed every check
 of dawn_grf_1g, its power and ir once the 1 GHz level's power workload
 was given as plusargs (runs/c9_both_grades.rst); every own check of
-``make checks`` passed. Release 1.2's clean ``make signoff`` is run c10
-(runs/c10_release_1_2_clean.rst). The README's Release 1.2 section lists
+``make checks`` passed. Release 1.2's clean build from a fresh clone,
+run c10, repeated run c9 in every result, and the release bars passed on
+it at both levels with nothing open (run r6,
+runs/c10_release_1_2_clean.rst). The README's Release 1.2 section lists
 what changed against release 1.1 (commit c516df7, runs b0 and c7).
 Figures are run c9's at 900 MHz unless another run or the 1 GHz grade is
 named; section 12 gives the 1 GHz grade.

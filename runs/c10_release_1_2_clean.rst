@@ -96,6 +96,25 @@ at 900 MHz and +1.24 ps at 1 GHz, hold +5.65 ps, power 87.05 and
 So release 1.2's own build meets the release bars at both levels with
 nothing open, and its views equal those committed.
 
+1.3 make signoff with the mended rule (run c10b)
+------------------------------------------------
+
+Run c10's folder was then moved to aa9f22b (b66a1b9's rule, and
+documents; no stage's sources changed), and ``make signoff THREADS=12
+JOBS=12`` run in it, from 00:47 to 01:11 with nothing beside it. Every
+stage's content stamp was unchanged, so no stage was remade; the rule ran
+both levels side by side, waited for both, printed::
+
+   == dawn_grf
+   SIGNOFF PASS dawn_grf: 30 passed; not applicable: frozen, antenna, levels, faults
+   == dawn_grf_1g
+   SIGNOFF PASS dawn_grf_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+
+ran ``make checks`` (every own check passed, as in run c9) and exited 0.
+This is ``make signoff`` on release 1.2's clean build, not from a fresh
+clone: a clean ``make signoff`` of a commit with the mended rule has not
+run.
+
 2. Release 1.1 and release 1.2 side by side
 ===========================================
 

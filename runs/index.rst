@@ -92,4 +92,6 @@ gives the tool's lines, the diagnosis and the fix that followed.
    c9    62028f8   final     -4.9      -6.9      -       -          0     -        c9_both_grades.rst
    c9    62028f8   eco       +1.24     -         +5.65   -          0     -        c9_both_grades.rst
    d1    62028f8   eco       -         -         -       -          0     -        c9_both_grades.rst
+   r6    567f997   eco       +1.24     -         +5.65   -          0     -        c10_release_1_2_clean.rst
+   c10b  aa9f22b   eco       +1.24     -         +5.65   -          0     -        c10_release_1_2_clean.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -24,13 +24,14 @@ east.*
 The table lists each target of the specification against the measured
 results. Release 1.2 is commit 567f997, whose views and record were made
 by run c9's build of the same flow (commit 62028f8; runs/c9_both_grades.rst),
-and its clean `make signoff`, run c10 (runs/c10_release_1_2_clean.rst).
-Its figures are run c9's; see Status for run c10. Release 1.1 is commit
+and its clean build, run c10 (runs/c10_release_1_2_clean.rst), which
+repeated run c9 in every result and met the release bars at both levels.
+The figures are run c9's. Release 1.1 is commit
 c516df7 (runs b0 and c7); release 1.0's figures stand in the Release 1.0
 section. Runs are recorded in runs/index.rst; runs/c10_release_1_2_clean.rst
 sets the releases side by side.
 
-| Target | Limit | Release 1.2 at 900 MHz (c9; 567f997) | Release 1.2 at 1 GHz (c9; 567f997) | Release 1.1 (c7, b0; c516df7) |
+| Target | Limit | Release 1.2 at 900 MHz (c9, c10; 567f997) | Release 1.2 at 1 GHz (c9, c10; 567f997) | Release 1.1 (c7, b0; c516df7) |
 |---|---|---|---|---|
 | Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | 4 | 4 |
 | Peak throughput | 1.0 op/cycle | 1.000 | 1.000 | 1.000 |
@@ -62,20 +63,21 @@ Release 1.2 (commit 567f997) carries the 1 GHz grade: the same netlist
 and layout judged by two levels, dawn_grf at 900 MHz and dawn_grf_1g at
 1 GHz, with the scan order by clock group, the write-back pool's
 registered bank request and the flow changes of runs f2 to f4. Figures
-are run c9's build of the same flow (62028f8); the views and the record
-of both levels committed at 567f997 come from it.
+are run c9's build of the same flow (62028f8), whose views and record are
+committed at 567f997; run c10, the clean build of 567f997, repeated every
+result. Commits after 567f997 change documents and the make rule
+`signoff` (b66a1b9, below), not the flow.
 
 **Closed.**
 
-* Both levels signed off on one database (run c9,
-  runs/c9_both_grades.rst): dawn_grf SIGNOFF PASS, 29 passed with
-  `--record`, and dawn_grf_1g 27 passed with `--record`, slack among
-  them (setup +1.24 ps at SS at 1 GHz). Its power and ir checks did not
-  start on the first run, because signoff/dawn_grf_1g.toml named the
-  power workload with a run name that the bench does not have; with the
-  workload given as plusargs (567f997), both passed (96.05 mW, 0.81%).
-  Every own check of `make checks` passed. The release run that judges
-  both levels in full from a clean checkout is run c10 (below).
+* Release 1.2 (567f997): one `make signoff THREADS=12 JOBS=12` from a
+  fresh clone in an empty build folder (run c10, 1 h 51 min to the
+  sign-off step) built every stage, wrote views equal to the committed
+  ones at both grades and passed every own check; its netlist, guide,
+  DEF, signed database and views equal run c9's byte for byte.
+  `signoff run --release` at both levels on its build (run r6): SIGNOFF
+  PASS, 30 passed, at dawn_grf and at dawn_grf_1g, rebuilt and record
+  among them, nothing open (runs/c10_release_1_2_clean.rst).
 * The 1 GHz baseline and each change at its cause, judged at the clock
   tree and global route (runs f1 to f4; runs/f1_1ghz_baseline.rst,
   runs/f2_1ghz_changes.rst), and the design review rows G1 to G5
@@ -88,15 +90,26 @@ of both levels committed at 567f997 come from it.
   minus estimate +4.61 ps on average (stdev 12.17 ps, worst -29.48 ps)
   with the 7 ps SRAM clock allowance, against -7.03 ps (14.39, -51.61)
   on release 1.1 without it (run c9, section 5).
+* Four more draws of the sign-off DRC deck on run c9's layout (seeds 2
+  to 5, 82 windows each): 0 violations (run d1).
 * Release 1.1 (c516df7) and release 1.0 (3253489) stand as their
   sections below say.
 
 **Open.**
 
-* Release 1.2's clean run: one `make signoff THREADS=12 JOBS=12` of
-  567f997 from a fresh clone in an empty build folder (run c10), and
-  `signoff run --release` at both levels on its build. Not yet finished
-  when this text was written; runs/c10_release_1_2_clean.rst records it.
+* Run c10's make did not give the two levels' verdicts itself: its rule
+  `signoff` did not wait for the two sign-off runs (under /bin/sh,
+  `$(jobs -p)` lists no job), so the make exited 0 with them still
+  running, and those runs then lost their routing check to the
+  out-of-memory killer while the release runs shared the machine. They
+  had passed every other check they finished, rebuilt and slack among
+  them. b66a1b9 mends the rule, and `make signoff THREADS=12 JOBS=12` at
+  aa9f22b in run c10's folder (run c10b) remade no stage, gave SIGNOFF
+  PASS, 30 passed, at both levels, passed every own check and exited 0
+  after both verdicts (24 min). One clean `make signoff` from a fresh
+  clone of a commit with the mended rule has not run yet; it is the next
+  step. At 567f997 itself the rule still has the fault: read the verdicts in
+  build/signoff-LEVEL.log, not make's exit status.
 
 Known weaknesses, each written down where it was found:
 
@@ -146,8 +159,11 @@ Known weaknesses, each written down where it was found:
 Release 1.2 is commit 567f997: its flow is that of 62028f8 (run c9's
 build), and it adds the views of both grades and the record of both
 levels from run c9, with the power workload of dawn_grf_1g given as
-plusargs. The commits after it change documents only. Its clean `make
-signoff` is run c10 (see Status). It keeps the outline, the pins, the 4 x
+plusargs. The commits after it change documents and the make rule
+`signoff` only (b66a1b9: the rule now waits for both levels' runs). Its
+clean build is run c10, and the release bars pass on that build at both
+levels (run r6; see Status for what run c10's make did not give). It
+keeps the outline, the pins, the 4 x
 4 macro grid and the data flow from the SRAMs in the west to the lanes in
 the east, and eases no limit, uncertainty, derate or port budget at
 either grade; the locked bench and the macro models are release 1.1's.
@@ -179,7 +195,17 @@ cells 47,378 to 47,204, power on the workload at 900 MHz 87.29 to
 +1.08 to +112.24 ps, hold at FF +5.02 to +5.65 ps, and the 1 GHz grade at
 +1.24 ps. The bench's mixed workload rose from 0.832 to 0.847 operands a
 cycle with the registered bank request. The detailed route took 4,482 s
-in run c9 (run c7: 5,948 s, sharing the machine).
+in run c9 and 3,903 s in run c10 (run c7: 5,948 s, sharing the machine).
+runs/c10_release_1_2_clean.rst sets release 1.1 at 900 MHz and release
+1.2 at both clocks side by side (worst slack of each mode and corner with
+its path, hold cells by class and pass, area, SLVT share, power, IR drop,
+wire, detailed-route time, the SRAM inputs' correlation and the bench).
+
+It hands over the routed block (build/eco/dawn_grf.odb and its GDS), the
+views of both grades under views/, the memory map and the kit set-up
+script. The release commit stays buildable: `git checkout 567f997 && make
+signoff THREADS=12 JOBS=12`, reading the verdicts in
+build/signoff-dawn_grf.log and build/signoff-dawn_grf_1g.log.
 
 ## Release 1.1
 
