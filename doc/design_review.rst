@@ -152,11 +152,12 @@ are cited from run t4, and the models from the Dawn-GRF reference models.
                                                                                                             or SIMD8. Each must give exactly one error part.
    ===== ============================================ ======== ============================================ ================================================
 
-Row R23 has no test, and four rows are covered in part. R4 is not run with
-rst_n falling just before an edge or with rp_clk stopped. R6 is measured on
-the RTL at four collectors only. R7 has a count of the whole block but none
-of the collectors alone. R17 is covered by the slack of every path, but no
-record gives the wire length or the read stage's own slack.
+Row R23 has a structural check only, and four rows are covered in part. R4
+is not run with rst_n falling just before an edge or with rp_clk stopped.
+R6 is measured on the RTL at four collectors only. R7 has a count of the
+whole block but none of the collectors alone. R17 is covered by the slack
+of every path, but no record gives the wire length or the read stage's own
+slack.
 
 2. Implementation changes
 =========================
@@ -185,8 +186,8 @@ runs that cover them are listed below.
            compare of the slot of the entering operation (op_enter).    a search is set up (run b1).
    \(e)    op_ready is computed from the thread table and the width     Bench run latency, with operations accepted at the edge of their own
            being granted at the same edge, with no separate width copy. slot's grant and at the edge of another slot's grant (run s5).
-   \(f)    The clk-side acknowledge of the register port is held        Bench runs reset_core and reset_rp (run s5). The race of row R23 is
-           through a core reset and falls only when the synchronized    not covered.
+   \(f)    The clk-side acknowledge of the register port is held        Bench runs reset_core and reset_rp (run s5). The race of row R23
+           through a core reset and falls only when the synchronized    has the structural own check tests/reset_race.sh.
            request falls.
    \(g)    The write after a partial-write merge competes for its bank  Bench run backpressure, with bursts of 6 to 11 write-backs, full and
            like any write, with a new count of 16 lost cycles.          mixed, under a steady stream of bank-0 reads (run s5). Murphi pipeline
@@ -203,18 +204,18 @@ limit and the port budgets. The one fault found is listed below.
    ===== ============================================ ======== ============================================ ================================================
    No.   Failing case                                 Severity Fix, or reason for none                      Covered by
    ===== ============================================ ======== ============================================ ================================================
-   R23   Change (f). rst_n falls just before the clk  minor    Access completion no longer takes            Not covered. RTL simulation has no path delays,
-         edge at which a register-port read                    core_reset_n as a term. The synchronous      and the bench asserts rst_n only between 30% and
-         completes. The acknowledge flip-flop and the          reset of access_active ends an access at the 75% of a clk period, so no run makes the race.
-         clock-gate enable of the read-data hold               first edge in reset. The acknowledge and the The fix removes the second path by construction,
-         register both depend on core_reset_n, which           hold register's load then come from one      because access_complete in grf_regs.sv, which
-         asserts asynchronously, and they reach it by          signal that changes only at clock edges, and drives both the acknowledge and the hold
-         different paths. The acknowledge can                  a read that completes as the reset asserts   register's gate, has no term of core_reset_n.
-         therefore be set while the hold register              is acknowledged with its own data.
-         does not load, or while its gate latch goes
-         metastable. The acknowledge is held through
-         the reset, so rp_ack rises with the previous
-         read's word on rp_rdata.
+   R23   Change (f). rst_n falls just before the clk  minor    Access completion no longer takes            Own check tests/reset_race.sh, which runs
+         edge at which a register-port read                    core_reset_n as a term. The synchronous      flow/synth.tcl unchanged and reads its netlist
+         completes. The acknowledge flip-flop and the          reset of access_active ends an access at the before and after mapping. The input cones of the
+         clock-gate enable of the read-data hold               first edge in reset. The acknowledge and the acknowledge flip-flop and of the hold register's
+         register both depend on core_reset_n, which           hold register's load then come from one      gate enable, cut at flip-flop outputs, reach
+         asserts asynchronously, and they reach it by          signal that changes only at clock edges, and neither core_reset_n nor rst_n, and in the
+         different paths. The acknowledge can                  a read that completes as the reset asserts   generic netlist both hold access_complete. The
+         therefore be set while the hold register              is acknowledged with its own data.           check fails on tests/cases/regs_reset_term.sv,
+         does not load, or while its gate latch goes                                                        which puts the term back. It is structural. It
+         metastable. The acknowledge is held through                                                        shows that both loads come from flip-flop
+         the reset, so rp_ack rises with the previous                                                       outputs alone, and it neither simulates nor
+         read's word on rp_rdata.                                                                           times the race.
    ===== ============================================ ======== ============================================ ================================================
 
 No fault was found in change (a). The oldest entry can be blocked only by an

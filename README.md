@@ -135,8 +135,9 @@ Known weaknesses, each written down where it was found:
   any other bench run.
 * The sign-off DRC deck ran on 82 of the die's 408 windows, drawn at
   random (runs s5, s7).
-* Review row R23 (a core reset racing a register-port read) has no test;
-  the fix holds by construction (doc/design_review.rst).
+* Review row R23 (a core reset racing a register-port read) is covered
+  by a structural check of the synthesized netlist (tests/reset_race.sh).
+  No simulation makes the race (doc/design_review.rst).
 * Power and IR drop rest on the SRAMs' typical-only views and are
   estimates, as sign-off notes. The 1 GHz level's power run takes its
   clock from the workload's plusargs: sign-off appends design.json's
