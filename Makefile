@@ -25,7 +25,7 @@ PLACE     := $(BUILD)/place/$(DESIGN).odb
 GLOBAL    := $(BUILD)/place/$(DESIGN)_global.odb
 
 .PHONY: all kit synth floorplan place ci ci-flow ci-signoff ci-checks early floorplan-check \
-        bench model hazard checks signoff clean-flow FORCE
+        bench model hazard reset-race checks signoff clean-flow FORCE
 
 all: place
 
@@ -87,6 +87,18 @@ hazard:
 	bash tests/hazard.sh
 	bash tests/hazard_mutants.sh
 
+# Review row R23: no core reset term in register-port completion. The planted
+# term must be caught as that fault, not as a failed synthesis.
+reset-race: $(KIT)
+	bash tests/reset_race.sh
+	@mkdir -p $(BUILD)/reset_race
+	@RESET_RACE_REGS=tests/cases/regs_reset_term.sv bash tests/reset_race.sh > $(BUILD)/reset_race/mutant.log 2>&1; \
+	if grep -q "core_reset_n reaches" $(BUILD)/reset_race/mutant.log; then \
+	    echo "reset_race: planted core reset term caught"; \
+	else \
+	    cat $(BUILD)/reset_race/mutant.log; echo "FAIL reset_race: planted core reset term not caught"; exit 1; \
+	fi
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -109,11 +121,13 @@ early: $(GLOBAL)
 	exit $$status
 
 # The own checks that read the RTL alone, the kit set-up's refusal and the
-# self-tests of the ECO wire comparison and the hold-cell census
+# self-tests of the ECO wire comparison and the hold-cell census, and the
+# structural check of review row R23
 ci-checks: $(KIT)
 	bash checks/four_state.sh
 	bash checks/macro_clock_gate.sh
 	bash tests/hazard.sh
+	$(MAKE) reset-race
 	bash tests/kit_refusal.sh
 	bash tests/def_wire_diff.sh
 	bash tests/hold_census.sh

@@ -314,7 +314,8 @@ It runs `signoff run signoff/dawn_grf.toml --only lock,design,bench,coverage,mut
 the flow through global placement with the floorplan check,
 `signoff run --early` of both levels (dawn_grf and dawn_grf_1g) on the
 placed database, and the own checks that read the RTL alone (four_state,
-macro_clock_gate, the write-back hazard bench tests/hazard.sh) with the
+macro_clock_gate, the write-back hazard bench tests/hazard.sh and the
+reset-race check tests/reset_race.sh with its planted fault) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
 (tests/hold_census.sh). From a fresh clone of commit 1b25cc9, with an
@@ -337,6 +338,7 @@ Other targets:
 | make checks | the project's own checks on the signed database and views, the hold-cell census among them |
 | make signoff | the whole sign-off run of both levels, side by side, and then make checks |
 | make hazard | the write-back hazard bench and the planted faults of the hazard logic that it must catch |
+| make reset-race | review row R23: the cones of the register-port acknowledge and of the read-data hold gate, from the flow's own synthesis, reach no asynchronous reset; the planted core reset term (tests/cases/regs_reset_term.sv) must fail it |
 | make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge |
 
 From a clean checkout `make signoff` remakes every stage: 1 h 48 min to
