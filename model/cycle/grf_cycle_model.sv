@@ -89,9 +89,15 @@ module grf_cycle_model (
     logic [7:0]  mask;
     logic [9:0]  granule;
     logic        rmw;
-    logic        reading;
     logic [4:0]  lost;
   } wb_entry_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        first;
+    logic        write;
+    logic [2:0]  entry;
+  } wb_request_t;
 
   logic [SLOTS-1:0]      thread_valid;
   logic [1:0]            thread_width [SLOTS];
@@ -114,6 +120,7 @@ module grf_cycle_model (
 
   wb_entry_t             pool [WB_ENTRIES];
   logic                  pool_full;
+  wb_request_t           request [BANKS];
 
   longint                cycle;
   logic [31:0]           next_wb_id;
@@ -143,6 +150,7 @@ module grf_cycle_model (
     out_valid      = 1'b0;
     for (int e = 0; e < WB_ENTRIES; e++) pool[e] = '0;
     pool_full      = 1'b0;
+    for (int b = 0; b < BANKS; b++) request[b] = '0;
     cycle          = 0;
     next_wb_id     = 1;
     parts_accepted = 0;
@@ -220,16 +228,16 @@ module grf_cycle_model (
     logic [WB_ENTRIES-1:0] write_ready;
     logic [WB_ENTRIES-1:0] read_ready;
     logic [WB_ENTRIES-1:0] urgent;
-    logic [WB_ENTRIES-1:0] read_pool;
-    logic [WB_ENTRIES-1:0] candidate;
     logic [WB_ENTRIES-1:0] granted;
+    logic [WB_ENTRIES-1:0] read_offered;
+    logic                  read_granted;
+    logic [WB_ENTRIES-1:0] read_pool;
+    logic [WB_ENTRIES-1:0] write_candidate;
     int                    oldest;
     int                    read_pick;
     int                    write_winner;
+    logic                  read_here;
     logic                  read_first;
-    int                    wb_winner [BANKS];
-    logic [BANKS-1:0]      wb_request;
-    logic [BANKS-1:0]      wb_first;
     logic [BANKS-1:0]      wb_grant;
 
     logic                  head_valid;
@@ -271,27 +279,12 @@ module grf_cycle_model (
       for (int other = 0; other < WB_ENTRIES; other++)
         if (held[other] && other != e && entry_older(other, e) && pool[other].granule == pool[e].granule)
           blocked[e] = 1'b1;
-      write_ready[e] = held[e] && !pool[e].rmw && !pool[e].reading && !blocked[e];
+      // A merging entry can be chosen in the cycle of its merge, since its
+      // request is presented only after the merge data are loaded.
+      write_ready[e] = held[e] && !pool[e].rmw && !blocked[e];
       read_ready[e]  = held[e] && pool[e].rmw && !blocked[e];
       urgent[e]      = early_rules || (pool_full && e == oldest) || wait_mask[e]
                        || pool[e].lost >= STARVE_LIMIT;
-    end
-
-    // one partial-write read a cycle in the block
-    read_pool = (read_ready & urgent) != '0 ? read_ready & urgent : read_ready;
-    read_pick = oldest_of(read_pool);
-
-    // When any write-back of a bank has first priority, the oldest one that
-    // can go is served, which need not be the one with first priority.
-    for (int b = 0; b < BANKS; b++) begin
-      for (int e = 0; e < WB_ENTRIES; e++)
-        candidate[e] = held[e] && bank_of(pool[e].granule) == b && (write_ready[e] || e == read_pick);
-      write_winner  = oldest_of(candidate & write_ready);
-      read_first    = read_pick >= 0 && candidate[read_pick]
-                      && (write_winner < 0 || entry_older(read_pick, write_winner));
-      wb_winner[b]  = read_first ? read_pick : write_winner;
-      wb_request[b] = candidate != '0;
-      wb_first[b]   = (candidate & urgent) != '0;
     end
 
     // ------------------------------------------------------------------------
@@ -372,7 +365,7 @@ module grf_cycle_model (
       read_any = read_granule >= 0;
 
       // one read serves every pending source of its granule
-      if (read_any && !wb_first[b]) begin
+      if (read_any && !request[b].first) begin
         bank_reads++;
         for (int c = 0; c < num_collectors; c++)
           if (collector[c].busy && !collector[c].reserved)
@@ -383,17 +376,51 @@ module grf_cycle_model (
             if (reloc.need[k] && reloc.granule[k] == read_granule) reloc_served[k] = 1'b1;
       end
 
-      if (wb_request[b] && (wb_first[b] || !read_any)) begin
+      if (request[b].valid && (request[b].first || !read_any)) begin
         wb_grant[b] = 1'b1;
-        if (wb_first[b]) urgent_writes++;
-        if (pool[wb_winner[b]].rmw) bank_reads++;
-        else bank_writes++;
+        if (request[b].first) urgent_writes++;
+        if (request[b].write) bank_writes++;
+        else bank_reads++;
       end
     end
 
-    granted = '0;
-    for (int b = 0; b < BANKS; b++)
-      if (wb_grant[b]) granted[wb_winner[b]] = 1'b1;
+    granted      = '0;
+    read_offered = '0;
+    read_granted = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (wb_grant[b]) granted[request[b].entry] = 1'b1;
+      if (request[b].valid && !request[b].write) read_offered[request[b].entry] = 1'b1;
+      if (wb_grant[b] && !request[b].write) read_granted = 1'b1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Write-back requests for the next cycle
+    // ------------------------------------------------------------------------
+
+    // Each bank's request is a register chosen from the state before the
+    // edge, so the entries granted at this edge are left out explicitly. The
+    // first priority in it is also a cycle old, and after the oldest entry of
+    // a full pool is written the next one gets it only a cycle later.
+
+    // one partial-write read a cycle in the block
+    read_pool = read_granted ? read_ready & ~read_offered : read_ready;
+    read_pool = (read_pool & urgent) != '0 ? read_pool & urgent : read_pool;
+    read_pick = oldest_of(read_pool);
+
+    // oldest write, or the read when older
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < WB_ENTRIES; e++)
+        write_candidate[e] = write_ready[e] && bank_of(pool[e].granule) == b
+                             && !(wb_grant[b] && e == request[b].entry);
+      write_winner = oldest_of(write_candidate);
+      read_here    = read_pick >= 0 && bank_of(pool[read_pick].granule) == b;
+      read_first   = read_here && (write_winner < 0 || entry_older(read_pick, write_winner));
+
+      request[b].valid = read_here || write_winner >= 0;
+      request[b].first = (write_candidate & urgent) != '0 || (read_here && urgent[read_pick]);
+      request[b].write = !read_first;
+      request[b].entry = 3'(read_first ? read_pick : (write_winner >= 0 ? write_winner : 0));
+    end
 
     // ------------------------------------------------------------------------
     // Collectors and output register
@@ -504,20 +531,17 @@ module grf_cycle_model (
           pool[e].valid = 1'b0;
           wb_written++;
         end
-        pool[e].reading = 1'b0;
       end else if (granted[e]) begin
         // the lost count starts again at the read of a partial write
-        pool[e].lost    = '0;
-        pool[e].reading = pool[e].rmw;
+        pool[e].lost = '0;
         if (pool[e].rmw) begin
           pool[e].rmw = 1'b0;
         end else begin
           pool[e].valid = 1'b0;
           wb_written++;
         end
-      end else begin
-        if ((write_ready[e] || read_ready[e]) && pool[e].lost < STARVE_LIMIT) pool[e].lost++;
-        pool[e].reading = 1'b0;
+      end else if ((write_ready[e] || read_ready[e]) && pool[e].lost < STARVE_LIMIT) begin
+        pool[e].lost++;
       end
     end
 

@@ -7,7 +7,7 @@ module grf_cycle_top;
   localparam int SLOTS         = 16;
   localparam int WB_DELAY      = 8;
   localparam int LANE_BACKLOG  = 4;
-  localparam int DRAIN_LIMIT   = 2000;
+  localparam int STALL_LIMIT   = 2000;
 
   logic clk = 1'b0;
   always #1 clk = ~clk;
@@ -280,7 +280,7 @@ module grf_cycle_top;
   phase_t      phase = DISPATCH;
   int          dispatched = 0;
   longint      end_cycle;
-  longint      drain_start;
+  longint      last_progress;
 
   // Every read of a model output happens in this clocked block, so it sees
   // the value before the edge on every simulator.
@@ -343,6 +343,7 @@ module grf_cycle_top;
           end
           if (trace) $display("delivered %0d at %0d", delivered, cycle - first_accept);
           delivered++;
+          last_progress = cycle;
           if (phase == RUN && cycle > end_cycle - cycles) measured++;
           if (workload != "peak") wb_queue.push_back(write_back_for(tag_slot[opnd_tag], opnd_part));
         end
@@ -351,6 +352,7 @@ module grf_cycle_top;
         if (wb_valid && wb_ready) begin
           if (trace) $display("write-back %0d at %0d", wb_taken, cycle - first_accept);
           wb_taken++;
+          last_progress = cycle;
           void'(wb_queue.pop_front());
         end
         overdue = 0;
@@ -372,11 +374,13 @@ module grf_cycle_top;
         if (!opnd_ready && phase == RUN && cycle > end_cycle - cycles) stall_cycles++;
 
         if (phase == RUN && cycle == end_cycle) begin
-          phase       <= DRAIN;
-          drain_start <= cycle;
+          phase         <= DRAIN;
+          last_progress  = cycle;
         end
-        if (phase == DRAIN && cycle - drain_start > DRAIN_LIMIT)
-          $fatal(1, "no progress in %0d cycles after the run", DRAIN_LIMIT);
+        // The drain after the run is as long as the backlog of write-backs, so
+        // only a stop in deliveries and write-backs counts as a hang.
+        if (phase == DRAIN && cycle - last_progress > STALL_LIMIT)
+          $fatal(1, "no progress in %0d cycles after the run", STALL_LIMIT);
         if (phase == DRAIN && !op_valid && wb_queue.size() == 0 && !wb_valid && !opnd_valid && model.idle())
           finish_run();
       end
