@@ -13,20 +13,19 @@ Three models of the operand and write-back path were written before its
 RTL. A cycle-level model in SystemVerilog measures the sustained throughput
 of the arbitration and collector rules of the Dawn-GRF block specification,
 sections 2 and 3. On the testbench's workload it moves every part and
-write-back at the same edge as the RTL (section 2.4). Two Murphi models
-check the protocol at the ports and the pipeline behind them for
-ownership, data, order and deadlock. ``make model`` runs
-all three through ``model/run.sh``, outside CI. The script needs Verilator
+write-back at the same edge as release 1.2's RTL (section 2.4). Two Murphi
+models check the protocol at the ports and the pipeline behind them for
+ownership, data, order and deadlock. ``make model`` runs all three through
+``model/run.sh``, outside CI. The script needs Verilator
 5 and rumur (Debian package ``rumur``), installs nothing, stops with a
 message when either is missing, and exits non-zero when any check fails.
 Verilator and rumur use ``$THREADS`` threads, eight when it is not set.
 
-The models are listed below with the figures of run m1, ``THREADS=2
-MODEL_BUILD_DIR=build/model bash model/run.sh``, made on the 15-core
-project machine while place-and-route runs shared it. The whole run took
-358 s. The cycle model's time (its Verilator build of 18 s and the sweep)
-was measured apart from the run with the same commands, and the Murphi
-times are those of the search alone.
+The models are listed below with the figures of run m2, ``THREADS=2
+MODEL_BUILD_DIR=build/model bash model/run.sh``. The Murphi times are those
+of the search alone. The times of the cycle model (its Verilator build of
+18 s and the sweep) and of a replay are those of run m1, measured apart from
+the run with the same commands.
 
 .. table:: Models
 
@@ -37,15 +36,17 @@ times are those of the search alone.
    ``model/cycle/grf_cycle_top.sv``        by cycle, with the mixed workload
    ``model/cycle/replay.sh``               a testbench workload run replayed        (simulation)     0.2 s
                                            through the cycle model, edge by edge
-   ``model/murphi/protocol.m``             dispatch, operation, write-back and      1,272,294        42 s
+   ``model/murphi/protocol.m``             dispatch, operation, write-back and      1,272,294        32 s
                                            release messages, allocator and tables
-   ``model/murphi/pipeline.m``             operand and write-back pipeline, cycle   6,353,132        273 s
+   ``model/murphi/pipeline.m``             operand and write-back pipeline, cycle   6,353,132        203 s
                                            by cycle, at reduced sizes
    ======================================= ======================================== ================ ========
 
-Every check below passes. Section 5 lists the decisions that the models
-encode and that the RTL must follow, and section 6 lists each counterexample
-with the bench case that should cover it.
+Every check below passes except the 0.8 check of the cycle model with
+lanes that hold, which fails on release 1.2 (section 2.3). Section 5 lists
+the decisions that the models encode and that the RTL must follow, and
+section 6 lists each counterexample with the bench case that should cover
+it.
 
 2. Cycle model
 ==============
@@ -56,7 +57,7 @@ with the bench case that should cover it.
 The model holds the registers of the RTL that decide when a part or a
 write-back moves, and it takes every decision of an edge from the state
 before that edge. Its rules are those of the specification, sections 2.1
-to 2.5 and 3:
+to 2.5 and 3, as release 1.2 implements them (run m2):
 
 * Lookup passes on one part a cycle. In its first cycle a part compares
   each source that it reads, by slot, register and part, with every entry
@@ -75,19 +76,28 @@ to 2.5 and 3:
   source, the reads of the part being bound, and the other write-backs.
   When the write-backs get the bank, the oldest one that can go is served.
   One read serves every pending source of its granule.
-* The write-back pool has six entries. An entry is checked in the cycle
-  after its acceptance, so it is written two edges after acceptance at the
-  earliest. The oldest entry has first priority while the pool held four
-  or more entries in the cycle before (decision D7), and so has an entry
-  that has lost 16 bank cycles while eligible. One partial write-back
-  reads in a cycle in the whole block, one with first priority first. Its
-  write then competes as a full write from the second edge after the read,
-  and its count of lost cycles starts again. wb_ready counts an entry freed
-  at the previous edge as still held.
+* The write-back pool has six entries. Each bank has a request register,
+  chosen in the cycle before it is presented from the state before the
+  previous edge, and the bank arbitration reads that register. Entries
+  granted at an edge are left out of the next choice (the bank's own
+  written entry, and the offered read whenever any read offer was granted).
+  An entry is checked in the cycle after its acceptance, so a full write
+  goes three edges after acceptance at the earliest, and a merge reads at
+  three and writes at five.
+* The oldest entry has first priority while the pool held four or more
+  entries in the cycle before (decision D7), and so has an entry that has
+  lost 16 bank cycles while eligible. First priority is taken a cycle ahead
+  with the request, so the next oldest entry of a full pool has it only at
+  the second edge after the oldest is written.
+* One partial write-back reads in a cycle in the whole block, one with
+  first priority first. A merging entry is a write candidate in its merge
+  cycle, and its count of lost cycles starts again. wb_ready counts an
+  entry freed at the previous edge as still held.
 
 The earlier rules of design review row R1 are run for comparison
-(``+rules=early``): every eligible write-back ahead of every read, and a
-collector taken as the part leaves lookup, which holds it one cycle longer.
+(``+rules=early``) on the same registered request: every eligible
+write-back ahead of every read, and a collector taken as the part leaves
+lookup, which holds it one cycle longer.
 
 2.2 Workload
 ------------
@@ -121,48 +131,60 @@ The results below come from the run of section 1, five seeds per setting
 backlog is the largest number of write-backs waiting for wb_ready in any
 of the five runs.
 
-.. table:: Mixed workload throughput
+.. table:: Mixed workload throughput, run m2
 
-   ================ ============================== ============================== ========================
-   NUM_COLLECTORS   Specified rules, lanes         Specified rules, lanes         Earlier rules, either
-                    ready (mean, min to max,       that hold (mean, min to        lanes (mean, min to
-                    backlog)                       max, backlog)                  max)
-   ================ ============================== ============================== ========================
-   2                0.586 (0.584 to 0.588), 2      0.586 (0.584 to 0.588), 2      0.418 (0.416 to 0.419)
-   3                0.761 (0.759 to 0.762), 7      0.761 (0.758 to 0.763), 7      0.570 (0.568 to 0.572)
-   4                0.828 (0.826 to 0.830), 13     0.819 (0.817 to 0.824), 7      0.679 (0.675 to 0.682)
-   5                0.866 (0.861 to 0.871), 133    0.829 (0.828 to 0.830), 10     0.750 (0.746 to 0.753)
-   6                0.904 (0.896 to 0.911), 1,097  0.826 (0.824 to 0.828), 9      0.800 (0.795 to 0.804)
-   ================ ============================== ============================== ========================
+   ================ ========================== ==================== ==================
+   NUM_COLLECTORS   Specified rules, lanes     Specified rules,     Earlier rules
+                    ready (mean, backlog)      lanes that hold      (mean)
+                                               (mean)
+   ================ ========================== ==================== ==================
+   2                0.584, 2                   0.584                0.419
+   3                0.764, 15                  0.757                0.570
+   4                0.855, 1,742               0.762                0.677
+   5                0.905, 3,187               0.753                0.750
+   6                0.932, 3,814               0.749                0.801
+   ================ ========================== ==================== ==================
 
-The specified rules reach 0.826 to 0.830 with four collectors and the
-testbench's lanes, and 0.817 to 0.824 with lanes that hold, above the
-specification's 0.8. Three collectors give 0.761, below it, so four remains
-the smallest NUM_COLLECTORS that meets the limit, and four is still the
-model's choice. With lanes that hold, a fifth and a sixth collector add
-0.010 and 0.007. With the testbench's lanes they read 0.866 and 0.904, but
-the write-backs fall behind without bound (133 and 1,097 waiting at most),
-so those rates are not sustained. The RTL shows the same in the testbench's
-workload run (section 2.4). Past its due cycle, the longest wait of a
-write-back over seeds 1 to 10 is 8 to 12 cycles with four collectors, 22 to
-82 with five and 213 to 354 with six. The earlier rules give 0.679 with four
-collectors, below the 0.74 to 0.77 of row R1, because a collector is now
-held one cycle longer under both sets of rules.
+With four collectors and lanes that hold, the specified rules give 0.762
+(0.761 to 0.766), below the specification's 0.8. No count from three to
+six reaches 0.8 with lanes that hold, and more collectors read lower,
+because their reads leave the write-backs fewer bank cycles. With the
+testbench's lanes the figures rise with the count only because the
+write-backs fall behind without bound (1,742 waiting at most with four
+collectors), so those rates are not sustained. The RTL shows the same in
+the testbench's workload run. With four collectors its pool accepts 0.766
+to 0.785 write-backs a cycle while parts are delivered at 0.845 to 0.868,
+and a write-back is accepted up to 529 to 633 cycles after its part.
+
+The cause is the registered request of release 1.2 (design review rows G2
+and G6). It adds a cycle to the life of every pool entry, and six entries
+then turn over at most 1.10 write-backs a cycle, against 1.34 on release
+1.1. On release 1.1's rules run m1 gave 0.828 with the testbench's lanes
+and 0.819 with lanes that hold. A copy of the model with a pool of eight
+entries gives 0.837 with lanes that hold (run m2). It is not built in
+release 1.2. Three collectors give 0.764 with the testbench's lanes, below
+the limit, and four remains the smallest count that passes the testbench's
+workload run and the model's choice. The earlier rules give 0.677 with four collectors, below the 0.74 to 0.77 of
+row R1, because a collector is held one cycle longer under both sets of
+rules.
 
 A back-to-back stream of conflict-free three-source operations of widths
 8, 16 and 32 (``+workload=peak``) gives 1.000 parts a cycle with a SIMD8
-latency of four cycles, also after SIMD16 and SIMD32 operations. In run m1
-this holds from three collectors on, and two collectors give 0.667 at a
-latency of six cycles, the bound of 2/3 of row R6, as the RTL's latency run
-does (0.668 and six cycles). ``run.sh`` fails if the peak stream with
-four collectors is not 1.000 at four cycles, or if any run of the
-specified rules with four collectors is below 0.8.
+latency of four cycles, also after SIMD16 and SIMD32 operations. The
+RTL's latency run gives the same at three, four and five collectors (run
+m2). On release 1.1's rules run m1 found this from three collectors on, and
+two collectors gave 0.667 at a latency of six cycles, the bound of 2/3 of
+row R6, as the RTL's latency run did (0.668 and six cycles). ``run.sh``
+fails if the peak stream with four collectors is not 1.000 at four cycles,
+or if any run of the specified rules with four collectors is below 0.8. On
+release 1.2 the second check fails on the runs with lanes that hold, and
+it is left as it is.
 
-In a copy of the model that gives first priority to every eligible entry
-of a full pool in place of the oldest alone, run m1 gives 0.809 (0.804 to
-0.814) with four collectors and the testbench's lanes, against 0.829
-(0.822 to 0.835) with decision D7, seeds 1 to 10. The specification quotes
-0.81 and 0.83 for the RTL.
+In a copy of the model of release 1.1 that gives first priority to every
+eligible entry of a full pool in place of the oldest alone, run m1 gives
+0.809 (0.804 to 0.814) with four collectors and the testbench's lanes,
+against 0.829 (0.822 to 0.835) with decision D7, seeds 1 to 10. The
+specification quotes 0.81 and 0.83 for release 1.1's RTL.
 
 2.4 Replay of a testbench run
 -----------------------------
@@ -177,33 +199,33 @@ testbench stops its stream at the end of its window, so a model that runs
 faster than the RTL delivers the stream early without raising the window
 figure of a replay. Only the edges show it.
 
-The replays of run m1 are listed below, seeds 1 to 10 of the workload run
-at each NUM_COLLECTORS. The RTL at counts other than four was simulated
-from a copy of the testbench in which dawn_grf is instantiated with that
-NUM_COLLECTORS. The copy is not part of the project.
+The replays of run m2 on release 1.2's RTL (commit 0367712) are listed
+below, seeds 1 to 10 of the workload run at three, four and five
+collectors. Two and six collectors were not rerun. The RTL at three and
+five was simulated from a copy of the testbench in which dawn_grf is
+instantiated with that NUM_COLLECTORS. The copy is not part of the
+project.
 
-.. table:: Replays of the testbench workload run, seeds 1 to 10
+.. table:: Replays of the testbench workload run, run m2, seeds 1 to 10
 
    ================ ================ ================ ======================== ========================
    NUM_COLLECTORS   Parts at the     Write-backs at   Testbench figure         Model figure
                     RTL's edge       the RTL's edge   (mean, min to max)       (mean, min to max)
    ================ ================ ================ ======================== ========================
-   2                35,757 of 35,757 35,757 of 35,757 0.585 (0.579 to 0.591)   0.585 (0.579 to 0.591)
-   3                46,435 of 46,435 46,435 of 46,435 0.760 (0.756 to 0.767)   0.760 (0.756 to 0.767)
-   4                50,472 of 50,472 50,472 of 50,472 0.826 (0.819 to 0.833)   0.826 (0.819 to 0.833)
-   5                52,864 of 52,864 52,864 of 52,864 0.865 (0.858 to 0.874)   0.865 (0.858 to 0.874)
-   6                54,890 of 54,890 54,890 of 54,890 0.899 (0.890 to 0.916)   0.899 (0.890 to 0.916)
+   3                46,653 of 46,653 46,653 of 46,653 0.763 (0.756 to 0.768)   0.763 (0.755 to 0.768)
+   4                52,206 of 52,206 52,206 of 52,206 0.855 (0.847 to 0.864)   0.855 (0.847 to 0.864)
+   5                55,031 of 55,031 55,031 of 55,031 0.901 (0.893 to 0.905)   0.901 (0.893 to 0.905)
    ================ ================ ================ ======================== ========================
 
 At every count the model delivered every part and accepted every write-back
-at the testbench's edge. The window figures differ by 0.001 in three of the
-50 runs, because the model's window starts one edge after the testbench's
-and can hold one part more or fewer (seed 7 at three collectors: 4,564
-parts against 4,563). The tolerance between model and RTL is therefore zero
-cycles on a shared stream and 0.001 on a window figure. On streams of its
-own, 6,000 cycles after 100 of warm-up as in the testbench, the model gives
-0.830 (0.818 to 0.834) over seeds 1 to 10 with four collectors, against the
-RTL's 0.826 (0.819 to 0.833).
+at the testbench's edge. The window figure differs by 0.001 in one of the
+30 runs (seed 7 at three collectors, 0.756 against 0.755), because the
+model's window starts one edge after the testbench's. The tolerance between
+model and RTL is therefore zero cycles on a shared stream and 0.001 on a
+window figure. A run with lanes that hold cannot be replayed, because the
+trace carries no opnd_ready. There the model and a copy of the testbench
+with such lanes are compared by the figure alone, 0.762 in both at four
+collectors (0.755 to 0.767 on the RTL).
 
 2.5 Earlier model
 -----------------
@@ -217,6 +239,13 @@ access, and kept write-backs in a two-entry skid and a four-entry buffer.
 On the testbench's workload the same model gave 0.881 with lanes that hold
 and 0.895 with the testbench's lanes, so the difference lay in these
 rules. Run m1 gives the share of each.
+
+The model of run m1 followed release 1.1's RTL. It chose each bank's
+write-back request in the cycle of the grant, and it replayed 50 workload
+runs of release 1.1 at two to six collectors edge for edge. On streams of
+its own it gave 0.830 (0.818 to 0.834) with four collectors, against
+release 1.1's 0.826 (0.819 to 0.833). On release 1.2's streams it put only
+16 to 212 parts of a stream at the RTL's edge, which led to run m2.
 
 2.6 Left out
 ------------
@@ -418,6 +447,8 @@ the same as comparing by granule. Zero masks are not modelled. Starvation is
 checked at a bound of two lost cycles. A full buffer gives first priority
 in the same cycle, whereas the RTL takes the pool level from the cycle
 before.
+The write-back request is chosen in the cycle of the grant, as in release
+1.1, and not a cycle ahead as in release 1.2.
 
 5. Decisions
 ============
