@@ -172,7 +172,12 @@ Decision D7 gives first priority to the oldest entry alone while the pool
 is full. With the request chosen in the same cycle as the grant, the
 workload run measured 0.83 operations per cycle with this rule, against 0.81
 when every eligible entry had first priority. With the registered request
-it measures 0.847.
+it measures 0.847, but that figure is not sustained. The request adds a
+cycle to the life of every pool entry, and with four collectors the pool
+accepts 0.766 to 0.785 write-backs a cycle while parts are delivered at
+0.845 to 0.868. Lanes that lower opnd_ready while more than four
+write-backs are overdue get 0.762 (run m2), below the limit of section 14
+(Dawn-GRF design review, row G6).
 
 One read serves every pending source, in every collector and in relocation,
 that names the same bank and row (decision D3). A part in relocation
@@ -642,14 +647,16 @@ nearest 48,000, among the values whose benches meet every throughput and
 latency limit, and to correct the planned size if no value reaches it.
 Logic is never added or cut to reach it.
 
-NUM_COLLECTORS stays 4. Three collectors give 0.761 operations per cycle in
-the cycle model and 0.756 to 0.767 in the RTL's own workload run (run m1),
-below the throughput limit of section 14. Four is
-therefore the smallest setting that meets the limit with margin, and five or
-six would move the placed count further above 48,000. The planned size is
-corrected to about 49,000 placed instances before the clock tree. Hold
-buffers and the clock tree will add to it, and the figure after routing will
-be recorded in runs/.
+NUM_COLLECTORS stays 4. Three collectors give 0.764 operations per cycle in
+the cycle model and 0.756 to 0.768 in the RTL's own workload run (run m2),
+below the throughput limit of section 14. Four is therefore the smallest
+setting whose workload run meets the limit, and five or six would move the
+placed count further above 48,000. With lanes that hold operands while
+write-backs wait, no setting from three to six reaches 0.8 on release 1.2
+(section 2.4), and another count would not restore the limit. The planned
+size is corrected to about 49,000 placed instances before the clock tree.
+Hold buffers and the clock tree will add to it, and the figure after
+routing will be recorded in runs/.
 
 10. Floorplan and clocking
 ==========================
@@ -872,7 +879,7 @@ reserve cycle unused are listed below.
    ======================================= ========== ========= ======== ==================================
    Figure                                  Run        Limit     Result   Sign-off name
    ======================================= ========== ========= ======== ==================================
-   SIMD8-equivalent operations per cycle   workload   0.8 min   0.832    bench_ops_per_cycle
+   SIMD8-equivalent operations per cycle   workload   0.8 min   0.847    bench_ops_per_cycle
    peak operations per cycle               latency    1.0 min   1.000    bench_peak_ops_per_cycle
    longest conflict-free SIMD8 latency     latency    5 max     4        bench_max_operand_latency_cycles
    ======================================= ========== ========= ======== ==================================
@@ -889,13 +896,18 @@ three-source SIMD8 operations without write-backs.
 
 The cycle model in ``model/cycle`` measured throughput for each
 NUM_COLLECTORS before the RTL, with the rules as planned. It now follows
-the RTL's rules (a collector held three cycles, a part that meets a pending
-write-back waiting in lookup, one merge read a cycle, one pool of six
-write-back entries), and on the workload run's stream it moves every part
-and write-back at the same edge as the RTL (run m1). Two small Murphi models in ``model/murphi`` check the dispatch,
-operation, write-back and release protocol, and the operand and write-back
-pipeline cycle by cycle, for ownership, data, order and deadlock. They run
-with ``make model`` outside CI.
+release 1.2's rules (a collector held three cycles, a part that meets a
+pending write-back waiting in lookup, one merge read a cycle, one pool of
+six write-back entries with a registered request per bank). On the workload
+run's stream it moves every part and write-back at the same edge as the RTL
+at three, four and five collectors (run m2). The workload run's figure is
+a window figure and not a sustained rate. With lanes that lower opnd_ready
+while more than four write-backs are overdue, four collectors give 0.755
+to 0.767 on the RTL (in a copy of the testbench) and 0.762 in the model,
+below the limit above. Two small Murphi models in ``model/murphi`` check
+the dispatch, operation, write-back and release protocol, and the operand
+and write-back pipeline cycle by cycle, for ownership, data, order and
+deadlock. They run with ``make model`` outside CI.
 
 The project's own scripts cover a scan shift simulation through every chain,
 a four-state Icarus run in which no control output is unknown after reset,
