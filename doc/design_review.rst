@@ -34,11 +34,11 @@ are cited from run t4, and the models from the Dawn-GRF reference models.
    ===== ============================================ ======== ============================================ ================================================
    R1    With four collectors the mixed workload      serious  Reads come before write-backs, which wait in Bench run workload, 0.832 op/cycle against the
          needs about 3.57 bank accesses per part.              a pool of six entries. The oldest entry      goal bench_ops_per_cycle of 0.8 (runs b1 and
-         With write-backs served first and collectors          takes first priority while the pool holds    s5). Cycle model, 0.830 (0.818 to 0.834) with
-         held from lookup, a cycle model gives 0.74            four or more, and so does any entry that a   four collectors on the testbench's mix, edge for
-         to 0.77 parts a cycle, below the 0.8 limit.           read waits on. A collector is taken as its   edge with the RTL (run m1).
-                                                               part leaves relocation and is held at least
-                                                               three cycles. One read serves every request
+         With write-backs served first and collectors          takes first priority while the pool holds    s5), and 0.847 on release 1.2 (run m2). Cycle
+         held from lookup, a cycle model gives 0.74            four or more, and so does any entry that a   model, edge for edge with the RTL on the
+         to 0.77 parts a cycle, below the 0.8 limit.           read waits on. A collector is taken as its   testbench's mix, release 1.1 in run m1 and
+                                                               part leaves relocation and is held at least  release 1.2 in run m2. With lanes that hold,
+                                                               three cycles. One read serves every request  release 1.2 gives 0.762, below 0.8 (row G6).
                                                                to a bank and row.
    R2    A SIMD8 operation accepted one edge after a  serious  op_ready reads the slot's width from the     Bench run latency, with SIMD8 operations alone
          SIMD32 operation waits behind its four parts          thread table at the input and falls at the   and behind one or two SIMD16 or SIMD32
@@ -67,9 +67,13 @@ are cited from run t4, and the models from the Dawn-GRF reference models.
    R6    A small NUM_COLLECTORS, or the reserve       minor    NUM_COLLECTORS is chosen only among settings Bench runs latency and workload at the default
          register after the SRAM, which holds every            that meet every throughput and latency       of four collectors with the reserve cycle unused
          collector a cycle longer, can take                    limit, and the reserve register is used only (run s5). Run m1 measures 2, 3, 5 and 6
-         throughput below its limits.                          if they still pass with it. With the reserve collectors on the RTL and in the cycle model
-                                                               cycle unused, the latency is 4 and the       (RTL 0.585, 0.760, 0.865 and 0.899 on average).
-                                                               workload 0.832 with four collectors.
+         throughput below its limits.                          if they still pass with it. With the reserve collectors on release 1.1's RTL and in the cycle
+                                                               cycle unused, the latency is 4 and the       model (RTL 0.585, 0.760, 0.865 and 0.899 on
+                                                               workload 0.832 with four collectors.         average), and run m2 measures 3 and 5 on release
+                                                                                                            1.2 (0.763 and 0.901). With lanes that hold,
+                                                                                                            release 1.2 gives 0.762 with four, and no count
+                                                                                                            from three to six reaches 0.8 in the model (row
+                                                                                                            G6).
    R7    The size table counted 6,500 gates for four  minor    The table was recounted at 8,800 gates.      First synthesis count of run p1 (43,673 cells,
          collectors, fewer than four times the gates                                                        7,846 of them flip-flops), sign-off size (run
          of one collector.                                                                                  s5) and own check instance_count (58,788 cells
@@ -154,10 +158,12 @@ are cited from run t4, and the models from the Dawn-GRF reference models.
 
 Row R23 has a structural check only, and four rows are covered in part. R4
 is not run with rst_n falling just before an edge or with rp_clk stopped.
-R6 is measured on the RTL at four collectors only. R7 has a count of the
-whole block but none of the collectors alone. R17 is covered by the slack
-of every path, but no record gives the wire length or the read stage's own
-slack.
+R6 is measured by the project's own bench at four collectors only, and at
+other counts from copies of the testbench (runs m1 and m2). R7 has a count
+of the whole block but none of the collectors alone. R17 is covered by the
+slack of every path, but no record gives the wire length or the read
+stage's own slack. R1 passes the workload run, but release 1.2 falls below
+its limit again with lanes that hold (row G6).
 
 2. Implementation changes
 =========================
@@ -294,4 +300,15 @@ session (runs/f1_1ghz_baseline.rst and runs/f2_1ghz_changes.rst).
                                                                and 15 ps to the flow's reference register;  gate enables +31.69 ps.
                                                                hold cells now sit behind the input buffer
                                                                and the flow chooses references at SS.
+   G6    The registered request of G2 adds a cycle to serious  None in release 1.2, which stands open       Project test tests/sustained.sh, the locked
+         the life of every pool entry. With lanes              against the limit. A pool of eight entries   bench with lanes that hold, which fails on
+         that lower opnd_ready while more than four            gives 0.837 in the cycle model (run m2) and  release 1.2. Cycle model +lanes=hold, whose 0.8
+         write-backs are overdue, four collectors              is the change proposed for the next release. check in model/run.sh fails (run m2).
+         give 0.762 op/cycle (run m2), below the 0.8
+         limit. The locked bench's lanes read 0.847
+         while write-backs fall up to 633 cycles
+         behind.
    ===== ============================================ ======== ============================================ ================================================
+
+Row G6 was found by run m2 on release 1.2's RTL, and it is the one row of
+the table without a fix.
