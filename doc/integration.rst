@@ -605,11 +605,20 @@ written down in the run named.
                                                                                        reset, shows only at the macro clocks. The
                                                                                        own check macro_clock_gate catches it on the
                                                                                        RTL.
-   cycle model replay                 release 1.1's workload run only  m1              the model follows release 1.1's RTL edge for
-                                                                                       edge on the workload run's stream (0.830
-                                                                                       against 0.826 on the testbench's mix); it was
-                                                                                       not replayed on release 1.2's RTL (0.847)
-                                                                                       nor on any other bench run
+   sustained operand rate             0.762 op/cycle with lanes that   m2              below the specification's 0.8. The workload
+                                      hold, four collectors                            run's 0.847 is the locked bench's window
+                                                                                       figure, over which its lanes take 0.845 to
+                                                                                       0.868 parts a cycle while the pool accepts
+                                                                                       0.766 to 0.785 write-backs. Integrators whose
+                                                                                       lanes hold operands while write-backs wait
+                                                                                       should expect 0.762 until the pool is enlarged
+                                                                                       (eight entries give 0.837 in the cycle model).
+   cycle model replay                 workload run only, 3, 4 and 5    m2              the model follows release 1.2's RTL edge for
+                                      collectors                                       edge on the workload run's stream (0.855 on
+                                                                                       average at four collectors, seeds 1 to 10).
+                                                                                       Two and six collectors, the other bench runs
+                                                                                       and runs with lanes that hold were not
+                                                                                       replayed.
    buffer ECO route                   2 corner-spacing violations at   e5, e6          routed in a scratch session with the other
                                       sign-off                                         nets held (0 violations there); sign-off's
                                                                                        routing check finds two markers between the
