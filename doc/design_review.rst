@@ -69,8 +69,8 @@ are cited from run t4, and the models from the Dawn-GRF reference models.
          collector a cycle longer, can take                    limit, and the reserve register is used only (run s5). Run m1 measures 2, 3, 5 and 6
          throughput below its limits.                          if they still pass with it. With the reserve collectors on release 1.1's RTL and in the cycle
                                                                cycle unused, the latency is 4 and the       model (RTL 0.585, 0.760, 0.865 and 0.899 on
-                                                               workload 0.832 with four collectors.         average), and run m2 measures 3 and 5 on release
-                                                                                                            1.2 (0.763 and 0.901). With lanes that hold,
+                                                               workload 0.832 (release 1.1) and 0.847       average), and run m2 measures 3 and 5 on release
+                                                               (release 1.2) with four collectors.          1.2 (0.763 and 0.901). With lanes that hold,
                                                                                                             release 1.2 gives 0.762 with four, and no count
                                                                                                             from three to six reaches 0.8 in the model (row
                                                                                                             G6).

@@ -27,8 +27,10 @@ of dawn_grf_1g, its power and ir once the 1 GHz level's power workload
 was given as plusargs (runs/c9_both_grades.rst); every own check of
 ``make checks`` passed. Release 1.2's clean build from a fresh clone,
 run c10, repeated run c9 in every result, and the release bars passed on
-it at both levels with nothing open (run r6,
-runs/c10_release_1_2_clean.rst). The README's Release 1.2 section lists
+it at both levels with no sign-off item open (run r6,
+runs/c10_release_1_2_clean.rst). The sustained operand rate with lanes
+that hold is below the specification's 0.8 (section 13, run m2), which
+the locked bench does not measure. The README's Release 1.2 section lists
 what changed against release 1.1 (commit c516df7, runs b0 and c7).
 Figures are run c9's at 900 MHz unless another run or the 1 GHz grade is
 named; section 12 gives the 1 GHz grade.
