@@ -25,7 +25,7 @@ PLACE     := $(BUILD)/place/$(DESIGN).odb
 GLOBAL    := $(BUILD)/place/$(DESIGN)_global.odb
 
 .PHONY: all kit synth floorplan place ci ci-flow ci-signoff ci-checks early floorplan-check \
-        bench model hazard reset-race checks signoff clean-flow FORCE
+        bench model hazard reset-race sustained checks signoff clean-flow FORCE
 
 all: place
 
@@ -86,6 +86,12 @@ model:
 hazard:
 	bash tests/hazard.sh
 	bash tests/hazard_mutants.sh
+
+# The workload run with lanes that hold operands while write-backs are
+# overdue. Release 1.2 misses its 0.8 (design review row G6), so it stays out
+# of CI as a listed miss.
+sustained:
+	bash tests/sustained.sh
 
 # Review row R23: no core reset term in register-port completion. The planted
 # term must be caught as that fault, not as a failed synthesis.

@@ -35,7 +35,8 @@ sets the releases side by side.
 |---|---|---|---|---|
 | Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | 4 | 4 |
 | Peak throughput | 1.0 op/cycle | 1.000 | 1.000 | 1.000 |
-| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.847 | 0.847 | 0.832 |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.847 (locked bench's window) | 0.847 | 0.832 |
+| Sustained workload, lanes that hold operands while more than four write-backs are overdue | at least 0.8 op/cycle | **0.762, missed** (0.755 to 0.767 on the RTL, seeds 1 to 10; run m2) | the same | 0.819 in the cycle model (run m1); RTL not run |
 | Coverage | 90% of lines and branches | 100% (624 of 624) and 100% (200 of 200) | the same | 100% (589 of 589) and 100% (196 of 196) |
 | Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | the same | the same |
 | Placed instances | about 48,000 | 47,204 placed; 54,366 cells and 20 macros with taps (1.13) | the same layout | 47,378; 54,540 (1.14) |
@@ -97,6 +98,21 @@ result. Commits after 567f997 change documents and the make rule
 
 **Open.**
 
+* The sustained operand rate of release 1.2 is below the
+  specification's 0.8 operations a cycle with four collectors. The
+  registered request per bank (design review row G2) adds a cycle to the
+  life of every write-back pool entry, so six entries turn over at most
+  1.10 write-backs a cycle against 1.34 in release 1.1. On the locked
+  bench's workload the pool accepts 0.766 to 0.785 write-backs a cycle
+  while 0.845 to 0.868 parts are delivered, so the write-backs fall up to
+  633 cycles behind and the window figure 0.847 is not sustained. With
+  lanes that lower opnd_ready while more than four write-backs are
+  overdue, the RTL gives 0.755 to 0.767 (seeds 1 to 10) and the cycle
+  model 0.762 (run m2, runs/m2_cycle_model_release_1_2.rst). The project
+  test tests/sustained.sh measures it and fails on release 1.2, and
+  model/run.sh (make model) fails its 0.8 check. The locked bench passes.
+  A pool of eight entries gives 0.837 in the cycle model; it is not in
+  release 1.2 (design review row G6).
 * Run c10's make did not give the two levels' verdicts itself: its rule
   `signoff` did not wait for the two sign-off runs (under /bin/sh,
   `$(jobs -p)` lists no job), so the make exited 0 with them still
@@ -129,10 +145,10 @@ Known weaknesses, each written down where it was found:
   clock enable in reset) survives, because it changes only the macro
   clocks, which the ports do not show. The own check macro_clock_gate
   catches it on the RTL (tests/cases/macro_clock_gate_always_on.sv).
-* The cycle model follows the RTL edge for edge on release 1.1's
-  workload run's stream (0.830 against 0.826 on the testbench's mix, run
-  m1); it has not been replayed on release 1.2's RTL (0.847), nor on
-  any other bench run.
+* The cycle model follows release 1.2's RTL edge for edge on the
+  workload run's streams at three, four and five collectors, seeds 1 to
+  10 (run m2). Two and six collectors, and the testbench's other runs,
+  were not replayed.
 * The sign-off DRC deck ran on 82 of the die's 408 windows, drawn at
   random (runs s5, s7).
 * Review row R23 (a core reset racing a register-port read) is covered
@@ -339,7 +355,8 @@ Other targets:
 | make signoff | the whole sign-off run of both levels, side by side, and then make checks |
 | make hazard | the write-back hazard bench and the planted faults of the hazard logic that it must catch |
 | make reset-race | review row R23: the cones of the register-port acknowledge and of the read-data hold gate, from the flow's own synthesis, reach no asynchronous reset; the planted core reset term (tests/cases/regs_reset_term.sv) must fail it |
-| make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge |
+| make sustained | the locked bench's workload run, from a generated copy whose lanes lower opnd_ready while more than four write-backs are overdue, seeds 1 to 5 against 0.8 (tests/sustained.sh); fails on release 1.2, a listed miss |
+| make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge; its 0.8 check with lanes that hold fails on release 1.2 (run m2) |
 
 From a clean checkout `make signoff` remakes every stage: 1 h 48 min to
 6 h 41 min so far with twelve threads, most of it in the detailed route
@@ -358,7 +375,8 @@ fakeram7_256x256 (doc/integration.rst, section 11). The RVT views that the
 ECO may use are copied apart to build/kit_eco.
 
 Sign-off reads build/eco/dawn_grf.odb and its GDS at both levels. Its
-open items stand in signoff/pending (none), and runs/signoff.csv holds the
+open items stand in signoff/pending: none of the sign-off's own checks,
+and one row of the project's own (sustained, the miss of tests/sustained.sh), and runs/signoff.csv holds the
 figures of both levels from run c9 that its record check compares
 against.
 
