@@ -94,5 +94,7 @@ gives the tool's lines, the diagnosis and the fix that followed.
    d1    62028f8   eco       -         -         -       -          0     -        c9_both_grades.rst
    r6    567f997   eco       +1.24     -         +5.65   -          0     -        c10_release_1_2_clean.rst
    c10b  aa9f22b   eco       +1.24     -         +5.65   -          0     -        c10_release_1_2_clean.rst
+   c11   0367712   eco       +1.24     -         +5.65   -          0     -        c11_release_1_2_make_signoff.rst
+   r7    0367712   eco       +1.24     -         +5.65   -          0     -        c11_release_1_2_make_signoff.rst
    m2    0367712   model     -         -         -       -          -     -        m2_cycle_model_release_1_2.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -24,21 +24,22 @@ east.*
 The table lists each target of the specification against the measured
 results. Release 1.2 is commit 567f997, whose views and record were made
 by run c9's build of the same flow (commit 62028f8; runs/c9_both_grades.rst),
-and its clean build, run c10 (runs/c10_release_1_2_clean.rst), which
-repeated run c9 in every result and met the release bars at both levels.
+and its clean builds, runs c10 and c11 (runs/c10_release_1_2_clean.rst,
+runs/c11_release_1_2_make_signoff.rst), which repeated run c9 in every
+result and met the release bars at both levels.
 The figures are run c9's. Release 1.1 is commit
 c516df7 (runs b0 and c7); release 1.0's figures stand in the Release 1.0
 section. Runs are recorded in runs/index.rst; runs/c10_release_1_2_clean.rst
 sets the releases side by side.
 
-| Target | Limit | Release 1.2 at 900 MHz (c9, c10; 567f997) | Release 1.2 at 1 GHz (c9, c10; 567f997) | Release 1.1 (c7, b0; c516df7) |
+| Target | Limit | Release 1.2 at 900 MHz (c9, c10, c11; 567f997) | Release 1.2 at 1 GHz (c9, c10, c11; 567f997) | Release 1.1 (c7, b0; c516df7) |
 |---|---|---|---|---|
 | Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | 4 | 4 |
 | Peak throughput | 1.0 op/cycle | 1.000 | 1.000 | 1.000 |
 | Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.847 (locked bench's window) | 0.847 | 0.832 |
 | Sustained workload, lanes that hold operands while more than four write-backs are overdue | at least 0.8 op/cycle | **0.762, missed** (0.755 to 0.767 on the RTL, seeds 1 to 10; run m2) | the same | 0.819 in the cycle model (run m1); RTL not run |
 | Coverage | 90% of lines and branches | 100% (624 of 624) and 100% (200 of 200) | the same | 100% (589 of 589) and 100% (196 of 196) |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30, 19/20 (105 survives, caught by the own check macro_clock_gate) | the same | the same |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30 (29/30 by the locked bench alone, as a release counts: 27 is caught by the hazard bench), 19/20 (105 survives, caught by the own check macro_clock_gate) | the same | the same |
 | Placed instances | about 48,000 | 47,204 placed; 54,366 cells and 20 macros with taps (1.13) | the same layout | 47,378; 54,540 (1.14) |
 | Starting utilization | 46% | 46.3% (50.0% in the signed database) | the same | 46.0% (50.1%) |
 | Outline | east edge 1.4 x north, die at most 39,372 um2 | die 167.94 x 234.36 um (39,358 um2), core 165.78 x 232.20 um (1.401) | the same | the same |
@@ -65,20 +66,24 @@ and layout judged by two levels, dawn_grf at 900 MHz and dawn_grf_1g at
 1 GHz, with the scan order by clock group, the write-back pool's
 registered bank request and the flow changes of runs f2 to f4. Figures
 are run c9's build of the same flow (62028f8), whose views and record are
-committed at 567f997; run c10, the clean build of 567f997, repeated every
-result. Commits after 567f997 change documents and the make rule
-`signoff` (b66a1b9, below), not the flow.
+committed at 567f997; runs c10 and c11, clean builds of 567f997 and of
+0367712, repeated every result. Commits after 567f997 change documents,
+the make rule `signoff` (b66a1b9), the cycle model and the project's own
+tests, not the flow or the RTL.
 
 **Closed.**
 
-* Release 1.2 (567f997): one `make signoff THREADS=12 JOBS=12` from a
-  fresh clone in an empty build folder (run c10, 1 h 51 min to the
-  sign-off step) built every stage, wrote views equal to the committed
-  ones at both grades and passed every own check; its netlist, guide,
-  DEF, signed database and views equal run c9's byte for byte.
-  `signoff run --release` at both levels on its build (run r6): SIGNOFF
-  PASS, 30 passed, at dawn_grf and at dawn_grf_1g, rebuilt and record
-  among them, nothing open (runs/c10_release_1_2_clean.rst).
+* Release 1.2: one `make signoff THREADS=12 JOBS=12` of commit 0367712
+  (the release with the mended rule) from a fresh clone in an empty build
+  folder, started at the beginning of the session (run c11), built every
+  stage in 1 h 48 min, gave SIGNOFF PASS, 30 passed, at dawn_grf and at
+  dawn_grf_1g on the one database, passed every own check and exited 0
+  after both verdicts (2 h 17 min in all). Its signed database and views
+  equal runs c9 and c10 and the committed views byte for byte.
+  `signoff run --release` at both levels on its build (run r7): SIGNOFF
+  PASS, 30 passed, at both levels, nothing open
+  (runs/c11_release_1_2_make_signoff.rst). Run c10 and its release bars
+  (run r6) gave the same results (runs/c10_release_1_2_clean.rst).
 * The 1 GHz baseline and each change at its cause, judged at the clock
   tree and global route (runs f1 to f4; runs/f1_1ghz_baseline.rst,
   runs/f2_1ghz_changes.rst), and the design review rows G1 to G5
@@ -113,19 +118,6 @@ result. Commits after 567f997 change documents and the make rule
   model/run.sh (make model) fails its 0.8 check. The locked bench passes.
   A pool of eight entries gives 0.837 in the cycle model; it is not in
   release 1.2 (design review row G6).
-* Run c10's make did not give the two levels' verdicts itself: its rule
-  `signoff` did not wait for the two sign-off runs (under /bin/sh,
-  `$(jobs -p)` lists no job), so the make exited 0 with them still
-  running, and those runs then lost their routing check to the
-  out-of-memory killer while the release runs shared the machine. They
-  had passed every other check they finished, rebuilt and slack among
-  them. b66a1b9 mends the rule, and `make signoff THREADS=12 JOBS=12` at
-  aa9f22b in run c10's folder (run c10b) remade no stage, gave SIGNOFF
-  PASS, 30 passed, at both levels, passed every own check and exited 0
-  after both verdicts (24 min). One clean `make signoff` from a fresh
-  clone of a commit with the mended rule has not run yet; it is the next
-  step. At 567f997 itself the rule still has the fault: read the verdicts in
-  build/signoff-LEVEL.log, not make's exit status.
 
 Known weaknesses, each written down where it was found:
 
@@ -178,8 +170,10 @@ build), and it adds the views of both grades and the record of both
 levels from run c9, with the power workload of dawn_grf_1g given as
 plusargs. The commits after it change documents and the make rule
 `signoff` only (b66a1b9: the rule now waits for both levels' runs). Its
-clean build is run c10, and the release bars pass on that build at both
-levels (run r6; see Status for what run c10's make did not give). It
+clean builds are runs c10 and c11, and the release bars pass on each at
+both levels (runs r6 and r7). Run c11's `make signoff` gave both levels'
+verdicts itself; run c10's make exited before its sign-off runs, under
+the rule that b66a1b9 mends. It
 keeps the outline, the pins, the 4 x
 4 macro grid and the data flow from the SRAMs in the west to the lanes in
 the east, and eases no limit, uncertainty, derate or port budget at
@@ -362,8 +356,9 @@ From a clean checkout `make signoff` remakes every stage: 1 h 48 min to
 6 h 41 min so far with twelve threads, most of it in the detailed route
 (28 GB at most); see the Release 1.0 section for the runs. Run c9 reached
 the sign-off step of both levels in 1 h 59 min, with the machine to
-itself but for a CI run (detailed route 4,482 s), and each level's
-sign-off takes about half an hour.
+itself but for a CI run (detailed route 4,482 s), and run c11 in 1 h 48
+min (detailed route 3,981 s); the two levels' sign-off runs side by side
+take about 25 minutes, and the whole make took 2 h 17 min in run c11.
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
