@@ -28,7 +28,10 @@ was given as plusargs (runs/c9_both_grades.rst); every own check of
 ``make checks`` passed. Release 1.2's clean build from a fresh clone,
 run c10, repeated run c9 in every result, and the release bars passed on
 it at both levels with no sign-off item open (run r6,
-runs/c10_release_1_2_clean.rst). The sustained operand rate with lanes
+runs/c10_release_1_2_clean.rst). Run c11, one ``make signoff`` of
+0367712 from a fresh clone, gave SIGNOFF PASS at both levels itself with
+the same results, and the release bars passed on its build (run r7,
+runs/c11_release_1_2_make_signoff.rst). The sustained operand rate with lanes
 that hold is below the specification's 0.8 (section 13, run m2), which
 the locked bench does not measure. The README's Release 1.2 section lists
 what changed against release 1.1 (commit c516df7, runs b0 and c7).
