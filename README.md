@@ -328,9 +328,10 @@ macro_clock_gate, the write-back hazard bench tests/hazard.sh and the
 reset-race check tests/reset_race.sh with its planted fault) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
-(tests/hold_census.sh). From a fresh clone of commit 1b25cc9, with an
+(tests/hold_census.sh). From a fresh clone of commit 0108add, with an
 empty HOME and `THREADS=3 JOBS=3` in the environment, `.ci/run` passed all
-four steps in 1,153 s while run c9 shared the machine. `.ci/run` installs
+four steps in 1,264 s while a twelve-thread flow run (w1) shared the
+machine. `.ci/run` installs
 the Debian packages make and coreutils where they are missing; the other
 tools below are the machine's own builds, and it fails when one is
 missing.
