@@ -116,8 +116,13 @@ tests, not the flow or the RTL.
   model 0.762 (run m2, runs/m2_cycle_model_release_1_2.rst). The project
   test tests/sustained.sh measures it and fails on release 1.2, and
   model/run.sh (make model) fails its 0.8 check. The locked bench passes.
-  A pool of eight entries gives 0.837 in the cycle model; it is not in
-  release 1.2 (design review row G6).
+  A pool of eight entries, the oldest taking first priority from five
+  held, is built on branch pool8 (f82f5dc, run w1,
+  runs/w1_pool_of_eight.rst): tests/sustained.sh 0.834 to 0.854 over
+  seeds 1 to 10, the locked bench passing, and at global route at 1 GHz
+  -0.43 ps of SS setup and +7.73 ps of FF hold with no overflow, for 11%
+  more instances (52,515). Its mutant 26 survives every bench, and it is
+  not signed off; it is not in release 1.2 (design review row G6).
 
 Known weaknesses, each written down where it was found:
 
