@@ -77,10 +77,22 @@ lock,design,bench,coverage,mutants`` in the run's folder.
    ========================================== ======================= =======================
 
 The draw of mutants depends on the netlist, so the two columns are
-different draws. On the pool of eight, mutant 26 survives every bench:
+different draws. On the pool of eight, mutant 26 survived every bench:
 ``'full & oldest[entry]'`` stuck at 1 in u_wb.urgent, which gives first
-priority to every entry whenever the pool holds five or more. It needs a
-better test before the change is released. The hazard bench's drain of a
+priority to every entry at all times. A new last phase of the hazard
+bench's drain_one_bank test (branch pool8, b29db8d) sends twelve reads of
+different rows of bank 1 on consecutive edges beside four full
+write-backs to that bank. With four entries held, no lost count near 16
+and no read waiting on them, none of the write-backs has first priority,
+so every read wins its bank cycle and the twelve results leave within 12
+edges (bound 13). The unchanged RTL gives 12 edges and the mutant 16::
+
+   BENCH FAIL edge 884: 12 reads of bank 1 took 16 edges to deliver beside 4 write-backs without first priority, above 13
+
+The fault is planted in tests/hazard_mutants.sh as
+first_priority_for_every_entry, and all ten planted faults are caught.
+The sign-off draw has not been run again with the new phase. On release
+1.2 the phase does not apply, since four held entries reach its level. The hazard bench's drain of a
 full pool of partial write-backs takes 16 edges to release (limit 19),
 and the pool is full after 10 write-backs, against 12 of 15 and 6.
 
@@ -142,6 +154,7 @@ the slices and the lookup compare widen from six to eight.
 
 * Detailed routing, the ECO and sign-off of the pool of eight had not
   ended when this record was written.
-* Mutant 26 of the pool of eight survives (section 3).
+* The sign-off mutant draw has not been run with the phase that catches
+  mutant 26 (section 3).
 * The specification, design review row G6 and the views describe release
   1.2. None of them has been changed for the pool of eight.
