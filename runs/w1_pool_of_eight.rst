@@ -149,11 +149,32 @@ against 0.98 in release 1.2. The two new entries add 656 flip-flops
 (their data, masks and fields in every slice), and the entry selects of
 the slices and the lookup compare widen from six to eight.
 
-5. Not checked
+5. Detailed route and ECO
+=========================
+
+The same build went on with ``make signoff THREADS=12 JOBS=12`` from the
+global route (05:03). Detailed routing took 4,846 s (the router's own
+time, peak 28.7 GB) against 3,880 s in run c11, with 24,489 violations
+after the first pass against 22,746, and ended with 0 violations.
+
+.. table:: Routed database before and after the ECO at 1 GHz, run w1
+
+   ========================================== ======================= =======================
+   Figure                                     Release 1.2 (c9, c11)   Pool of eight (run w1)
+   ========================================== ======================= =======================
+   detailed route violations                  0                       0
+   SS setup before the ECO, func (flow)       -4.9 ps (TNS -6.9)      -0.8 ps (TNS -0.8)
+   setup swaps of the ECO, func               3                       2
+   cells swapped, func and shift              97 and 1                40 and 1
+   SS setup after the ECO, func (flow)        0.0 ps                  0.0 ps
+   ========================================== ======================= =======================
+
+6. Not checked
 ==============
 
-* Detailed routing, the ECO and sign-off of the pool of eight had not
-  ended when this record was written.
+* Sign-off of the pool of eight at either grade had not ended when this
+  record was written. Its rebuilt and record checks cannot pass, since the
+  committed views and figures are release 1.2's.
 * The sign-off mutant draw has not been run with the phase that catches
   mutant 26 (section 3).
 * The specification, design review row G6 and the views describe release
