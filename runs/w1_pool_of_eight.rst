@@ -165,7 +165,7 @@ after the first pass against 22,746, and ended with 0 violations.
    detailed route violations                  0                       0
    SS setup before the ECO, func (flow)       -4.9 ps (TNS -6.9)      -0.8 ps (TNS -0.8)
    setup swaps of the ECO, func               3                       2
-   cells swapped, func and shift              97 and 1                40 and 1
+   cells swapped, func and shift              97 and 16               40 and 1
    SS setup after the ECO, func (flow)        0.0 ps                  0.0 ps
    ========================================== ======================= =======================
 
