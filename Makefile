@@ -94,11 +94,16 @@ sustained:
 	bash tests/sustained.sh
 
 # Review row R23: no core reset term in register-port completion. The planted
-# term must be caught as that fault, not as a failed synthesis.
+# term, generated from the RTL, must be caught as that fault, not as a failed
+# synthesis.
 reset-race: $(KIT)
 	bash tests/reset_race.sh
 	@mkdir -p $(BUILD)/reset_race
-	@RESET_RACE_REGS=tests/cases/regs_reset_term.sv bash tests/reset_race.sh > $(BUILD)/reset_race/mutant.log 2>&1; \
+	@grep -c "assign access_pending *= request_sync & access_active & ~regs_ack_level;" rtl/grf_regs.sv | grep -qx 1 || \
+	    { echo "FAIL reset_race: the completion term of rtl/grf_regs.sv was not found once"; exit 1; }
+	@sed 's/\(assign access_pending *= request_sync & access_active & ~regs_ack_level\);/\1 \& core_reset_n;/' \
+	    rtl/grf_regs.sv > $(BUILD)/reset_race/regs_reset_term.sv
+	@RESET_RACE_REGS=$(BUILD)/reset_race/regs_reset_term.sv bash tests/reset_race.sh > $(BUILD)/reset_race/mutant.log 2>&1; \
 	if grep -q "core_reset_n reaches" $(BUILD)/reset_race/mutant.log; then \
 	    echo "reset_race: planted core reset term caught"; \
 	else \

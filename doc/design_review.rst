@@ -217,11 +217,11 @@ limit and the port budgets. The one fault found is listed below.
          register both depend on core_reset_n, which           hold register's load then come from one      gate enable, cut at flip-flop outputs, reach
          asserts asynchronously, and they reach it by          signal that changes only at clock edges, and neither core_reset_n nor rst_n, and in the
          different paths. The acknowledge can                  a read that completes as the reset asserts   generic netlist both hold access_complete. The
-         therefore be set while the hold register              is acknowledged with its own data.           check fails on tests/cases/regs_reset_term.sv,
-         does not load, or while its gate latch goes                                                        which puts the term back. It is structural. It
-         metastable. The acknowledge is held through                                                        shows that both loads come from flip-flop
-         the reset, so rp_ack rises with the previous                                                       outputs alone, and it neither simulates nor
-         read's word on rp_rdata.                                                                           times the race.
+         therefore be set while the hold register              is acknowledged with its own data.           check fails on a copy of grf_regs.sv that make
+         does not load, or while its gate latch goes                                                        reset-race generates with the term put back. It
+         metastable. The acknowledge is held through                                                        is structural. It shows that both loads come
+         the reset, so rp_ack rises with the previous                                                       from flip-flop outputs alone, and it neither
+         read's word on rp_rdata.                                                                           simulates nor times the race.
    ===== ============================================ ======== ============================================ ================================================
 
 No fault was found in change (a). The oldest entry can be blocked only by an

@@ -356,7 +356,7 @@ Other targets:
 | make checks | the project's own checks on the signed database and views, the hold-cell census among them |
 | make signoff | the whole sign-off run of both levels, side by side, and then make checks |
 | make hazard | the write-back hazard bench and the planted faults of the hazard logic that it must catch |
-| make reset-race | review row R23: the cones of the register-port acknowledge and of the read-data hold gate, from the flow's own synthesis, reach no asynchronous reset; the planted core reset term (tests/cases/regs_reset_term.sv) must fail it |
+| make reset-race | review row R23: the cones of the register-port acknowledge and of the read-data hold gate, from the flow's own synthesis, reach no asynchronous reset; a copy of grf_regs.sv with the core reset term put back, generated at run time, must fail it |
 | make sustained | the locked bench's workload run, from a generated copy whose lanes lower opnd_ready while more than four write-backs are overdue, seeds 1 to 5 against 0.8 (tests/sustained.sh); fails on release 1.2, a listed miss |
 | make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge; its 0.8 check with lanes that hold fails on release 1.2 (run m2) |
 
