@@ -98,4 +98,5 @@ gives the tool's lines, the diagnosis and the fix that followed.
    r7    0367712   eco       +1.24     -         +5.65   -          0     -        c11_release_1_2_make_signoff.rst
    m2    0367712   model     -         -         -       -          -     -        m2_cycle_model_release_1_2.rst
    w1    f82f5dc   groute    -0.43     -0.4      +7.7    0          -     19944    w1_pool_of_eight.rst
+   w1    f82f5dc   eco       -2.6      -         +6.6    -          -     -        w1_pool_of_eight.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -169,12 +169,43 @@ after the first pass against 22,746, and ended with 0 violations.
    SS setup after the ECO, func (flow)        0.0 ps                  0.0 ps
    ========================================== ======================= =======================
 
-6. Not checked
+6. Sign-off
+===========
+
+The make then ran both levels' sign-off side by side (from 06:40). At the
+time of this record the checks below had ended. Rebuilt fails at both
+levels as it must, since the committed views are release 1.2's.
+
+.. table:: Worst slack in sign-off's timing reports, run w1 (ps)
+
+   ====== ====== ============ ============ ============
+   Mode   Corner Check        dawn_grf     dawn_grf_1g
+   ====== ====== ============ ============ ============
+   func   SS     setup        +108.4       -2.6
+   func   TT     setup        +211.6       +100.6
+   func   FF     setup        +269.4       +158.4
+   func   SS     hold         +23.1        +23.1
+   func   FF     hold         +6.6         +6.6
+   shift  SS     hold         +12.5        +12.5
+   shift  FF     hold         +6.6         +6.6
+   ====== ====== ============ ============ ============
+
+At 900 MHz every slack passes. At 1 GHz one path misses by 2.6 ps, from
+the input disp_regs[5] to u_alloc.dispatch_regs_bad (its 610 ps budget),
+through the input buffer, a hold cell (BUFx2), an OR4x1 and a second hold
+cell. The flow's ECO session saw no setup miss, so the flow and sign-off
+differ by a few picoseconds on this input path. Its cause was not read in
+this run. Placement, size, structure, design,
+grid, crossings, lvs, electrical, parasitics and corners passed at both
+levels.
+
+7. Not checked
 ==============
 
-* Sign-off of the pool of eight at either grade had not ended when this
-  record was written. Its rebuilt and record checks cannot pass, since the
-  committed views and figures are release 1.2's.
+* Sign-off of the pool of eight had not ended at either grade when this
+  record was written (section 6). Its rebuilt and record checks cannot
+  pass, since the committed views and figures are release 1.2's, and the
+  1 GHz setup miss of 2.6 ps stands.
 * The sign-off mutant draw has not been run with the phase that catches
   mutant 26 (section 3).
 * The specification, design review row G6 and the views describe release

@@ -121,8 +121,12 @@ tests, not the flow or the RTL.
   runs/w1_pool_of_eight.rst): tests/sustained.sh 0.834 to 0.854 over
   seeds 1 to 10, the locked bench passing, and at global route at 1 GHz
   -0.43 ps of SS setup and +7.73 ps of FF hold with no overflow, for 11%
-  more instances (52,515). Its sign-off mutant 26 survived every bench, and a new phase of
-  the hazard bench on the branch catches it; the branch is not signed off; it is not in release 1.2 (design review row G6).
+  more instances (52,515). Routed and through the ECO in the same run, its sign-off
+  timing passed at 900 MHz (+108.4 ps) and missed by 2.6 ps at 1 GHz on
+  one input path (disp_regs[5] to the allocator); the rest of that
+  sign-off had not ended at this commit. Its sign-off mutant 26 survived
+  every bench, and a new phase of the hazard bench on the branch catches
+  it; the branch is not signed off; it is not in release 1.2 (design review row G6).
 
 Known weaknesses, each written down where it was found:
 
