@@ -172,9 +172,20 @@ after the first pass against 22,746, and ended with 0 violations.
 6. Sign-off
 ===========
 
-The make then ran both levels' sign-off side by side (from 06:40). At the
-time of this record the checks below had ended. Rebuilt fails at both
-levels as it must, since the committed views are release 1.2's.
+The make then ran both levels' sign-off side by side (06:40 to 07:06).
+Rebuilt and record fail at both levels as they must, since the committed
+views and figures are release 1.2's::
+
+   SIGNOFF FAIL dawn_grf (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL dawn_grf_1g (not signed off): 27 passed; failed: slack, rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+Every other check passed at both levels, drc, lvs, routing, power, ir,
+gatesim and mutants among them. Power on the workload at TT is 89.48 mW
+at 900 MHz and 98.65 mW at 1 GHz (release 1.2: 87.05 and 96.05), the
+standard-cell area 8,159.5 um2 (7,436), the wire length 624,770 um
+(571,809) and the locked bench's workload 0.859. The sign-off draw was
+made before the new hazard-bench phase, so mutant 26 is listed as a
+survivor there.
 
 .. table:: Worst slack in sign-off's timing reports, run w1 (ps)
 
@@ -195,17 +206,12 @@ the input disp_regs[5] to u_alloc.dispatch_regs_bad (its 610 ps budget),
 through the input buffer, a hold cell (BUFx2), an OR4x1 and a second hold
 cell. The flow's ECO session saw no setup miss, so the flow and sign-off
 differ by a few picoseconds on this input path. Its cause was not read in
-this run. Placement, size, structure, design,
-grid, crossings, lvs, electrical, parasitics and corners passed at both
-levels.
-
+this run. 
 7. Not checked
 ==============
 
-* Sign-off of the pool of eight had not ended at either grade when this
-  record was written (section 6). Its rebuilt and record checks cannot
-  pass, since the committed views and figures are release 1.2's, and the
-  1 GHz setup miss of 2.6 ps stands.
+* The pool of eight is not signed off: the 1 GHz setup miss of 2.6 ps
+  stands, and its views and record were not written to the repository.
 * The sign-off mutant draw has not been run with the phase that catches
   mutant 26 (section 3).
 * The specification, design review row G6 and the views describe release

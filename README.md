@@ -123,8 +123,9 @@ tests, not the flow or the RTL.
   -0.43 ps of SS setup and +7.73 ps of FF hold with no overflow, for 11%
   more instances (52,515). Routed and through the ECO in the same run, its sign-off
   timing passed at 900 MHz (+108.4 ps) and missed by 2.6 ps at 1 GHz on
-  one input path (disp_regs[5] to the allocator); the rest of that
-  sign-off had not ended at this commit. Its sign-off mutant 26 survived
+  one input path (disp_regs[5] to the allocator); every other
+  check passed at both levels but rebuilt and record, which compare
+  release 1.2's views and figures. Its sign-off mutant 26 survived
   every bench, and a new phase of the hazard bench on the branch catches
   it; the branch is not signed off; it is not in release 1.2 (design review row G6).
 
