@@ -134,8 +134,10 @@ module grf_alloc (
   logic        release_live;
   logic        grant_commit;
   logic        release_commit;
+  logic        found_dropped;
+  logic        found_granted;
 
-  assign deciding     = (state == IDLE) | (state == SETUP) | (state == SEARCH) | (state == WAITING);
+  assign deciding     = (state == IDLE) | (state == SETUP) | (state == SEARCH) | (state == WAITING) | (state == FOUND);
   // An operation entering in this cycle counts as busy too. Its slot is
   // compared last, since op_slot arrives late.
   assign release_idle = deciding & release_pending & ~op_busy[release_input_slot] & ~wb_busy[release_input_slot];
@@ -148,6 +150,12 @@ module grf_alloc (
   assign consider_dispatch = (state == IDLE) & dispatch_pending & ~take_release;
   assign refuse_dispatch   = consider_dispatch & (width_bad | regs_bad | (slot_live & ~release_presented));
   assign start_search      = consider_dispatch & ~width_bad & ~regs_bad & ~slot_live;
+
+  // A release registered by the cycle of the found run is decided ahead of
+  // the grant, so the run is dropped and the search starts again. The drop
+  // uses release_idle, which keeps the late op_slot compare off disp_ready.
+  assign found_dropped  = (state == FOUND) & release_idle;
+  assign found_granted  = (state == FOUND) & ~release_idle;
 
   assign release_live   = table_valid[release_slot];
   assign grant_commit   = (state == DECIDED) & ~disp_error_reg;
@@ -192,7 +200,13 @@ module grf_alloc (
         end
       end
       FOUND: begin
-        state_next = DECIDED;
+        if (take_release) begin
+          state_next = RELEASING;
+        end else if (found_dropped) begin
+          state_next = IDLE;
+        end else begin
+          state_next = DECIDED;
+        end
       end
       DECIDED: begin
         if (disp_error_reg) begin
@@ -223,11 +237,11 @@ module grf_alloc (
     end else begin
       state          <= state_next;
       maps_ready     <= maps_ready | sequence_done;
-      disp_ready_reg <= refuse_dispatch | (state == FOUND);
+      disp_ready_reg <= refuse_dispatch | found_granted;
       rel_ready_reg  <= take_release;
       if (refuse_dispatch) begin
         disp_error_reg <= 1'b1;
-      end else if (state == FOUND) begin
+      end else if (found_granted) begin
         disp_error_reg <= 1'b0;
       end
     end
@@ -437,7 +451,7 @@ module grf_alloc (
       run_count <= 11'd1024;
     end else if ((state == SEARCH) && found) begin
       run_base <= found_base;
-    end else if (state == FOUND) begin
+    end else if (found_granted) begin
       run_last  <= run_base + search_count - 10'd1;
       run_count <= 11'(search_count);
     end else if ((state == RELEASING) && release_live) begin

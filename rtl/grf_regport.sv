@@ -67,9 +67,12 @@ module grf_regport (
   assign rp_ack = ack_reg & rp_reset_n;
 
   // Held request
+  // Neither gate opens in reset. These registers have no reset value, and
+  // the clk side reads them only behind a synchronized level, so a load in
+  // reset would change a bus that the other clock may be sampling.
   grf_clock_gate u_request_clock_gate (
     .clk         (rp_clk),
-    .enable      (take | ~rp_reset_n),
+    .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -83,7 +86,7 @@ module grf_regport (
   // Read data, held on the clk side while the acknowledge is high
   grf_clock_gate u_read_clock_gate (
     .clk         (rp_clk),
-    .enable      (capture | ~rp_reset_n),
+    .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

@@ -66,10 +66,12 @@ module grf_regs (
   assign access_start = request_sync & ~access_active & ~regs_ack_level & maps_ready;
 
   // The held request is stable while the request level is high, so it is
-  // copied once, at the start of the access.
+  // copied once, at the start of the access. The gate stays shut in reset,
+  // because the fields may change then and nothing reads the copy before
+  // the next access starts.
   grf_clock_gate u_access_clock_gate (
     .clk         (clk),
-    .enable      (access_start | ~core_reset_n),
+    .enable      (access_start),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
