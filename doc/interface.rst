@@ -145,11 +145,15 @@ release until they are written. A search that finds no run waits, and each
 completed release starts a new search.
 
 With the allocator idle, a dispatch is decided within 40 cycles. Counting
-the cycle in which disp_valid rises as cycle 0, disp_ready is high in cycle
-2 for a refusal and in cycle 7 + c for a grant, where chunk c (granules 32c
-to 32c + 31) holds the last granule of the run, so in cycle 38 at the
-latest. A request presented while the allocator completes another grant or
-release waits for it.
+the cycle in which disp_valid rises, or, while valid stays high, the cycle
+after the previous transfer, as cycle 0, disp_ready is high in cycle 2 for
+a refusal and in cycle 7 + c for a grant, where chunk c (granules 32c to
+32c + 31) holds the last granule of the run, so in cycle 38 at the latest.
+A request presented while the allocator completes another grant or release
+waits for it. A release presented at an edge before the one that raises
+disp_ready, and not held back by operations or write-backs of its slot, is
+decided first, and the search for the dispatch then starts again. A release
+presented at that edge or later is decided after the grant.
 
 5. Release
 ==========
@@ -159,10 +163,13 @@ rel_ready. rel_ready is high for exactly one cycle, and the release is
 accepted at the edge that ends it. A release is accepted only when every
 operation of the slot accepted before that edge has left the operand port,
 every write-back of the slot accepted before that edge has been written or
-dropped, and the allocator is neither completing a grant nor writing owner
-maps. rel_ready is high at the earliest in the second cycle after the one in
-which rel_valid rises. A release may be accepted while a search for a
-waiting dispatch is running, and that search then starts again.
+dropped, and the allocator is not writing owner maps. The owner-map writes
+of a grant begin at the edge that raises disp_ready, so a release presented
+at that edge or later is decided after the grant. rel_ready is high at the
+earliest in the second cycle after the one in which rel_valid rises, or,
+while valid stays high, the cycle after the previous transfer. A release
+may be accepted while a search for a waiting dispatch is running, and that
+search then starts again.
 
 At the accepting edge the slot's thread-table valid bit is cleared. The
 run's owner-map fields are cleared and its free-map bits set again in the
@@ -188,7 +195,8 @@ an edge. While opnd_ready is low the block holds the output registers and
 its collectors, and stops accepting operations once its buffers are full.
 While opnd_valid is low, opnd_tag, opnd_part and opnd_error hold their last
 values, which are 0 after a core reset, and opnd_src0 to opnd_src2 hold as
-well.
+well. After a core reset opnd_src0 to opnd_src2 are undefined until the
+first part.
 
 op_ready is a registered output. It falls at the edge that accepts a
 SIMD16 or SIMD32 operation for the one or three further cycles that its
@@ -202,7 +210,12 @@ An operation accepted at edge E0 is presented at the operand pins from
 edge E(n) on. With opnd_ready high and no bank conflict, a SIMD8 operation
 has n = 4, and n must never exceed 5, also when the operation follows
 SIMD16 or SIMD32 operations. With three sources in three different banks,
-the block accepts and delivers one SIMD8 operation a cycle.
+the block accepts and delivers one SIMD8 operation a cycle. These figures
+need three collectors or more, and the delivered block has four. With two,
+a conflict-free stream gets two parts every three cycles and n can reach 6.
+A part that reads a granule with a write-back accepted at its own edge or
+earlier and not yet written waits for that write, which counts as a bank
+conflict.
 
 6.3 Errors
 ----------
@@ -271,7 +284,10 @@ granule, slot or register.
    W accepted at a later edge                             fully applied or without it, never half of a granule
    two write-backs to one granule                         applied in acceptance order, the later one wins on lanes
                                                           that both enable
-   dispatch and release of one slot                       the dispatch waits for the release, then is decided
+   dispatch and release of one slot                       a release presented at an edge before the one that raises
+                                                          disp_ready is decided first, then the dispatch is decided.
+                                                          A release presented at that edge or later is decided after
+                                                          the grant and frees the new thread
    operation and its slot's release at one edge           the operation is on a free slot (one error part)
    operation and its slot's grant at one edge             the operation is on the new thread
    write-back and its slot's release                      the release waits while the write-back is in the block; a
@@ -317,11 +333,12 @@ rp_clk side still holds its request. Every register write is idempotent.
 
 rp_rst_n is asserted asynchronously and released through a two-stage
 synchronizer on rp_clk. rp_ack falls with the reset pin. The clk side
-abandons an access whose synchronized request falls before it is done,
-and it acknowledges only a request that has stayed high since its access
-began. After the reset the rp_clk side takes a new request only once it
-has seen the acknowledge low. A register-port reset leaves the rest of the
-block running.
+abandons an access whose synchronized request falls before it is done, and
+it acknowledges only a request that has stayed high since its access began.
+A write that a register-port reset cuts short before rp_ack rises may or
+may not be made. After the reset the rp_clk side takes a new request only
+once it has seen the acknowledge low. A register-port reset leaves the rest
+of the block running.
 
 9.3 Register-port protocol
 --------------------------
@@ -352,7 +369,8 @@ writes. Bits not listed read 0. No register has a writable bit above bit
    =========== ============ ====== ========================================================
    0x00        ID           RO     0x4752_4601 (block identifier 0x475246, revision 0x01)
    0x01        STATUS       RO     [10:0] free granules, [20:16] live threads,
-                                   [31] owner maps ready
+                                   [31] 1 once the clearing after a core reset has
+                                   ended, so every access reads 1
    0x02        ERROR        RW1C   sticky protocol errors, bits listed below
    0x03        OWNER_SEL    RW     [5:0] owner-map word, [9:8] bank
    0x04        OWNER_DATA   RO     [27:0] the selected owner-map word

@@ -383,7 +383,8 @@ words, so its sequence takes at most 35 cycles.
 -----------
 
 A release is decided in the cycle after its fields are registered, while the
-allocator is idle, setting up, searching or waiting with a dispatch. It is
+allocator is idle, setting up, searching, registering a found run (cycle
+6 + c of section 4.1) or waiting with a dispatch. It is
 accepted only if no operation or write-back of its slot is in the block,
 including an operation or write-back that enters at the decision edge.
 op_slot arrives late in the cycle, so the front end passes the entering
@@ -393,8 +394,12 @@ cycles after rel_valid rises at the earliest. The slot's valid bit is
 cleared at the release edge that ends that cycle, so an operation or a
 write-back accepted at that edge is on a free slot.
 
-A release accepted during a search ends the search, which starts again from
-the decision after the release. The run's owner-map fields are cleared by
+A release accepted during a search ends the search, and one accepted in the
+cycle that registers a found run drops that run before disp_ready is raised.
+The search then starts again from the decision after the release. A release
+registered at the edge that raises disp_ready for a grant, or later, waits
+until the grant's owner-map sequence has ended and is then decided against
+the new thread. The run's owner-map fields are cleared by
 the sequence of section 4.2, and its free-map bits are set at the end of
 that sequence, before the next dispatch is decided. A release of a free slot
 changes nothing but the ERROR register.
@@ -432,7 +437,9 @@ bits. The request level is synchronized into clk, where ``grf_regs`` copies
 the held fields once, at the start of the access, makes the access and
 raises its acknowledge level. The acknowledge is synchronized back to
 rp_clk, where rp_ack rises and rp_rdata is loaded from the clk-side hold
-register, and only then. rp_ack and the request level fall at the first
+register, and only then. A reset of either side loads none of these
+registers, so the held fields keep the last request through a
+register-port reset. rp_ack and the request level fall at the first
 rp_clk edge at which rp_req is low, and the rp_clk side takes a new request
 only once it has seen the synchronized acknowledge low as well.
 
@@ -526,8 +533,13 @@ synchronized request (section 5).
 
 The clock gates are ICGs behind the ``grf_clock_gate`` wrapper, with their
 test enable on scan_en. Each is enabled while its domain's reset is
-asserted, so gated registers see the synchronous reset. The one exception is
-the gate of the read-data hold register of the register port (section 5).
+asserted, so gated registers see the synchronous reset. The exceptions are
+the four gates of the registers that cross between clk and rp_clk (section
+5): the held request fields and rp_rdata on the rp_clk side, and the copy of
+the held fields and the read-data hold register on the clk side. None of
+these registers has a reset value, and each loads only within the
+handshake, so that no register loads a bus of the other clock while its own
+reset is asserted.
 The macro clocks are gated while a bank or owner map is idle.
 
 7. Memories
@@ -904,7 +916,9 @@ at three, four and five collectors (run m2). The workload run's figure is
 a window figure and not a sustained rate. With lanes that lower opnd_ready
 while more than four write-backs are overdue, four collectors give 0.755
 to 0.767 on the RTL (in a copy of the testbench) and 0.762 in the model,
-below the limit above. Two small Murphi models in ``model/murphi`` check
+below the limit above. A write-back is overdue from the cycle in which the
+lanes could first present it, eight cycles after its part, until it is
+accepted. Two small Murphi models in ``model/murphi`` check
 the dispatch, operation, write-back and release protocol, and the operand
 and write-back pipeline cycle by cycle, for ownership, data, order and
 deadlock. They run with ``make model`` outside CI.
