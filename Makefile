@@ -25,7 +25,7 @@ PLACE     := $(BUILD)/place/$(DESIGN).odb
 GLOBAL    := $(BUILD)/place/$(DESIGN)_global.odb
 
 .PHONY: all kit synth floorplan place ci ci-flow ci-signoff ci-checks early floorplan-check \
-        bench model hazard reset-race sustained checks signoff clean-flow FORCE
+        bench model hazard order reset-race sustained checks signoff clean-flow FORCE
 
 all: place
 
@@ -87,6 +87,12 @@ hazard:
 	bash tests/hazard.sh
 	bash tests/hazard_mutants.sh
 
+# A release just before a grant, and a register-port reset at the end of the
+# clearing, with the faults each must catch
+order:
+	bash tests/order.sh
+	bash tests/order.sh planted
+
 # The workload run with lanes that hold operands while write-backs are
 # overdue. Release 1.2 misses its 0.8 (design review row G6), so it stays out
 # of CI as a listed miss.
@@ -138,6 +144,7 @@ ci-checks: $(KIT)
 	bash checks/four_state.sh
 	bash checks/macro_clock_gate.sh
 	bash tests/hazard.sh
+	$(MAKE) order
 	$(MAKE) reset-race
 	bash tests/kit_refusal.sh
 	bash tests/def_wire_diff.sh

@@ -26,8 +26,10 @@ width, the level and wb_ready logic and the lookup compare were already
 written in terms of the parameter. The oldest entry now takes first
 priority while the pool held five or more entries in the cycle before
 (FIRST_LEVEL 5, against 4 of 6). The cycle model follows with the same
-two values, and the hazard bench's POOL_ENTRIES is 8. The commits are on
-branch pool8 (5631d95, 5c626a6 and f82f5dc, on top of ff5e1cf).
+two values, and the hazard bench's POOL_ENTRIES is 8. The commits were on
+branch pool8 (5631d95, 5c626a6 and f82f5dc, on top of ff5e1cf), which did
+not land in this repository. Only this record of them remains, so the
+change has to be made again from section 2 before it can be built.
 
 The first-priority level was chosen in copies of the cycle model, four
 collectors, seeds 1 to 5 and 20,000 cycles. The backlog is the most

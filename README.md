@@ -117,8 +117,9 @@ tests, not the flow or the RTL.
   test tests/sustained.sh measures it and fails on release 1.2, and
   model/run.sh (make model) fails its 0.8 check. The locked bench passes.
   A pool of eight entries, the oldest taking first priority from five
-  held, is built on branch pool8 (f82f5dc, run w1,
-  runs/w1_pool_of_eight.rst): tests/sustained.sh 0.834 to 0.854 over
+  held, was built in run w1 (runs/w1_pool_of_eight.rst) on a branch that
+  did not land in this repository, so the change must be made again from
+  that record: tests/sustained.sh 0.834 to 0.854 over
   seeds 1 to 10, the locked bench passing, and at global route at 1 GHz
   -0.43 ps of SS setup and +7.73 ps of FF hold with no overflow, for 11%
   more instances (52,515). Routed and through the ECO in the same run, its sign-off
