@@ -312,3 +312,32 @@ session (runs/f1_1ghz_baseline.rst and runs/f2_1ghz_changes.rst).
 
 Row G6 was found by run m2 on release 1.2's RTL, and it is the one row of
 the table without a fix.
+
+4. Request order and crossings in release 1.2
+=============================================
+
+Two faults were found in release 1.2's RTL by working cases through the
+interface specification's ordering and reset rules. Neither changes the
+architecture. Both are fixed in release 1.3, and each has a directed test
+in the request-order bench (tests/order.sh, ``make order``), which fails on
+release 1.2's RTL and on a copy of the current RTL with the fault put back.
+The rows are listed below.
+
+.. table:: Faults of release 1.2
+
+   ===== ============================================ ======== ============================================ ================================================
+   No.   Failing case                                 Severity Fix, or reason for none                      Covered by
+   ===== ============================================ ======== ============================================ ================================================
+   H1    Slot 0 holds granules 0 to 175 and slot 3    serious  A release is also decided in the cycle that  Test release_before_grant, rel_valid rising in
+         is free. A dispatch of slot 3 for 8                   registers the found run. The run is then     each of cycles 0 to 12: REL_FREE and slot 3
+         registers would be granted in cycle 12.               dropped, disp_ready is not raised and the    live at base 176 for 0 to 10, the grant and
+         Its release, rising in cycle 10, is taken             search starts again after the release.       then the release of the new thread for 11 and
+         after the grant and frees the new thread,                                                          12. Release 1.2 fails at 10.
+         with no REL_FREE.
+   H2    A register-port reset whose first rp_clk     serious  No reset loads a register that crosses       Test regport_reset, the first rp_clk edge of the
+         edge falls between the end of the clearing            between clk and rp_clk: the gates of the     reset swept over 13 clk edges around the end of
+         and the next clk edge reloads the held                held fields, their clk-side copy and         the clearing at four phases. OWNER_SEL must read
+         request from pins that rp_req never                   rp_rdata open only within the handshake.     0 or 0x105. Release 1.2 reads 0x20A at one edge.
+         qualified. The waiting access starts from
+         them and writes OWNER_SEL 0x20A, not 0x105.
+   ===== ============================================ ======== ============================================ ================================================

@@ -928,4 +928,6 @@ a four-state Icarus run in which no control output is unknown after reset,
 the placed-floorplan check in CI (utilization, keep-outs, pin sides and
 order, macro orientation, chains and routing layers), the instance count, the
 SLVT share of at most 25% of cells, and the absence of fakeram7_256x256 from
-every view.
+every view. Two directed benches at the ports add the write-back hazards
+(tests/hazard.sh) and the order of a release just before a grant and of a
+register-port reset at the end of the clearing (tests/order.sh).
