@@ -446,16 +446,27 @@ module grf_alloc (
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      run_base  <= '0;
-      run_last  <= 10'd1023;
-      run_count <= 11'd1024;
+      run_base <= '0;
     end else if ((state == SEARCH) && found) begin
       run_base <= found_base;
-    end else if (found_granted) begin
+    end else if ((state == RELEASING) && release_live) begin
+      run_base <= release_base;
+    end
+  end
+
+  // Loaded in every found-run cycle, also when a release drops the run. A
+  // dropped run's last granule and count are never read, because only a
+  // later found run or a live release leads to the owner-map sequence, and
+  // each loads them again. Gating the load by the release decision would
+  // put the write-back input's slot compare into these enables.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      run_last  <= 10'd1023;
+      run_count <= 11'd1024;
+    end else if (state == FOUND) begin
       run_last  <= run_base + search_count - 10'd1;
       run_count <= 11'(search_count);
     end else if ((state == RELEASING) && release_live) begin
-      run_base  <= release_base;
       run_last  <= release_base + release_count[9:0] - 10'd1;
       run_count <= release_count;
     end
