@@ -218,3 +218,31 @@ this run.
   mutant 26 (section 3).
 * The specification, design review row G6 and the views describe release
   1.2. None of them has been changed for the pool of eight.
+
+8. The change again on release 1.3's RTL (run w2)
+=================================================
+
+The branch of run w1 did not land, so run w2 made the change of section 2
+again on release 1.3's RTL (commit b6d875e). The parameter edits and the
+hazard bench's POOL_ENTRIES of 8 are kept as
+``runs/w1_pool_of_eight.patch``, written by ``git format-patch -1`` from a
+local branch and applied with ``git am``. The hazard-bench phase of section
+3 that catches mutant 26 was not written again. Function only was run, in
+a worktree of its own, beside run c12's detailed route.
+
+.. table:: Pool of eight on release 1.3's RTL, run w2
+
+   ==================================== ================================
+   Check                                Result
+   ==================================== ================================
+   tests/sustained.sh, seeds 1 to 5     0.845, 0.846, 0.843, 0.834, 0.838
+                                        (mean 0.841), every seed passes
+   release 1.3 without the patch        0.759, 0.761, 0.755, 0.765, 0.765
+                                        (mean 0.761), every seed fails
+   tests/hazard.sh                      all tests pass
+   locked bench (signoff --only bench)  15 of 15, workload 0.859, peak
+                                        1.0, latency 4
+   ==================================== ================================
+
+The patch has not been laid out, judged or signed off on release 1.3, and
+coverage and mutants were not run on it.

@@ -317,9 +317,12 @@ was reported at
 
 ## RTL freeze
 
-The RTL was frozen at commit 79d88a4. One change followed, with its
-reason written in the commit: commit 4385844 (review row R23, a core
-reset racing a register-port read). The outline that the specification's
+The RTL was frozen at commit 79d88a4. The changes that followed each have
+their reason written in the commit: 4385844 (review row R23, a core reset
+racing a register-port read), f854faa (row G2, the registered bank request
+of release 1.2) and, for release 1.3, 935fe8a and b6d875e (rows H1 and H2:
+a release presented just before a grant, and the registers that cross
+between clk and rp_clk loading in reset). The outline that the specification's
 46% starting utilization gives at that size is fixed with it. Run p4
 recorded it as die 167.994 x 234.360 um and core 165.834 x 232.200 um; the
 layout of the signed database is one site narrower, die 167.940 x
@@ -337,8 +340,9 @@ It runs `signoff run signoff/dawn_grf.toml --only lock,design,bench,coverage,mut
 the flow through global placement with the floorplan check,
 `signoff run --early` of both levels (dawn_grf and dawn_grf_1g) on the
 placed database, and the own checks that read the RTL alone (four_state,
-macro_clock_gate, the write-back hazard bench tests/hazard.sh and the
-reset-race check tests/reset_race.sh with its planted fault) with the
+macro_clock_gate, the write-back hazard bench tests/hazard.sh, the
+request-order bench tests/order.sh and the reset-race check
+tests/reset_race.sh, each with its planted faults) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
 (tests/hold_census.sh). From a fresh clone of commit 0108add, with an
@@ -362,6 +366,7 @@ Other targets:
 | make checks | the project's own checks on the signed database and views, the hold-cell census among them |
 | make signoff | the whole sign-off run of both levels, side by side, and then make checks |
 | make hazard | the write-back hazard bench and the planted faults of the hazard logic that it must catch |
+| make order | the request-order bench (a release presented in each of cycles 0 to 12 of a dispatch, and a register-port reset swept around the end of the clearing) and the two faults, generated from the RTL, that it must catch |
 | make reset-race | review row R23: the cones of the register-port acknowledge and of the read-data hold gate, from the flow's own synthesis, reach no asynchronous reset; a copy of grf_regs.sv with the core reset term put back, generated at run time, must fail it |
 | make sustained | the locked bench's workload run, from a generated copy whose lanes lower opnd_ready while more than four write-backs are overdue, seeds 1 to 5 against 0.8 (tests/sustained.sh); fails on release 1.2, a listed miss |
 | make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge; its 0.8 check with lanes that hold fails on release 1.2 (run m2) |
