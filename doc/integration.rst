@@ -18,32 +18,34 @@ given in the Dawn-GRF interface specification, and its implementation in
 the Dawn-GRF block specification. These notes give what the top level needs
 to place, connect, time and test it.
 
-These notes describe release 1.2: commit 567f997, whose flow is that of
-62028f8, with the views of both speed grades and the record of both
-levels from run c9's build of that flow. The same netlist and layout are
-signed off twice: at 900 MHz (level dawn_grf) and at 1 GHz (level
-dawn_grf_1g). Run c9 gave SIGNOFF PASS at dawn_grf and passed every check
-of dawn_grf_1g, its power and ir once the 1 GHz level's power workload
-was given as plusargs (runs/c9_both_grades.rst); every own check of
-``make checks`` passed. Release 1.2's clean build from a fresh clone,
-run c10, repeated run c9 in every result, and the release bars passed on
-it at both levels with no sign-off item open (run r6,
-runs/c10_release_1_2_clean.rst). Run c11, one ``make signoff`` of
-0367712 from a fresh clone, gave SIGNOFF PASS at both levels itself with
-the same results, and the release bars passed on its build (run r7,
-runs/c11_release_1_2_make_signoff.rst). The sustained operand rate with lanes
-that hold is below the specification's 0.8 (section 13, run m2), which
-the locked bench does not measure. The README's Release 1.2 section lists
-what changed against release 1.1 (commit c516df7, runs b0 and c7).
-Figures are run c9's at 900 MHz unless another run or the 1 GHz grade is
-named; section 12 gives the 1 GHz grade.
+These notes describe release 1.3, commit e314af4, whose RTL is that of
+b6d875e. Commits 935fe8a and b6d875e mend the two faults of release 1.2
+given in rows H1 and H2 of the Dawn-GRF design review, section 4. A
+release presented just before a grant is now decided first, and the
+registers that cross between clk and rp_clk no longer load in reset. The
+flow is that of release 1.2. Run c12 built b6d875e from synthesis to the
+signed database and wrote the views of both speed grades, which are
+committed at 97d3d53. The same netlist and layout are signed off twice: at
+900 MHz (level dawn_grf) and at 1 GHz (level dawn_grf_1g). Sign-off of run
+c12's build gave SIGNOFF PASS at both levels with 29 checks passed at
+each, and every own check of ``make checks`` passed on that build
+(runs/c12_release_1_3.rst). The check for withdrawn shapes passed on a
+second run, once the final GDS had been written. The release bars passed
+on the same build at both levels with no sign-off item open (run r8). The sustained operand
+rate with lanes that hold is below the specification's 0.8 (section 10),
+which the locked bench does not measure. Release 1.2, the predecessor, is
+commit 567f997 with the same flow (runs c9, c10 and c11). The README's
+Release 1.3 section lists what changed against it. Figures are run c12's
+at 900 MHz unless another run or the 1 GHz grade is named, and section 12
+gives the 1 GHz grade.
 
 The hand-off views are made by ``make views`` from the signed database
-(build/eco/dawn_grf.odb). Those committed under views/ at 567f997 were
-written by run c9's build, and its sign-off found the build's own views
-equal to them at both levels. The two grades share the LEF, the GDS, the
-netlists and the SPEF; their Liberty files and SDC differ in the clk
-period alone. Release 1.1's views are those of c516df7. The views are listed below.
+(build/eco/dawn_grf.odb). Those committed under views/ at 97d3d53 were
+written by run c12's build, and its sign-off found the build's own views
+equal to them at both levels. The LEF is that of release 1.2. The two
+grades share the LEF, the GDS, the netlists and the SPEF, and their
+Liberty files and SDC differ in the clk period alone. Release 1.2's views
+are those of 567f997. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -78,7 +80,7 @@ both stay empty cells in the GDS.
 The block is a rectangle with its origin at the lower left corner. Every
 coordinate in these notes is in um from that origin, as in the LEF. The
 outline figures are listed below (build/floorplan/floorplan.log and the
-LEF, run c9).
+LEF, run c12, as in release 1.2).
 
 .. table:: Outline
 
@@ -238,21 +240,22 @@ the block leaves. Sign-off fed the block at its own M9 pins, at TT in mode
 func with the workload's activity, and with every fakeram_256x64 at 3 mW
 and every fakeram7_64x28 at 0.5 mW on top of their Liberty power. Each
 rail was held ideal over all of its M9 pin shapes. The shares are listed
-below (run c9 at 900 MHz; section 12 gives 1 GHz). At the TT supply of 0.70 V, 2% is 14.0 mV.
+below for run c12 at 900 MHz, and section 12 gives 1 GHz. At the TT
+supply of 0.70 V, 2% is 14.0 mV.
 
 .. table:: IR-drop budget per rail
 
    ======= ======= ================== ========================== ===============================
-   Rail    Limit   Block (run c9)     Left to the top            Worst point in the block
+   Rail    Limit   Block (run c12)    Left to the top            Worst point in the block
    ======= ======= ================== ========================== ===============================
    VDD     2%      0.73% (5.11 mV)    1.27% (8.89 mV at 0.70 V)  bank 0, slice 0 SRAM,
                                                                  (9.44, 212.448)
-   VSS     2%      0.65% (4.55 mV)    1.35% (9.45 mV at 0.70 V)  clkbuf_0_clk_regs,
-                                                                 (75.492, 154.98)
+   VSS     2%      0.57% (3.99 mV)    1.43% (10.01 mV at 0.70 V) bank 3, slice 0 SRAM,
+                                                                 (86.6, 212.064)
    ======= ======= ================== ========================== ===============================
 
 The block's figures hold for the analysed load and with every M9 stripe
-fed. Release 1.1 read 0.74% and 0.58% (run b0). The SRAM power
+fed. Release 1.2 read 0.73% and 0.65% (run c9). The SRAM power
 in them is an estimate (section 6.5).
 
 4.3 Power on the workload
@@ -262,22 +265,22 @@ Power is that of the testbench's sustained workload in mode func at TT,
 over 10,665 ns of activity from a simulation without cell delays, so
 glitch power is left out. The SRAM part holds the specified 3 mW and
 0.5 mW per macro (50.0 mW in all) on top of the SRAM Liberty power, and it
-is an estimate. The figures are listed below (run c9 at 900 MHz; release
-1.1 gave 87.29 mW in run b0; section 12 gives 1 GHz).
+is an estimate. The figures of run c12 at 900 MHz are listed below, and
+section 12 gives 1 GHz. Release 1.2 gave 87.05 mW in run c9.
 
-.. table:: Power on the workload, run c9
+.. table:: Power on the workload, run c12
 
    ============================== ============
    Group                          Power
    ============================== ============
-   SRAM macros                    74.19 mW
-   combinational cells            5.53 mW
-   clock network                  3.89 mW
+   SRAM macros                    74.20 mW
+   combinational cells            5.54 mW
+   clock network                  4.09 mW
    sequential cells               3.43 mW
-   total                          87.05 mW
+   total                          87.25 mW
    ============================== ============
 
-Leakage is 2.65 mW of the total (release 1.1: 2.65 mW).
+Leakage is 2.66 mW of the total (release 1.2: 2.65 mW).
 
 5. Clocks
 =========
@@ -294,13 +297,13 @@ listed below. The pin capacitance is that of the committed SS model.
    ======== ================= ======================= ===================== ==============
    Clock    Pin               func                    shift                 Capacitance
    ======== ================= ======================= ===================== ==============
-   clk      north, M5,        1.111 ns (900 MHz),     10 ns                 24.7 fF
+   clk      north, M5,        1.111 ns (900 MHz),     10 ns                 24.5 fF
             x 123.900         1.000 ns at 1 GHz
-   rp_clk   west, M4,         10 ns, asynchronous     10 ns, in phase       4.9 fF
+   rp_clk   west, M4,         10 ns, asynchronous     10 ns, in phase       4.8 fF
             y 132.300         to clk                  with clk
    ======== ================= ======================= ===================== ==============
 
-The largest data input capacitance is 13.9 fF (wb_mask[7]).
+The largest data input capacitance is 6.7 fF (wb_mask[0]).
 
 5.2 Insertion delay and skew
 ----------------------------
@@ -315,54 +318,56 @@ maximum clock-tree arcs on each clock pin, listed below for a rising edge
    ======= ================ ================ ================ ================
    Corner  clk min          clk max          rp_clk min       rp_clk max
    ======= ================ ================ ================ ================
-   SS      324.4 ps         422.8 ps         375.5 ps         396.4 ps
-   TT      244.0 ps         325.4 ps         277.5 ps         292.6 ps
-   FF      199.0 ps         269.7 ps         220.1 ps         232.1 ps
+   SS      317.7 ps         439.1 ps         359.9 ps         378.0 ps
+   TT      237.7 ps         339.5 ps         266.2 ps         279.1 ps
+   FF      192.5 ps         281.7 ps         211.5 ps         221.8 ps
    ======= ================ ================ ================ ================
 
 The own check checks/clock_report.tcl measures the latest arrival at every
 register with the SDC's BUFx4 driver on the clock pin, so its figures
-differ from the arcs above. They are listed below for run c9's signed
-database; the two grades share it.
+differ from the arcs above. They are listed below for run c12's signed
+database, which the two grades share.
 
 .. table:: Clock arrival at the registers
 
    ======== ======= =========== ========== ========== ========== ==========
    Clock    Corner  Registers   Earliest   Mean       Latest     Skew
    ======== ======= =========== ========== ========== ========== ==========
-   clk      SS      7,971       398.9 ps   428.4 ps   481.5 ps   82.6 ps
-   clk      FF      7,971       243.3 ps   260.0 ps   297.9 ps   54.6 ps
-   rp_clk   SS      57          424.3 ps   428.1 ps   431.5 ps   7.1 ps
-   rp_clk   FF      57          245.4 ps   248.4 ps   250.8 ps   5.5 ps
+   clk      SS      7,971       389.2 ps   423.2 ps   498.1 ps   108.9 ps
+   clk      FF      7,971       232.5 ps   257.5 ps   310.5 ps   78.0 ps
+   rp_clk   SS      57          404.1 ps   409.0 ps   412.0 ps   7.9 ps
+   rp_clk   FF      57          235.4 ps   237.6 ps   240.0 ps   4.6 ps
    ======== ======= =========== ========== ========== ========== ==========
 
-The clock reaches the SRAM clock pins at 394.9 to 421.1 ps at SS and 231.5
-to 255.0 ps at FF.
+The clock reaches the SRAM clock pins at 386.9 to 433.0 ps at SS and 224.3
+to 257.6 ps at FF. The clk skew at the registers is larger than release
+1.2's 82.6 ps at SS (run c9), and its cause was not traced.
 
 Every port budget is counted from the mean clock arrival at the registers
 on port paths, 2,678 of them on clk and 54 on rp_clk in mode func. The SDC
 names that arrival by a reference pin, chosen afresh in each session from
 the clock arrivals at its corner; in the committed SDC of mode func (SS)
-it is ``g_slice[3].u_slice.g_collector[2].g_source[0].capture_q[23]$_DFF_P_/CLK``
-for clk and ``rp_rdata[2]$_DFF_P_/CLK`` for rp_clk, in both grades' SDC. Sign-off measured the mean and the port skew, the largest
-distance of a port register from the mean, as listed below (run c9, mode
-func, with the SDC's BUFx4 driver; the same at both grades).
+it is ``g_slice[2].u_slice.g_collector[0].g_source[1].capture_q[40]$_DFF_P_/CLK``
+for clk and ``rp_rdata[29]$_DFF_P_/CLK`` for rp_clk, in both grades' SDC.
+Sign-off measured the mean and the port skew, the largest distance of a
+port register from the mean, as listed below (run c12, mode func, with
+the SDC's BUFx4 driver, the same at both grades).
 
-.. table:: Clock arrival at the port registers, run c9
+.. table:: Clock arrival at the port registers, run c12
 
    ======= ============= ============= ============= =============
    Corner  clk mean      clk skew      rp_clk mean   rp_clk skew
    ======= ============= ============= ============= =============
-   SS      398.6 ps      21.9 ps       400.7 ps      3.5 ps
-   TT      298.5 ps      18.0 ps       295.2 ps      3.0 ps
-   FF      242.7 ps      15.4 ps       233.2 ps      2.8 ps
+   SS      393.7 ps      30.4 ps       382.7 ps      2.6 ps
+   TT      295.2 ps      22.1 ps       281.9 ps      2.3 ps
+   FF      240.2 ps      17.8 ps       223.0 ps      2.1 ps
    ======= ============= ============= ============= =============
 
 Sign-off limits the port skew to 5% of the clock period, which is 55.6 ps
 for clk at 900 MHz and 50.0 ps at 1 GHz. The port register farthest from
-the mean is g_slice[2].u_slice.entry_data[346], 21.9 ps early at SS
-(release 1.1: 43.3 ps). The worst clock-pin slew is 32.1 ps at TT, against
-60 ps. To keep
+the mean is g_slice[1].u_slice.entry_data[312], 30.4 ps early at SS
+(release 1.2: 21.9 ps, run c9). The worst clock-pin slew is 34.1 ps at
+TT, against 60 ps. To keep
 the budgets, the top must balance the registers of the lanes, the
 dispatcher and the register-port master against the block's clk or rp_clk
 pin plus the mean above.
@@ -436,33 +441,39 @@ them, and every port has 40% of the 10 ns shift period.
 6.4 Worst slacks
 ----------------
 
-The worst slacks of release 1.2 at 900 MHz are listed below (run c9);
-section 12 gives the 1 GHz grade, where every setup figure of mode func
+The worst slacks of release 1.3 at 900 MHz are listed below (run c12).
+Section 12 gives the 1 GHz grade, where every setup figure of mode func
 is 111 ps less on the same path and every hold figure is the same.
 
-.. table:: Worst slacks, run c9, 900 MHz
+.. table:: Worst slacks, run c12, 900 MHz
 
    ============================ =========== ===========================================================
    Check                        Slack       Path
    ============================ =========== ===========================================================
-   setup, func, SS              +112.24 ps  u_op_front.wb_entry_valid[2] to g_slice[0].u_slice.
-                                            write_entry[1]
-   setup at an SRAM input, SS   +123.20 ps  collector_bank[44] to addr_in[4] of the bank 0, slice 0
+   setup, func, SS              +115.14 ps  table_write_base[7] to the enable of u_alloc.
+                                            u_free_clock_gate
+   setup at a register, SS      +116.94 ps  u_op_front.wb_entry_valid[0] to u_bank_arb.wb_row[18]
+   setup at an SRAM input, SS   +122.30 ps  collector_pending[10] to addr_in[1] of the bank 1, slice 0
                                             SRAM
-   input setup, func, SS        +124.28 ps  wb_valid to a lane clock-gate enable in slice 0
-   hold, func, FF               +7.38 ps    u_bank_arb.wb_slices[15] to ce_in of the bank 3, slice 3
-                                            SRAM
-   input hold, func, FF         +8.35 ps    wb_data[42] to g_slice[0].u_slice.entry_data[298]
-   hold, func, SS               +16.35 ps   op_slot[2] to u_op_front.g_entry[0].slot_q[2]
-   output setup, func, SS       +165.62 ps  core reset synchronizer to disp_ready
-   output hold, func, FF        +36.84 ps   output register to opnd_src0[57]
-   recovery, func, SS           +476.49 ps  rst_n to the core reset synchronizer
-   hold, shift, FF              +5.65 ps    rp_request_addr[7] to u_regs.access_addr[7]
-   hold, shift, SS              +5.81 ps    regs_read_data[17] to rp_rdata[17]
+   input setup, func, SS        +124.50 ps  wb_valid to a lane clock-gate enable in slice 1
+   input hold, func, FF         +4.55 ps    op_src2[1] to u_op_front.g_entry[1].source_q[15]
+   hold at a register, FF       +5.31 ps    scan link in slice 0, g_collector[1].g_source[1].
+                                            capture_q[48] to g_collector[3].g_source[1].capture_q[63]
+   hold at an SRAM input, FF    +13.15 ps   g_slice[0].u_slice.entry_data[291] to wd_in[35] of the
+                                            bank 2, slice 0 SRAM
+   hold, func, SS               +13.13 ps   op_slot[3] to u_op_front.g_entry[2].slot_q[3]
+   output setup, func, SS       +160.67 ps  core reset synchronizer to rel_ready
+   output hold, func, FF        +34.78 ps   output register to opnd_src0[64]
+   recovery, func, SS           +477.12 ps  rst_n to the core reset synchronizer
+   hold, shift, FF              +4.55 ps    op_src2[1] to u_op_front.g_entry[1].source_q[15]
+   hold, shift, FF, crossing    +6.37 ps    rp_request_write to u_regs.access_write
+   hold, shift, SS              +6.96 ps    regs_read_data[16] to rp_rdata[16]
    ============================ =========== ===========================================================
 
 Every input has a minimum input delay of 0, so the top must hold each
-input at the block's pin until the mean clock arrival of section 5.2.
+input at the block's pin until the mean clock arrival of section 5.2. The
+worst hold path of both modes starts at an input (op_src2[1]), and the
+ECO's hold rounds could not mend it.
 
 6.5 Figures on the typical-only SRAM views
 ------------------------------------------
@@ -471,9 +482,9 @@ The SRAM macros have a typical Liberty only, which every corner reads. The
 SDC gives the SRAM cells a derate of 0.90 early and 1.10 late, twice the
 cell derate. The figures that rest on these views are estimates:
 
-* every path into or out of an SRAM, among them the worst hold path of
-  section 6.4 (+7.38 ps at FF, ending at an SRAM chip enable) and, at
-  1 GHz, the SRAM inputs' +12.21 ps of setup (section 12)
+* every path into or out of an SRAM, among them the SRAM-input hold of
+  section 6.4 (+13.15 ps at FF, at a write-data pin) and, at 1 GHz, the
+  SRAM inputs' +11.30 ps of setup (section 12)
 * the SRAM power in the workload power and in the IR-drop analysis
 * the SRAM clock arrivals of section 5.2
 
@@ -518,17 +529,22 @@ is listed below (Dawn-GRF interface specification, section 9).
                          A register-port access already acknowledged
                          completes, and one cut short is made again.
    rp_rst_n   west, M6   rp_ack falls with the pin. The clk side           the rp_clk side takes a new request once it
-                         abandons an access still waiting. The rest of     has seen rp_ack low.
-                         the block keeps running.
+                         abandons an access still waiting. A write cut     has seen rp_ack low.
+                         short before rp_ack rises may or may not be
+                         made. The rest of the block keeps running.
    ========== ========== ================================================= ================================================
 
-Every flip-flop other than the four synchronizer stages resets
-synchronously, at the clk or rp_clk edges while its synchronizer output is
-low, and the release of the synchronizer gives at least two such edges. The
+Every flip-flop other than the four synchronizer stages and the registers
+that cross between clk and rp_clk resets synchronously, at the clk or
+rp_clk edges while its synchronizer output is low, and the release of the
+synchronizer gives at least two such edges. The crossing registers (the
+held request fields and rp_rdata on the rp_clk side, their copy and the
+read-data hold register on the clk side) have no reset value and load only
+within the handshake, so no reset loads a bus of the other clock. The
 testbench keeps both clocks running through every reset, and holds rst_n
 low for two to four clk cycles and rp_rst_n for at least two rp_clk cycles.
-A reset with a stopped clock was not simulated. rst_n has an input budget of 55% of the clk period and
-rp_rst_n one of 4 ns.
+A reset with a stopped clock was not simulated. rst_n has an input budget
+of 55% of the clk period and rp_rst_n one of 4 ns.
 
 9. Scan
 =======
@@ -539,9 +555,9 @@ behind one clock gate), so that a link between two clock groups, which
 needs more hold than one within a group, comes only where a group or a
 chain ends (flow/scan_stitch.tcl, run x2).
 Flip-flops are swapped to SDFH scan flops, which have only a QN output, so
-every stage inverts. The chains are listed below (build/place/place.log of
-run c9 and checks/scan_shift.sh on its netlist; the pins are those of
-release 1.1).
+every stage inverts. The chains are listed below, from
+build/place/place.log of run c12 and checks/scan_shift.sh on its netlist.
+The chains and their pins are those of release 1.2.
 
 .. table:: Scan chains
 
@@ -559,12 +575,10 @@ release 1.1).
                                                            the register-port flip-flops on rp_clk
    ======== =========== ============ ========= =========== =========================================
 
-The chains hold 8,021 scan flops (release 1.1: 7,865; the write-back
-pool's registered bank request, the one RTL change, adds 156). The four
-reset-synchronizer
-stages and the first stages of the two register-port synchronizers
-(u_regport.u_ack_sync.stage1 and u_regs.u_request_sync.stage1) are not
-scanned.
+The chains hold 8,021 scan flops, as in release 1.2. The four
+reset-synchronizer stages and the first stages of the two register-port
+synchronizers (u_regport.u_ack_sync.stage1 and u_regs.u_request_sync.stage1)
+are not scanned.
 
 Shift runs at 100 MHz on clk and rp_clk in phase, with scan_en at 1. Every
 clock gate has its test enable on scan_en, so every scan flop is clocked in
@@ -573,15 +587,16 @@ scan_out[7] counts from rp_clk. The lockup latch (DLLx1_ASAP7_75t_L) is
 transparent while clk is low, so the register-port flops take the last clk
 flop's data half a cycle late and hold is met across the two trees.
 The shift simulation of checks/scan_shift.sh passes through every chain on
-the final netlists of runs c5, c6, b0 and c9.
+the final netlists of runs c5, c6, b0, c9 and c12.
 
 The shift-mode hold pass after the clock tree (flow/cts_shift.tcl) repairs
 with the functional 10 ps margin, and the clk/rp_clk crossings get 5 ps
-more as hold uncertainty between the clocks. In release 1.2 it runs again
-after global route, and it inserts a cell only where the path's setup
-slack in mode func takes it. It adds 99 cells at the clock tree and 125
-at global route in release 1.2 (run c9), 28 in release 1.1, and release
-1.0's pass, at a 15 ps margin on every path, added 2,131 (run h1).
+more as hold uncertainty between the clocks. Since release 1.2 it runs
+again after global route, and it inserts a cell only where the path's setup
+slack in mode func takes it. It adds 20 cells at the clock tree and 109
+at global route in release 1.3 (run c12), against 99 and 125 in release
+1.2 (run c9). Release 1.0's pass, at a 15 ps margin on every path, added
+2,131 (run h1).
 
 10. Known weaknesses
 ====================
@@ -594,36 +609,49 @@ written down in the run named.
    ================================== ================================ =============== ==============================================
    Weakness                           Figure                           Run             Note
    ================================== ================================ =============== ==============================================
-   setup margin at SS, 1 GHz          +1.24 ps, register to register   c9              the ECO's setup swaps took the last 6 ps;
-                                                                                       +112.24 ps at 900 MHz on the same path
-   SRAM inputs at 1 GHz               +12.21 ps at SS                  c9              rest on the typical-only SRAM view; one pin
-                                                                                       read 29.5 ps worse routed than at global
-                                                                                       route (mean +4.6 ps)
-   hold margin at FF                  +5.65 ps, shift, across clk and  c9              inputs keep a minimum delay of 0; func
-                                      rp_clk                                           hold at FF is +7.38 ps at an SRAM input
-   hold-repair cells                  2,464, 5.2% of the instances     c9              1,107 at SRAM inputs, whose hold time is
-                                                                                       50 ps, and 1,033 at input ports, behind
-                                                                                       the input buffers; release 1.1 had 3,669
-   DRC deck coverage                  82 of the die's 408 windows,     s4 to s7, c9    most of the block has not been through the
-                                      drawn at random                                  sign-off deck
-   control mutant 105                 survives                         b1, b0, c9      grf_bank_arb.sv:182, the bank clock enable in
-                                                                                       reset, shows only at the macro clocks. The
-                                                                                       own check macro_clock_gate catches it on the
-                                                                                       RTL.
-   sustained operand rate             0.762 op/cycle with lanes that   m2              below the specification's 0.8. The workload
-                                      hold, four collectors                            run's 0.847 is the locked bench's window
-                                                                                       figure, over which its lanes take 0.845 to
-                                                                                       0.868 parts a cycle while the pool accepts
-                                                                                       0.766 to 0.785 write-backs. Integrators whose
+   setup margin at SS, 1 GHz          +4.14 ps at a clock-gate enable  c12             the routed database read -13.5 ps before the
+                                                                                       ECO, and its four setup swaps closed the gap.
+                                                                                       The same path has +115.14 ps at 900 MHz.
+   SRAM inputs at 1 GHz               +11.30 ps at SS                  c12, c9         rest on the typical-only SRAM view. Routed and
+                                                                                       global-route slack were compared pin by pin on
+                                                                                       release 1.2 only, where one pin read 29.5 ps
+                                                                                       worse routed (mean +4.6 ps, run c9).
+   hold margin at FF                  +4.55 ps in both modes, at input c12             inputs keep a minimum delay of 0, and the
+                                      op_src2[1]                                       ECO's hold rounds could not mend this path.
+                                                                                       Hold at FF is +6.37 ps across the clocks in
+                                                                                       mode shift and +13.15 ps at an SRAM input.
+   hold-repair cells                  2,156, 4.6% of the instances     c12             1,042 at SRAM inputs, whose hold time is
+                                                                                       50 ps, and 766 at input ports, behind the
+                                                                                       input buffers. Release 1.2 had 2,464.
+   clock skew at the registers        clk 108.9 ps at SS, port skew    c12             release 1.2 had 82.6 ps and 21.9 ps (run c9).
+                                      30.4 ps                                          The port skew is within its limit of 50.0 ps
+                                                                                       at 1 GHz. Neither growth was traced to its
+                                                                                       branches.
+   DRC deck coverage                  82 of the die's 408 windows,     s4 to s7, c9,   most of the block has not been through the
+                                      drawn at random                  c12             sign-off deck
+   control mutant 105                 survives                         b1, b0, c9, c12 grf_bank_arb.sv:182, the bank clock enable in
+                                                                                       reset, shows only at the macro clocks. The own
+                                                                                       check macro_clock_gate catches it on the RTL.
+   sustained operand rate             0.755 to 0.765 op/cycle with     c12, m2, w2     below the specification's 0.8 (Dawn-GRF design
+                                      lanes that hold, four collectors                 review, row G6), as in release 1.2 (run m2).
+                                                                                       tests/sustained.sh measures it over seeds 1 to
+                                                                                       5. The workload run's 0.847 is the locked
+                                                                                       bench's window figure. On release 1.2 its
+                                                                                       lanes took 0.845 to 0.868 parts a cycle over
+                                                                                       that window while the pool accepted 0.766 to
+                                                                                       0.785 write-backs (run m2). Integrators whose
                                                                                        lanes hold operands while write-backs wait
-                                                                                       should expect 0.762 until the pool is enlarged
-                                                                                       (eight entries give 0.837 in the cycle model).
+                                                                                       should expect about 0.76. A pool of eight
+                                                                                       entries gives 0.834 to 0.846 on release 1.3's
+                                                                                       RTL (run w2). It is kept as
+                                                                                       runs/w1_pool_of_eight.patch and is not laid
+                                                                                       out.
    cycle model replay                 workload run only, 3, 4 and 5    m2              the model follows release 1.2's RTL edge for
                                       collectors                                       edge on the workload run's stream (0.855 on
-                                                                                       average at four collectors, seeds 1 to 10).
-                                                                                       Two and six collectors, the other bench runs
-                                                                                       and runs with lanes that hold were not
-                                                                                       replayed.
+                                                                                       average at four collectors, seeds 1 to 10). It
+                                                                                       was not replayed on release 1.3. Two and six
+                                                                                       collectors, the other bench runs and runs with
+                                                                                       lanes that hold were not replayed.
    buffer ECO route                   2 corner-spacing violations at   e5, e6          routed in a scratch session with the other
                                       sign-off                                         nets held (0 violations there); sign-off's
                                                                                        routing check finds two markers between the
@@ -733,8 +761,8 @@ changes (1.000 ns in mode func); rp_clk stays at 10 ns, mode shift at
 10 ns, and no uncertainty, derate, load or driver differs. A top that
 runs the block at 1 GHz reads views/dawn_grf_1g_SS.lib, _TT.lib and
 _FF.lib and views/dawn_grf_1g_func.sdc and _shift.sdc in place of the
-900 MHz files. Run c9 signed the grade off on the same database as the
-900 MHz grade (runs/c9_both_grades.rst).
+900 MHz files. Run c12 signed the grade off on the same database as the
+900 MHz grade.
 
 12.2 Budgets, clock arrivals and port skew
 ------------------------------------------
@@ -757,78 +785,85 @@ shorter period (Dawn-GRF block specification, section 12):
 
 The "left" column is the period less 33 ps of setup uncertainty less the
 outside delay. The block's clock arrivals are those of section 5.2, the
-same database: the mean at the port registers is 398.6 ps at SS, 298.5 ps
-at TT and 242.7 ps at FF for clk, and every port budget counts from it
+same database. The mean at the port registers is 393.7 ps at SS, 295.2 ps
+at TT and 240.2 ps at FF for clk, and every port budget counts from it
 through the reference pin that the SDC names. The port skew limit is 5%
-of the period, 50.0 ps at 1 GHz; the block's port skew of clk is 21.9 ps
-at SS, 18.0 ps at TT and 15.4 ps at FF in mode func. The clock-tree arcs
-of the 1 GHz Liberty equal those of the 900 MHz Liberty (section 5.2).
+of the period, 50.0 ps at 1 GHz, and the block's port skew of clk is
+30.4 ps at SS, 22.1 ps at TT and 17.8 ps at FF in mode func. The
+clock-tree arcs of the 1 GHz Liberty equal those of the 900 MHz Liberty
+(section 5.2).
 
 12.3 Power at 1 GHz
 -------------------
 
 Power on the same workload (test=workload, seed 1) run with clk at
-1.000 ns, in mode func at TT, over 9,740 ns of activity (run c9). The
+1.000 ns, in mode func at TT, over 9,740 ns of activity (run c12). The
 limits scale the specified SRAM power with the clock, to 3.34 mW a
 fakeram_256x64 and 0.56 mW a fakeram7_64x28.
 
-.. table:: Power on the workload at 1 GHz, run c9
+.. table:: Power on the workload at 1 GHz, run c12
 
    ============================== ============ ============
    Group                          1 GHz        900 MHz
    ============================== ============ ============
-   SRAM macros                    81.93 mW     74.19 mW
-   combinational cells            6.05 mW      5.53 mW
-   clock network                  4.30 mW      3.89 mW
-   sequential cells               3.77 mW      3.43 mW
-   total                          96.05 mW     87.05 mW
+   SRAM macros                    81.93 mW     74.20 mW
+   combinational cells            6.07 mW      5.54 mW
+   clock network                  4.51 mW      4.09 mW
+   sequential cells               3.76 mW      3.43 mW
+   total                          96.27 mW     87.25 mW
    ============================== ============ ============
 
-Leakage is 2.65 mW at both clocks. The static IR drop at 1 GHz is 0.81%
-of VDD (5.64 mV, at the bank 0, slice 0 SRAM) and 0.72% on VSS (5.05 mV,
-at clkbuf_0_clk_regs), against 2% per rail; the top has 1.19% (8.36 mV)
-and 1.28% (8.95 mV) left at 0.70 V. The SRAM part is an estimate, as at
-900 MHz.
+Leakage is 2.66 mW at both clocks. The static IR drop at 1 GHz is 0.81%
+of VDD (5.64 mV, at the bank 0, slice 0 SRAM) and 0.63% on VSS (4.40 mV,
+at the bank 3, slice 0 SRAM), against 2% per rail. The top has 1.19%
+(8.36 mV) and 1.37% (9.60 mV) left at 0.70 V. The SRAM part is an
+estimate, as at 900 MHz. Release 1.2 gave 96.05 mW, 0.81% and 0.72%
+(run c9).
 
 12.4 Worst paths at 1 GHz
 -------------------------
 
-The worst setup slack of each class of endpoint at SS, and the worst hold
-at FF, mode func, from run c9's sign-off of dawn_grf_1g:
+The worst setup slack of each class of endpoint at SS in mode func, and
+the worst hold at FF, from run c12's sign-off of dawn_grf_1g, are listed
+below.
 
-.. table:: Worst slack by class at 1 GHz, run c9
+.. table:: Worst slack by class at 1 GHz, run c12
 
    ===================== ============ ==================================================================
    Class                 Slack        Path
    ===================== ============ ==================================================================
-   register to register  +1.24 ps     u_op_front.wb_entry_valid[2] to g_slice[0].u_slice.write_entry[1]
-   SRAM inputs           +12.21 ps    collector_bank[44] to addr_in[4] of the bank 0, slice 0 SRAM
-   input ports           +13.28 ps    wb_valid to a lane clock-gate enable in slice 0
-   clock-gate enables    +31.69 ps    u_op_front.g_entry[0].slot_q[1] to u_op_front.g_entry[2]'s gate
-   output ports          +54.62 ps    core reset synchronizer to disp_ready
-   recovery              +365.49 ps   rst_n to the core reset synchronizer
-   hold, func, FF        +7.38 ps     u_bank_arb.wb_slices[15] to ce_in of the bank 3, slice 3 SRAM
-   hold, shift, FF       +5.65 ps     rp_request_addr[7] to u_regs.access_addr[7]
+   clock-gate enables    +4.14 ps     table_write_base[7] to the enable of u_alloc.u_free_clock_gate
+   register to register  +5.94 ps     u_op_front.wb_entry_valid[0] to u_bank_arb.wb_row[18]
+   SRAM inputs           +11.30 ps    collector_pending[10] to addr_in[1] of the bank 1, slice 0 SRAM
+   input ports           +13.50 ps    wb_valid to a lane clock-gate enable in slice 1
+   output ports          +49.67 ps    core reset synchronizer to rel_ready
+   recovery              +366.12 ps   rst_n to the core reset synchronizer
+   hold, func, FF        +4.55 ps     op_src2[1] to u_op_front.g_entry[1].source_q[15]
+   hold, shift, FF       +4.55 ps     op_src2[1] to u_op_front.g_entry[1].source_q[15]
    ===================== ============ ==================================================================
 
-At TT and FF the worst setup is disp_regs[6] into u_alloc.dispatch_regs_bad
-(+122.50 ps and +172.00 ps). Mode shift has over 3.7 ns of setup.
+At TT and FF the worst setup is at an output from the core reset
+synchronizer (rel_ready at +134.70 ps, disp_ready at +183.29 ps), and the
+worst at a register is disp_regs[4] into u_alloc.dispatch_regs_bad
+(+139.48 ps and +184.53 ps). Mode shift has over 3.6 ns of setup.
 
 12.5 Weaknesses of the 1 GHz grade
 ----------------------------------
 
-* Setup at SS is +1.24 ps. Before the ECO the routed database read
-  -4.9 ps at 1 GHz (TNS -6.9 ps), and the ECO's three setup swaps made up
-  the rest; the same database had +106.13 ps at 900 MHz. The grade has
-  no margin left for a slower macro or a longer wire at the top.
-* The SRAM inputs and the input ports are within 14 ps of the grade's
-  edge, and the SRAM figures rest on the typical-only SRAM views
-  (section 6.5).
-* The global-route estimate of the SRAM inputs holds on average (routed
-  minus estimate +4.61 ps with the flow's 7 ps SRAM clock allowance), but
-  one pin read 29.5 ps worse routed, so a change judged before routing can
-  still lose a few picoseconds after it (runs/c9_both_grades.rst,
-  section 5).
+* Setup at SS is +4.14 ps. The judge read +0.72 ps at global route.
+  Before the ECO the routed database read -13.5 ps at 1 GHz (TNS
+  -23.1 ps), and the ECO's four setup swaps closed it. Release 1.2 read
+  -4.9 ps before its ECO (run c9). The grade has no margin left for a
+  slower macro or a longer wire at the top.
+* The clock-gate enables, the registers, the SRAM inputs and the input
+  ports are all within 14 ps of the grade's edge, and the SRAM figures
+  rest on the typical-only SRAM views (section 6.5).
+* On release 1.2 the global-route estimate of the SRAM inputs held on
+  average (routed minus estimate +4.61 ps with the flow's 7 ps SRAM clock
+  allowance), but one pin read 29.5 ps worse routed, so a change judged
+  before routing can still lose a few picoseconds after it
+  (runs/c9_both_grades.rst, section 5). This comparison was not made for
+  release 1.3.
 * The grade is signed off with the same bench, coverage and mutant draw
   as the 900 MHz grade; the bench runs its functional tests at the
   900 MHz period, and only the power run takes the 1 GHz clock.

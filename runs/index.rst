@@ -99,4 +99,11 @@ gives the tool's lines, the diagnosis and the fix that followed.
    m2    0367712   model     -         -         -       -          -     -        m2_cycle_model_release_1_2.rst
    w1    f82f5dc   groute    -0.43     -0.4      +7.7    0          -     19944    w1_pool_of_eight.rst
    w1    f82f5dc   eco       -2.6      -         +6.6    -          -     -        w1_pool_of_eight.rst
+   c12   935fe8a   place     -86.50    -2985.57  -       -          -     18650    c12_release_1_3.rst
+   c12   b6d875e   place     -14.86    -99.75    -       -          -     18650    c12_release_1_3.rst
+   c12   b6d875e   groute    +0.72     0.0       +10.0   0          -     19262    c12_release_1_3.rst
+   c12   b6d875e   final     -13.5     -23.1     -       -          0     -        c12_release_1_3.rst
+   c12   b6d875e   eco       +4.14     -         +4.55   -          0     -        c12_release_1_3.rst
+   r8    e314af4   eco       +4.14     -         +4.55   -          0     -        c12_release_1_3.rst
+   w2    b6d875e   function  -         -         -       -          -     -        w1_pool_of_eight.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

@@ -12,138 +12,126 @@ netlist and layout are also binned at 1 GHz (level dawn_grf_1g): each bank
 is rebanked on four fakeram_256x64 macros, with one fakeram7_64x28 owner
 map per bank, 20 macros in all.
 
-<img src="runs/img/c9_routed.png" width="295" alt="Routed dawn_grf, run c9">
+<img src="runs/img/c12_routed.png" width="295" alt="Routed dawn_grf, run c12">
 
-*Routed layout of the database signed off at both grades (written by make
-views with flow/views.tcl in run c9): the 4 x 4 SRAM grid at the west, the
-owner maps in the control spine, the collectors and lane pins at the
-east.*
+*Routed layout of release 1.3, the database signed off at both grades
+(written by make views with flow/views.tcl in run c12): the 4 x 4 SRAM
+grid at the west, the owner maps in the control spine, the collectors and
+lane pins at the east.*
 
 ## Targets and results
 
 The table lists each target of the specification against the measured
-results. Release 1.2 is commit 567f997, whose views and record were made
-by run c9's build of the same flow (commit 62028f8; runs/c9_both_grades.rst),
-and its clean builds, runs c10 and c11 (runs/c10_release_1_2_clean.rst,
-runs/c11_release_1_2_make_signoff.rst), which repeated run c9 in every
-result and met the release bars at both levels.
-The figures are run c9's. Release 1.1 is commit
-c516df7 (runs b0 and c7); release 1.0's figures stand in the Release 1.0
-section. Runs are recorded in runs/index.rst; runs/c10_release_1_2_clean.rst
-sets the releases side by side.
+results. Release 1.3 is commit e314af4: the RTL of b6d875e, laid out by
+release 1.2's flow in run c12, with the views of both grades (97d3d53)
+and the record of both levels from run c12's build
+(runs/c12_release_1_3.rst). Its release bars are run r8. Release 1.2 is
+commit 567f997 (runs c9, c10 and c11), whose figures are run c9's. Runs
+are recorded in runs/index.rst.
 
-| Target | Limit | Release 1.2 at 900 MHz (c9, c10, c11; 567f997) | Release 1.2 at 1 GHz (c9, c10, c11; 567f997) | Release 1.1 (c7, b0; c516df7) |
+| Target | Limit | Release 1.3 at 900 MHz (c12; e314af4) | Release 1.3 at 1 GHz (c12; e314af4) | Release 1.2 (c9; 567f997), 900 MHz / 1 GHz |
 |---|---|---|---|---|
 | Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | 4 | 4 |
 | Peak throughput | 1.0 op/cycle | 1.000 | 1.000 | 1.000 |
-| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.847 (locked bench's window) | 0.847 | 0.832 |
-| Sustained workload, lanes that hold operands while more than four write-backs are overdue | at least 0.8 op/cycle | **0.762, missed** (0.755 to 0.767 on the RTL, seeds 1 to 10; run m2) | the same | 0.819 in the cycle model (run m1); RTL not run |
-| Coverage | 90% of lines and branches | 100% (624 of 624) and 100% (200 of 200) | the same | 100% (589 of 589) and 100% (196 of 196) |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30 (29/30 by the locked bench alone, as a release counts: 27 is caught by the hazard bench), 19/20 (105 survives, caught by the own check macro_clock_gate) | the same | the same |
-| Placed instances | about 48,000 | 47,204 placed; 54,366 cells and 20 macros with taps (1.13) | the same layout | 47,378; 54,540 (1.14) |
-| Starting utilization | 46% | 46.3% (50.0% in the signed database) | the same | 46.0% (50.1%) |
+| Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.847 (locked bench's window) | 0.847 | 0.847 |
+| Sustained workload, lanes that hold operands while more than four write-backs are overdue | at least 0.8 op/cycle | **0.761, missed** (0.755 to 0.765, seeds 1 to 5, tests/sustained.sh in run c12's session) | the same | **0.762, missed** (0.755 to 0.767, seeds 1 to 10; run m2) |
+| Request order and register-port crossings (design review rows H1, H2) | interface sections 4, 5, 8 and 9.2 | tests/order.sh passes (release before a grant in cycles 0 to 12, 52 register-port reset points) | the same | fails: the release at cycle 10 frees the new thread, OWNER_SEL reads 0x20A at one edge |
+| Coverage | 90% of lines and branches | 99.4% (628 of 632) and 99.0% (204 of 206): the locked bench never presents a release in the found-run cycle | the same | 100% (624 of 624), 100% (200 of 200) |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30 (29/30 by the locked bench alone, as a release counts), 19/20 (105 survives, caught by the own check macro_clock_gate) | the same | the same |
+| Placed instances | about 48,000 | 47,166 placed; 54,328 cells and 20 macros with taps (1.13) | the same layout | 47,204; 54,366 (1.13) |
+| Starting utilization | 46% | 46.3% (50.1% placed) | the same | 46.3% (50.0%) |
 | Outline | east edge 1.4 x north, die at most 39,372 um2 | die 167.94 x 234.36 um (39,358 um2), core 165.78 x 232.20 um (1.401) | the same | the same |
-| Setup at SS, placed, func | within 5% of the period | flow closes at 1 GHz | -0.26 ps (run f4; limit -50 ps) | +56.66 ps (run t3; limit -56 ps) |
-| Setup and hold after global route, func, one corner a session | 1.1: no negative slack; 1 GHz: setup not under -10 ps, no hold miss at FF | flow closes at 1 GHz | setup -0.24 ps (SS), hold +8.41 ps (FF, both modes), no overflow (runs f4, c8) | setup +0.71 ps, hold -0.15 ps |
-| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +112.24 ps (func, SS); hold func +16.35 (SS), +16.62 (TT), +7.38 ps (FF), shift +5.81, +8.27, +5.65 ps | setup +1.24 ps (func, SS); hold as at 900 MHz | setup +1.08 ps; hold func +24.19, +13.72, +5.02 ps, shift +6.81, +8.10, +5.02 ps |
+| Setup at SS, placed, func | within 5% of the period | flow closes at 1 GHz | -14.86 ps (the placement's own estimate, ideal clocks; limit -50 ps) | -0.26 ps at 1 GHz (run f4) |
+| Setup and hold after global route, func, one corner a session | 1 GHz: setup not under -10 ps, no hold miss at FF | flow closes at 1 GHz | setup +0.72 ps (SS), hold +10.01 ps (FF, both modes), no overflow | setup -0.24 ps, hold +8.41 ps (runs f4, c8) |
+| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +115.14 ps (func, SS); hold func +13.13 (SS), +12.42 (TT), +4.55 ps (FF), shift +6.96, +9.03, +4.55 ps | setup +4.14 ps (func, SS); hold as at 900 MHz | setup +112.24 / +1.24 ps; hold func +16.35, +16.62, +7.38 ps, shift +5.81, +8.27, +5.65 ps |
 | Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | the same | the same |
-| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.227 ns at SS, 0.213 ns at FF; 13.60 fF against 23.04 | the same | 0 over: 0.253 ns, 0.235 ns; 15.47 fF |
-| Clock-pin slew, port skew of clk (func, SS) | 60 ps at TT; 5% of the period | 32.07 ps; 21.9 ps (limit 55.6) | 32.07 ps; 21.9 ps (limit 50.0) | 36.1 ps; 43.3 ps (limit 55.6) |
-| Power on the workload at TT | reported | 87.05 mW (macros 74.19 mW, estimated; leakage 2.65 mW) | 96.05 mW (81.93 mW; 2.65 mW) | 87.29 mW (74.77; 2.65) |
-| Static IR drop | 2% of VDD per rail | VDD 0.73% (5.11 mV), VSS 0.65% (4.55 mV) | VDD 0.81% (5.64 mV), VSS 0.72% (5.05 mV) | VDD 0.74%, VSS 0.58% |
-| SLVT share | at most 25% | 0.3% (122 of 47,204 cells) | the same | 0.3% (135 of 47,378) |
-| Scan | eight chains, balanced within 5% | 8 chains of 1,002/1,003, shift simulation passes on the final netlist | the same | 8 chains of 983/984 |
-| Clock skew and insertion at SS | reported | clk 398.9 to 481.5 ps (82.6 ps), rp_clk 424.3 to 431.5 ps | the same | clk 401.4 to 483.7 ps (82.4 ps) |
-| Hold-repair cells | reported | 2,464 (5.2% of the instances, 179.8 um2), 1,789 BUFx2 and 675 HB1 to HB4 | the same | 3,669 (7.7%, 373.8 um2), 3,648 HB4xp67 |
-| Withdrawn fakeram7_256x256 | in no view, refused by the kit set-up | absent from all 120 views and databases; kit.sh refuses it (k1) | the same | absent from 106 views |
+| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.242 ns at SS, 0.228 ns at FF; 13.70 fF against 23.04 | the same | 0 over: 0.227 ns, 0.213 ns; 13.60 fF |
+| Clock-pin slew, port skew of clk (func, SS) | 60 ps at TT; 5% of the period | 34.14 ps; 30.4 ps (limit 55.6) | 34.14 ps; 30.4 ps (limit 50.0) | 32.07 ps; 21.9 ps |
+| Power on the workload at TT | reported | 87.25 mW (macros 74.20 mW, estimated; leakage 2.66 mW) | 96.27 mW (81.93 mW; 2.66 mW) | 87.05 / 96.05 mW |
+| Static IR drop | 2% of VDD per rail | VDD 0.73% (5.11 mV), VSS 0.57% (3.99 mV) | VDD 0.81% (5.64 mV), VSS 0.63% (4.40 mV) | VDD 0.73% / 0.81%, VSS 0.65% / 0.72% |
+| SLVT share | at most 25% | 0.4% (206 of 47,166 cells) | the same | 0.3% (122 of 47,204) |
+| Scan | eight chains, balanced within 5% | 8 chains of 1,002/1,003, shift simulation passes on the final netlist | the same | 8 chains of 1,002/1,003 |
+| Clock skew and insertion at SS | reported | clk 389.2 to 498.1 ps (108.9 ps), rp_clk 404.1 to 412.0 ps | the same | clk 398.9 to 481.5 ps (82.6 ps) |
+| Hold-repair cells | reported | 2,156 (4.6% of the instances, 161.1 um2) | the same | 2,464 (5.2%, 179.8 um2) |
+| Withdrawn fakeram7_256x256 | in no view, refused by the kit set-up | absent from all 120 views and databases; kit.sh refuses it (k1) | the same | the same |
 | Four-state reset check | no unknown control output | 6,600 checks pass | the same | the same |
-| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 587 busy and 5,389 idle macro cycles pass | the same | 591 busy, 5,385 idle |
+| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 587 busy and 5,389 idle macro cycles pass | the same | the same |
 
 ## Status
 
-Release 1.2 (commit 567f997) carries the 1 GHz grade: the same netlist
-and layout judged by two levels, dawn_grf at 900 MHz and dawn_grf_1g at
-1 GHz, with the scan order by clock group, the write-back pool's
-registered bank request and the flow changes of runs f2 to f4. Figures
-are run c9's build of the same flow (62028f8), whose views and record are
-committed at 567f997; runs c10 and c11, clean builds of 567f997 and of
-0367712, repeated every result. Commits after 567f997 change documents,
-the make rule `signoff` (b66a1b9), the cycle model and the project's own
-tests, not the flow or the RTL.
+Release 1.3 (commit e314af4) mends two faults of release 1.2's RTL and
+changes nothing else: a release presented just before a grant is decided
+first (design review row H1), and no reset loads a register that crosses
+between clk and rp_clk (row H2). The outline, pins, floorplan, flow,
+limits, uncertainties, derates and port budgets are release 1.2's. Figures
+are run c12's, the layout of b6d875e by that flow, whose views and record
+are committed at e314af4. Commits after e314af4 change documents only.
 
 **Closed.**
 
-* Release 1.2: one `make signoff THREADS=12 JOBS=12` of commit 0367712
-  (the release with the mended rule) from a fresh clone in an empty build
-  folder, started at the beginning of the session (run c11), built every
-  stage in 1 h 48 min, gave SIGNOFF PASS, 30 passed, at dawn_grf and at
-  dawn_grf_1g on the one database, passed every own check and exited 0
-  after both verdicts (2 h 17 min in all). Its signed database and views
-  equal runs c9 and c10 and the committed views byte for byte.
-  `signoff run --release` at both levels on its build (run r7): SIGNOFF
-  PASS, 30 passed, at both levels, nothing open
-  (runs/c11_release_1_2_make_signoff.rst). Run c10 and its release bars
-  (run r6) gave the same results (runs/c10_release_1_2_clean.rst).
-* The 1 GHz baseline and each change at its cause, judged at the clock
-  tree and global route (runs f1 to f4; runs/f1_1ghz_baseline.rst,
-  runs/f2_1ghz_changes.rst), and the design review rows G1 to G5
-  (doc/design_review.rst, section 3).
-* Worst SS setup of the routed database before the ECO, at both grades
-  (run c9): -4.9 ps at 1 GHz (TNS -6.9 ps; the ECO's 3 setup swaps took
-  it to +1.24 ps) and +106.13 ps at 900 MHz, so the ECO took the last
-  picoseconds of the 1 GHz grade and nothing of the 900 MHz margin.
-* The SRAM inputs' global-route estimate holds after routing: routed
-  minus estimate +4.61 ps on average (stdev 12.17 ps, worst -29.48 ps)
-  with the 7 ps SRAM clock allowance, against -7.03 ps (14.39, -51.61)
-  on release 1.1 without it (run c9, section 5).
-* Four more draws of the sign-off DRC deck on run c9's layout (seeds 2
-  to 5, 82 windows each): 0 violations (run d1).
-* Release 1.1 (c516df7) and release 1.0 (3253489) stand as their
-  sections below say.
+* Release 1.3: run c12 built b6d875e from synthesis to the signed
+  database and views. Sign-off of its build with `--record`: SIGNOFF
+  PASS, 29 passed, at dawn_grf and at dawn_grf_1g (record not compared
+  while it records). `signoff run --release` at both levels on the same
+  build (run r8): SIGNOFF PASS, 30 passed, at both levels, nothing
+  open, exit 0. Every own check of `make checks`, run by
+  its commands on the build, passed (withdrawn shape once the final GDS had
+  been streamed; its first run failed for the missing file). The make's
+  own sign-off step was stopped once the views were written, and the
+  sign-off runs and the final GDS were started by hand on the same build, so no single `make
+  signoff` of e314af4 has been run yet (runs/c12_release_1_3.rst).
+* Rows H1 and H2 (doc/design_review.rst, section 4): tests/order.sh
+  (`make order`, in CI) passes on release 1.3, fails on release 1.2's RTL,
+  and catches both faults planted again from the RTL.
+* CI: from a fresh clone of b6d875e, with only PATH in the environment,
+  HOME an empty folder and `THREADS=3 JOBS=3`, `.ci/run` passed all four
+  steps in 1,433 s while run c12's flow shared the machine.
+* Seven points of the interface specification that a reader had to guess
+  are written down (interface sections 4, 5, 6.1, 6.2, 9.2 and 10, block
+  specification section 14).
+* Release 1.2 (567f997), release 1.1 (c516df7) and release 1.0 (3253489)
+  stand as their sections below say.
 
 **Open.**
 
-* The sustained operand rate of release 1.2 is below the
-  specification's 0.8 operations a cycle with four collectors. The
-  registered request per bank (design review row G2) adds a cycle to the
-  life of every write-back pool entry, so six entries turn over at most
-  1.10 write-backs a cycle against 1.34 in release 1.1. On the locked
-  bench's workload the pool accepts 0.766 to 0.785 write-backs a cycle
-  while 0.845 to 0.868 parts are delivered, so the write-backs fall up to
-  633 cycles behind and the window figure 0.847 is not sustained. With
-  lanes that lower opnd_ready while more than four write-backs are
-  overdue, the RTL gives 0.755 to 0.767 (seeds 1 to 10) and the cycle
-  model 0.762 (run m2, runs/m2_cycle_model_release_1_2.rst). The project
-  test tests/sustained.sh measures it and fails on release 1.2, and
-  model/run.sh (make model) fails its 0.8 check. The locked bench passes.
-  A pool of eight entries, the oldest taking first priority from five
-  held, was built in run w1 (runs/w1_pool_of_eight.rst) on a branch that
-  did not land in this repository, so the change must be made again from
-  that record: tests/sustained.sh 0.834 to 0.854 over
-  seeds 1 to 10, the locked bench passing, and at global route at 1 GHz
-  -0.43 ps of SS setup and +7.73 ps of FF hold with no overflow, for 11%
-  more instances (52,515). Routed and through the ECO in the same run, its sign-off
-  timing passed at 900 MHz (+108.4 ps) and missed by 2.6 ps at 1 GHz on
-  one input path (disp_regs[5] to the allocator); every other
-  check passed at both levels but rebuilt and record, which compare
-  release 1.2's views and figures. Its sign-off mutant 26 survived
-  every bench, and a new phase of the hazard bench on the branch catches
-  it; the branch is not signed off; it is not in release 1.2 (design review row G6).
+* The sustained operand rate is below the specification's 0.8 operations
+  a cycle with four collectors (design review row G6). The registered
+  request per bank (row G2) adds a cycle to the life of every write-back
+  pool entry, so six entries turn over at most 1.10 write-backs a cycle
+  against 1.34 in release 1.1. On the locked bench's workload the
+  write-backs fall up to 633 cycles behind, and the window figure 0.847 is
+  not sustained. With lanes that lower opnd_ready while more than four
+  write-backs are overdue, release 1.3 gives 0.755 to 0.765 (seeds 1 to
+  5), as release 1.2 did (run m2 gives 0.755 to 0.767 over seeds 1 to 10
+  and 0.762 in the cycle model). tests/sustained.sh (make sustained) fails
+  on it, and model/run.sh fails its 0.8 check. A pool of eight entries,
+  the oldest taking first priority from five held, gives 0.834 to 0.846 on
+  release 1.3's RTL with the hazard bench and the locked bench passing
+  (run w2). It is kept as runs/w1_pool_of_eight.patch and is not laid
+  out. On release 1.2 it was laid out in run w1 (runs/w1_pool_of_eight.rst):
+  11% more instances, +108.4 ps at 900 MHz and a miss of 2.6 ps at 1 GHz
+  on one input path. The branch of run w1 did not land in this repository.
 
 Known weaknesses, each written down where it was found:
 
-* Setup at SS at 1 GHz is +1.24 ps, a register path inside slice 0
-  (u_op_front.wb_entry_valid[2] to write_entry[1]), and the ECO's setup
-  swaps made the last 6 ps of it. The SRAM inputs read +0.29 ps before
-  the ECO at 1 GHz (addr_in[4] of the bank 0, slice 0 SRAM), so several
-  classes sit at the edge of the grade.
-* The SRAM inputs' estimate is right on average, but a pin can still
+* Setup at SS at 1 GHz is +4.14 ps, from run_base to the free-map clock
+  gate's enable in the allocator, and the ECO's four setup swaps made the
+  last 13.5 ps of the grade (run c12).
+* Hold at FF is +4.55 ps in both modes, from op_src2[1] to
+  u_op_front.g_entry[1].source_q[15], an input path that the ECO's hold
+  pass could not bring to its 10 ps aim within the setup budget (release
+  1.2: +5.65 ps).
+* The clk skew at the registers at SS grew from 82.6 ps to 108.9 ps, and
+  the port skew from 21.9 to 30.4 ps, within its 50.0 ps limit at 1 GHz.
+  Neither was traced to its branches.
+* The locked bench never presents a release in the found-run cycle, so
+  sign-off's coverage misses the four lines of that branch. The project's
+  request-order bench reaches it, but sign-off does not run it.
+* On release 1.2 (run c9; not measured on release 1.3) the SRAM inputs'
+  estimate is right on average, but a pin can still
   read up to 29.5 ps worse after routing than at global route (wd_in pins
   of banks 0 and 1, where the routed clock reaches the macro 37 to 40 ps
   earlier than estimated and the launching register 30 to 36 ps earlier).
-* Hold at FF is +5.65 ps in mode shift (rp_request_addr[7] to
-  u_regs.access_addr[7], across clk and rp_clk) and +7.38 ps in func (an
-  SRAM input).
 * Control mutant 105 of the sign-off draw (grf_bank_arb.sv:182, the bank
   clock enable in reset) survives, because it changes only the macro
   clocks, which the ports do not show. The own check macro_clock_gate
@@ -162,9 +150,11 @@ Known weaknesses, each written down where it was found:
   clock from the workload's plusargs: sign-off appends design.json's
   900 MHz period after them, and the bench reads the first.
 * Hold cells for input ports sit behind the input buffer, so one serves
-  fewer paths: 1,033 cells at input ports against release 1.1's 372.
+  fewer paths: 766 cells at input ports in release 1.3 (1,033 in release
+  1.2, 372 in release 1.1).
 * A shift pass leaves a hold miss standing where the functional setup
-  budget refuses every cell; runs f4 and c9 had none left.
+  budget refuses every cell; runs f4, c9 and c12 had none
+  left.
 * The hazard bench's release bound after full write-backs (9 edges) is
   loose: a fault that costs bank 3 four cycles still meets it, and only
   the per-bank acceptance count catches it.
@@ -173,6 +163,44 @@ Known weaknesses, each written down where it was found:
   buffered net and held nets). No release holds such wires: the stage
   finds no net over its 320 ps threshold and passes the final database
   on.
+
+## Release 1.3
+
+Release 1.3 is commit e314af4. Its RTL is that of b6d875e, its flow,
+outline, pins, floorplan, limits and port budgets are release 1.2's, and
+it adds the views of both grades (97d3d53) and the record of both levels
+from run c12 (runs/c12_release_1_3.rst). The commits after it change
+documents only. Against release 1.2 (567f997):
+
+* RTL (935fe8a, b6d875e): the allocator also decides a release in the
+  cycle that registers a found run, drops that run and searches again
+  after the release, so a release presented at an edge before the one
+  that raises disp_ready is decided first (design review row H1). The
+  clock gates of the held request fields and rp_rdata on the rp_clk side
+  and of the clk-side copy of the fields open only within the handshake,
+  so no reset loads a register that crosses between the clocks (row H2).
+  run_last and run_count load in every found-run cycle, because gating
+  them by the release decision put the write-back input into their
+  enables (-86.50 ps at placement at 1 GHz, run c12).
+* New project test: tests/order.sh (make order, in CI) with its two
+  planted faults.
+* Documents: interface sections 4, 5, 8 and 9.2 and block specification
+  sections 4.3, 5 and 6.3 give the new edge and the reset behaviour, and
+  seven points that a reader had to guess are written down.
+
+What it cost and gained, from runs c9 and c12: setup at SS +1.24 to
++4.14 ps at 1 GHz and +112.24 to +115.14 ps at 900 MHz, hold at FF
++5.65 to +4.55 ps, hold-repair cells 2,464 to 2,156, cell area 7,436 to
+7,474 um2, wire length 571,809 to 579,229 um, power on the workload
+87.05 to 87.25 mW at 900 MHz, clk skew at the registers 82.6 to
+108.9 ps, coverage 100% to 99.4% of lines. The detailed route took
+5,782 s, sharing the machine.
+
+It hands over the routed block (build/eco/dawn_grf.odb and its GDS), the
+views of both grades under views/, the memory map and the kit set-up
+script. The release commit stays buildable: `git checkout e314af4 && make
+signoff THREADS=12 JOBS=12`, reading the verdicts in
+build/signoff-dawn_grf.log and build/signoff-dawn_grf_1g.log.
 
 ## Release 1.2
 
@@ -345,10 +373,10 @@ request-order bench tests/order.sh and the reset-race check
 tests/reset_race.sh, each with its planted faults) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
-(tests/hold_census.sh). From a fresh clone of commit 0108add, with an
-empty HOME and `THREADS=3 JOBS=3` in the environment, `.ci/run` passed all
-four steps in 1,264 s while a twelve-thread flow run (w1) shared the
-machine. `.ci/run` installs
+(tests/hold_census.sh). From a fresh clone of commit b6d875e, with only
+PATH in the environment, HOME an empty folder and `THREADS=3 JOBS=3`,
+`.ci/run` passed all four steps in 1,433 s while a twelve-thread flow run
+(c12) shared the machine. `.ci/run` installs
 the Debian packages make and coreutils where they are missing; the other
 tools below are the machine's own builds, and it fails when one is
 missing.
@@ -368,8 +396,8 @@ Other targets:
 | make hazard | the write-back hazard bench and the planted faults of the hazard logic that it must catch |
 | make order | the request-order bench (a release presented in each of cycles 0 to 12 of a dispatch, and a register-port reset swept around the end of the clearing) and the two faults, generated from the RTL, that it must catch |
 | make reset-race | review row R23: the cones of the register-port acknowledge and of the read-data hold gate, from the flow's own synthesis, reach no asynchronous reset; a copy of grf_regs.sv with the core reset term put back, generated at run time, must fail it |
-| make sustained | the locked bench's workload run, from a generated copy whose lanes lower opnd_ready while more than four write-backs are overdue, seeds 1 to 5 against 0.8 (tests/sustained.sh); fails on release 1.2, a listed miss |
-| make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge; its 0.8 check with lanes that hold fails on release 1.2 (run m2) |
+| make sustained | the locked bench's workload run, from a generated copy whose lanes lower opnd_ready while more than four write-backs are overdue, seeds 1 to 5 against 0.8 (tests/sustained.sh); fails on releases 1.2 and 1.3, a listed miss |
+| make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge; its 0.8 check with lanes that hold fails on release 1.2 (run m2), whose write-back pool release 1.3 keeps |
 
 From a clean checkout `make signoff` remakes every stage: 1 h 48 min to
 6 h 41 min so far with twelve threads, most of it in the detailed route
@@ -378,6 +406,8 @@ the sign-off step of both levels in 1 h 59 min, with the machine to
 itself but for a CI run (detailed route 4,482 s), and run c11 in 1 h 48
 min (detailed route 3,981 s); the two levels' sign-off runs side by side
 take about 25 minutes, and the whole make took 2 h 17 min in run c11.
+Run c12 reached the views in 2 h 34 min while CI and test runs shared the
+machine (detailed route 5,782 s).
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
@@ -390,9 +420,9 @@ ECO may use are copied apart to build/kit_eco.
 
 Sign-off reads build/eco/dawn_grf.odb and its GDS at both levels. Its
 open items stand in signoff/pending: none of the sign-off's own checks,
-and one row of the project's own (sustained, the miss of tests/sustained.sh), and runs/signoff.csv holds the
-figures of both levels from run c9 that its record check compares
-against.
+and one row of the project's own (sustained, the miss of
+tests/sustained.sh), and runs/signoff.csv holds the figures of both
+levels from run c12 that its record check compares against.
 
 ## Contents
 
@@ -408,4 +438,4 @@ against.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, memory map, design review, models |
 | runs/ | the run table and the record of each run |
-| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode of both grades, written by make views (release 1.2's, from run c9; release 1.1's at c516df7) |
+| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode of both grades, written by make views (release 1.3's, from run c12; release 1.2's at 567f997) |
