@@ -207,10 +207,11 @@ build/signoff-dawn_grf.log and build/signoff-dawn_grf_1g.log.
 Release 1.2 is commit 567f997: its flow is that of 62028f8 (run c9's
 build), and it adds the views of both grades and the record of both
 levels from run c9, with the power workload of dawn_grf_1g given as
-plusargs. The commits after it change documents, the make rule
-`signoff` (b66a1b9: the rule now waits for both levels' runs), the cycle
-model (run m2) and the project's own tests (tests/reset_race.sh,
-tests/sustained.sh), not the RTL, the flow or the views. Its
+plusargs. The commits after it and before release 1.3's first RTL change
+(935fe8a) change documents, the make rule `signoff` (b66a1b9: the rule
+now waits for both levels' runs), the cycle model (run m2) and the
+project's own tests (tests/reset_race.sh, tests/sustained.sh), not the
+RTL, the flow or the views. Its
 clean builds are runs c10 and c11, and the release bars pass on each at
 both levels (runs r6 and r7). Run c11's `make signoff` gave both levels'
 verdicts itself; run c10's make exited before its sign-off runs, under
