@@ -83,9 +83,11 @@ are committed at e314af4. Commits after e314af4 change documents only.
 * Rows H1 and H2 (doc/design_review.rst, section 4): tests/order.sh
   (`make order`, in CI) passes on release 1.3, fails on release 1.2's RTL,
   and catches both faults planted again from the RTL.
-* CI: from a fresh clone of b6d875e, with only PATH in the environment,
-  HOME an empty folder and `THREADS=3 JOBS=3`, `.ci/run` passed all four
-  steps in 1,433 s while run c12's flow shared the machine.
+* CI: from a fresh clone of ffdad1b (release 1.3 and its documents),
+  with only PATH in the environment, HOME an empty folder and `THREADS=3
+  JOBS=3`, `.ci/run` passed all four steps in 1,582 s with nothing else
+  running. A clone of b6d875e passed the same way in 1,433 s while run
+  c12's flow shared the machine.
 * Seven points of the interface specification that a reader had to guess
   are written down (interface sections 4, 5, 6.1, 6.2, 9.2 and 10, block
   specification section 14).
@@ -374,10 +376,9 @@ request-order bench tests/order.sh and the reset-race check
 tests/reset_race.sh, each with its planted faults) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
-(tests/hold_census.sh). From a fresh clone of commit b6d875e, with only
+(tests/hold_census.sh). From a fresh clone of commit ffdad1b, with only
 PATH in the environment, HOME an empty folder and `THREADS=3 JOBS=3`,
-`.ci/run` passed all four steps in 1,433 s while a twelve-thread flow run
-(c12) shared the machine. `.ci/run` installs
+`.ci/run` passed all four steps in 1,582 s. `.ci/run` installs
 the Debian packages make and coreutils where they are missing; the other
 tools below are the machine's own builds, and it fails when one is
 missing.
