@@ -87,8 +87,9 @@ hazard:
 	bash tests/hazard.sh
 	bash tests/hazard_mutants.sh
 
-# A release just before a grant, and a register-port reset at the end of the
-# clearing, with the faults each must catch
+# A release just before a grant, a release held back by an operation of the
+# dispatched slot, and a register-port reset at the end of the clearing, with
+# the faults each must catch
 order:
 	bash tests/order.sh
 	bash tests/order.sh planted

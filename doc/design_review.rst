@@ -341,3 +341,28 @@ The rows are listed below.
          qualified. The waiting access starts from
          them and writes OWNER_SEL 0x20A, not 0x105.
    ===== ============================================ ======== ============================================ ================================================
+
+5. Request order in release 1.3
+===============================
+
+One fault was found in release 1.3's RTL by the same reading of the
+interface specification's ordering rules (section 8, dispatch and release
+of one slot). It is the rule of row H1, for a release that operations of
+its slot hold back. It is fixed in release 1.4, and its directed test in
+the request-order bench fails on release 1.3's RTL and on a copy of the
+current RTL with the fault put back.
+
+.. table:: Fault of release 1.3
+
+   ===== ============================================ ======== ============================================ ================================================
+   No.   Failing case                                 Severity Fix, or reason for none                      Covered by
+   ===== ============================================ ======== ============================================ ================================================
+   H3    Slot 0 holds granules 0 to 175 and slot 3    serious  A dispatch waits while a release of its own  Test held_release_before_grant, disp_valid
+         is free. An OP_FREE part of slot 3 is held            slot is registered, also while operations    rising 3 cycles before to 4 cycles after
+         at the operand pins, and its release waits            or write-backs of the slot hold it: no       rel_valid, opnd_ready rising in cycle 3, 8, 12,
+         for it from cycle 0. A dispatch of slot 3             search starts, and the found run is dropped  16, 23 or 39 (48 cases): REL_FREE, the release
+         for 8 registers is granted before the part            as for a release taken in that cycle. The    ahead of the grant and slot 3 live at base 176
+         leaves, and the release then frees the new            terms use registered slots only.             in each. Release 1.3 fails 30 of them:
+         thread, with no REL_FREE.                                                                          every case with opnd_ready rising in cycle 16
+                                                                                                            or later, 5 of 8 at cycle 12 and 1 at cycle 8.
+   ===== ============================================ ======== ============================================ ================================================

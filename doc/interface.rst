@@ -126,8 +126,8 @@ listed below, checked in this order.
    ================================================ ========================= =================
    disp_width is 3                                  refused                   DISP_WIDTH
    disp_regs is 0 or above 128                      refused                   DISP_REGS
-   slot live, no release of it presented            refused                   DISP_LIVE
-   slot live, its release presented or in progress  waits for the release     none
+   release of the slot presented or in progress     waits for the release     none
+   slot live                                        refused                   DISP_LIVE
    run of N free granules exists                    granted                   none
    no such run                                      waits for a release       none
    ================================================ ========================= =================
@@ -151,8 +151,9 @@ a refusal and in cycle 7 + c for a grant, where chunk c (granules 32c to
 32c + 31) holds the last granule of the run, so in cycle 38 at the latest.
 A request presented while the allocator completes another grant or release
 waits for it. A release presented at an edge before the one that raises
-disp_ready, and not held back by operations or write-backs of its slot, is
-decided first, and the search for the dispatch then starts again. A release
+disp_ready is decided first, and the search for the dispatch then starts
+again. Only a release of another slot, held back by operations or
+write-backs of that slot, can be decided after the grant. A release
 presented at that edge or later is decided after the grant.
 
 5. Release

@@ -306,8 +306,9 @@ decision is made, so the 610 ps input budget ends at these flip-flops. This
 costs one cycle on every dispatch and release (run p1,
 ``runs/p1_first_placement.rst``). The allocator decides in the cycle after
 the fields are registered. A release that can be accepted is taken first
-(section 4.3). A dispatch is then refused, or waits while its slot is live
-and its release is presented, or starts a search. A refused dispatch raises
+(section 4.3). A dispatch is then refused for its width or register count,
+or waits while a release of its slot is registered, or is refused for a
+live slot, or starts a search. A refused dispatch raises
 disp_ready with disp_error in the next cycle, two cycles after disp_valid
 rises.
 
@@ -396,7 +397,12 @@ write-back accepted at that edge is on a free slot.
 
 A release accepted during a search ends the search, and one accepted in the
 cycle that registers a found run drops that run before disp_ready is raised.
-The search then starts again from the decision after the release. A release
+A release of the dispatched slot that is registered in that cycle drops the
+run too, also while operations or write-backs of the slot hold it back, and
+no search starts while it is registered. The search then starts again from
+the decision after the release. So a release registered before the edge
+that raises disp_ready is decided first, except a release of another slot
+that operations or write-backs of that slot hold back. A release
 registered at the edge that raises disp_ready for a grant, or later, waits
 until the grant's owner-map sequence has ended and is then decided against
 the new thread. The run's owner-map fields are cleared by

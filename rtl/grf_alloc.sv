@@ -125,6 +125,7 @@ module grf_alloc (
   logic        release_idle;
   logic [3:0]  release_input_slot;
   logic        release_presented;
+  logic        release_requested;
   logic        consider_dispatch;
   logic        refuse_dispatch;
   logic        start_search;
@@ -146,16 +147,22 @@ module grf_alloc (
   assign width_bad         = dispatch_width_bad;
   assign regs_bad          = dispatch_regs_bad;
   assign slot_live         = table_valid[dispatch_slot];
+  // A dispatch waits while a release of its own slot is registered, also
+  // while operations or write-backs of the slot hold that release, so that
+  // the release is decided first.
   assign release_presented = release_pending & (release_input_slot == dispatch_slot);
-  assign consider_dispatch = (state == IDLE) & dispatch_pending & ~take_release;
-  assign refuse_dispatch   = consider_dispatch & (width_bad | regs_bad | (slot_live & ~release_presented));
+  assign release_requested = release_pending & (release_input_slot == request_slot);
+  assign consider_dispatch = (state == IDLE) & dispatch_pending & ~take_release & ~release_presented;
+  assign refuse_dispatch   = consider_dispatch & (width_bad | regs_bad | slot_live);
   assign start_search      = consider_dispatch & ~width_bad & ~regs_bad & ~slot_live;
 
   // A release registered by the cycle of the found run is decided ahead of
-  // the grant, so the run is dropped and the search starts again. The drop
-  // uses release_idle, which keeps the late op_slot compare off disp_ready.
-  assign found_dropped  = (state == FOUND) & release_idle;
-  assign found_granted  = (state == FOUND) & ~release_idle;
+  // the grant when it can be taken, or when it is of the dispatched slot, so
+  // the run is dropped and the search starts again once the release is
+  // decided. The drop uses release_idle and registered slots only, which
+  // keeps the late op_slot compare off disp_ready.
+  assign found_dropped  = (state == FOUND) & (release_idle | release_requested);
+  assign found_granted  = (state == FOUND) & ~release_idle & ~release_requested;
 
   assign release_live   = table_valid[release_slot];
   assign grant_commit   = (state == DECIDED) & ~disp_error_reg;

@@ -487,6 +487,198 @@ module grf_order_tb;
   endtask
 
   // ==========================================================================
+  // Test held_release_before_grant
+  // ==========================================================================
+  // Slot 0 holds granules 0 to 175 and slot 3 is free. With opnd_ready low,
+  // an operation on slot 3 is accepted before cycle 0, and its one OP_FREE
+  // part is held at the operand pins. rel_valid rises with rel_slot 3 in
+  // cycle 0, so the release waits for that part. disp_valid rises with
+  // disp_slot 3 (8 granules, first fit at 176) in cycle D, and opnd_ready
+  // rises in cycle L. The release is presented before any edge that could
+  // raise disp_ready, so it is decided first and sets REL_FREE, and the
+  // dispatch is then granted at base 176 (interface specification, section
+  // 8, dispatch and release of one slot).
+  localparam int        HELD_FIRST_D    = -3;
+  localparam int        HELD_LAST_D     = 4;
+  localparam int        HELD_LENGTHS    = 6;
+  localparam int        HELD_L [HELD_LENGTHS] = '{3, 8, 12, 16, 23, 39};
+  localparam int        HELD_OP_CYCLE   = -6;
+  localparam int        HELD_LAST_STEP  = 130;
+  localparam bit [5:0]  HELD_TAG        = 6'h2D;
+  localparam bit [31:0] OP_FREE         = 32'h0000_0010;
+
+  task automatic held_release_case(input int d, input int l);
+    int        release_cycle;
+    int        first_step;
+    int        op_cycle;
+    int        part_cycle;
+    int        disp_cycle;
+    int        rel_cycle;
+    int        disp_pulses;
+    int        rel_pulses;
+    int        part_count;
+    bit        part_good;
+    bit        part_presented;
+    bit        disp_refused;
+    bit        granted;
+    bit        good;
+    bit [4:0]  read_done;
+    bit [31:0] thread_word;
+    bit [31:0] holder_word;
+    bit [31:0] error_word;
+    bit [31:0] status_word;
+    bit [31:0] free_word;
+    bit [31:0] expect_status;
+    string     name;
+
+    name = $sformatf("D=%0d L=%0d", d, l);
+
+    // Fresh core and the holder thread
+    core_reset_pulse(release_cycle);
+    wait_ready();
+    dispatch_wait(HOLDER_SLOT, 2'd2, HOLDER_REGS, granted);
+    void'(check(granted, $sformatf("%s: dispatch of the holder slot refused", name)));
+    repeat (40) next_drive();
+
+    op_cycle       = -99;
+    part_cycle     = -99;
+    disp_cycle     = -99;
+    rel_cycle      = -99;
+    disp_pulses    = 0;
+    rel_pulses     = 0;
+    part_count     = 0;
+    part_good      = 1'b1;
+    part_presented = 1'b0;
+    disp_refused   = 1'b0;
+    opnd_ready     = 1'b0;
+    first_step     = HELD_OP_CYCLE < d ? HELD_OP_CYCLE : d;
+    next_drive();
+    for (int step = first_step; step <= HELD_LAST_STEP; step++) begin
+      if (step == HELD_OP_CYCLE) begin
+        op_valid  = 1'b1;
+        op_slot   = 4'(TEST_SLOT);
+        op_tag    = HELD_TAG;
+        op_src_en = 3'b111;
+        op_src0   = 7'd0;
+        op_src1   = 7'd1;
+        op_src2   = 7'd2;
+      end
+      if (step == 0) begin
+        rel_valid = 1'b1;
+        rel_slot  = 4'(TEST_SLOT);
+      end
+      if (step == d) begin
+        disp_valid = 1'b1;
+        disp_slot  = 4'(TEST_SLOT);
+        disp_width = 2'd0;
+        disp_regs  = 8'(TEST_REGS);
+      end
+      if (step == l) begin
+        opnd_ready = 1'b1;
+      end
+      to_sample();
+      if (op_valid && op_ready && op_cycle == -99) begin
+        op_cycle = step;
+      end
+      if (step == -1) begin
+        part_presented = opnd_valid;
+      end
+      if (opnd_valid && opnd_ready) begin
+        part_count++;
+        part_cycle = step;
+        part_good &= opnd_tag == HELD_TAG && opnd_part == 2'd0 && opnd_error &&
+                     opnd_src0 == '0 && opnd_src1 == '0 && opnd_src2 == '0;
+      end
+      if (disp_ready) begin
+        disp_pulses++;
+        if (disp_valid && disp_cycle == -99) begin
+          disp_cycle   = step;
+          disp_refused = disp_error;
+        end
+      end
+      if (rel_ready) begin
+        rel_pulses++;
+        if (rel_valid && rel_cycle == -99) begin
+          rel_cycle = step;
+        end
+      end
+      next_drive();
+      if (op_cycle == step) begin
+        op_valid = 1'b0;
+      end
+      if (disp_cycle == step) begin
+        disp_valid = 1'b0;
+      end
+      if (rel_cycle == step) begin
+        rel_valid = 1'b0;
+      end
+    end
+    op_valid   = 1'b0;
+    disp_valid = 1'b0;
+    rel_valid  = 1'b0;
+    opnd_ready = 1'b1;
+
+    // State after both requests
+    rp_read(ADDR_THREAD + 8'(TEST_SLOT), thread_word, read_done[0]);
+    rp_read(ADDR_THREAD + 8'(HOLDER_SLOT), holder_word, read_done[1]);
+    rp_read(ADDR_ERROR, error_word, read_done[2]);
+    rp_read(ADDR_STATUS, status_word, read_done[3]);
+    rp_read(ADDR_FREE + 8'(TEST_BASE / 32), free_word, read_done[4]);
+
+    expect_status = {1'b1, 10'd0, 5'd2, 5'd0, 11'(1024 - HOLDER_SIZE - TEST_REGS)};
+
+    good = check(&read_done, $sformatf("%s: a register read was not completed", name));
+    good &= check(op_cycle > -99 && op_cycle < 0 && part_presented,
+                  $sformatf("%s: operation accepted in cycle %0d, part at the pins in cycle -1: %b",
+                            name, op_cycle, part_presented));
+    good &= check(part_count == 1 && part_good && part_cycle == l,
+                  $sformatf("%s: %0d parts, last in cycle %0d (expected one OP_FREE part in %0d)",
+                            name, part_count, part_cycle, l));
+    good &= check(disp_cycle > -99 && rel_cycle > -99,
+                  $sformatf("%s: dispatch decided in cycle %0d, release in cycle %0d (-99 never)",
+                            name, disp_cycle, rel_cycle));
+    good &= check(disp_pulses == 1 && !disp_refused,
+                  $sformatf("%s: disp_ready high %0d cycles, disp_error %b", name, disp_pulses,
+                            disp_refused));
+    good &= check(rel_pulses == 1, $sformatf("%s: rel_ready high %0d cycles", name, rel_pulses));
+    good &= check(rel_cycle > part_cycle && rel_cycle < disp_cycle,
+                  $sformatf("%s: part leaves in cycle %0d, release in cycle %0d, grant in cycle %0d",
+                            name, part_cycle, rel_cycle, disp_cycle));
+    // Once the release of the free slot is decided, the search starts again
+    // and ends in chunk 5, as for a dispatch presented in the release's cycle
+    good &= check(disp_cycle <= rel_cycle + GRANT_CYCLE,
+                  $sformatf("%s: grant in cycle %0d, later than %0d cycles after the release in %0d",
+                            name, disp_cycle, GRANT_CYCLE, rel_cycle));
+    good &= check(thread_word == TEST_THREAD,
+                  $sformatf("%s: THREAD %0d reads %08h, expected %08h", name, TEST_SLOT,
+                            thread_word, TEST_THREAD));
+    good &= check(holder_word == HOLDER_THREAD,
+                  $sformatf("%s: THREAD %0d reads %08h, expected %08h", name, HOLDER_SLOT,
+                            holder_word, HOLDER_THREAD));
+    good &= check(error_word == (REL_FREE | OP_FREE),
+                  $sformatf("%s: ERROR reads %08h, expected %08h", name, error_word,
+                            REL_FREE | OP_FREE));
+    good &= check(status_word == expect_status,
+                  $sformatf("%s: STATUS reads %08h, expected %08h", name, status_word,
+                            expect_status));
+    good &= check(free_word == 32'hFF00_0000,
+                  $sformatf("%s: FREE word %0d reads %08h, expected ff000000", name,
+                            TEST_BASE / 32, free_word));
+
+    $display("held_release_before_grant: D=%-2d L=%-2d part cycle %2d, rel_ready cycle %2d, disp_ready cycle %2d, THREAD3 %08h ERROR %03h STATUS %08h FREE5 %08h  %s",
+             d, l, part_cycle, rel_cycle, disp_cycle, thread_word, error_word, status_word,
+             free_word, good ? "PASS" : "FAIL");
+  endtask
+
+  task automatic run_held_release_before_grant();
+    for (int d = HELD_FIRST_D; d <= HELD_LAST_D; d++) begin
+      for (int index = 0; index < HELD_LENGTHS; index++) begin
+        held_release_case(d, HELD_L[index]);
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Test regport_reset
   // ==========================================================================
   // A write of OWNER_SEL waits for the clearing after a core reset. A
@@ -608,6 +800,7 @@ module grf_order_tb;
     case (test_name)
       "release_before_grant": run_release_before_grant();
       "regport_reset":        run_regport_reset();
+      "held_release_before_grant": run_held_release_before_grant();
       default:                miss($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s: %0d edges, %0d checks", test_name, cycle, checks);
