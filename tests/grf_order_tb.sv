@@ -487,6 +487,136 @@ module grf_order_tb;
   endtask
 
   // ==========================================================================
+  // Test other_release_before_grant
+  // ==========================================================================
+  // Slot 1 holds granules 0 to 7 and slot 0 granules 8 to 183, so an
+  // 8-granule dispatch of slot 3 finds its first fit at 184, in chunk 5, and
+  // is granted in cycle 7 + 5 when alone. A release of slot 1 is raised in
+  // cycle K of that dispatch. A release decided first frees granules 0 to 7,
+  // and the search that starts again grants them to slot 3. A release first
+  // seen at the grant edge leaves slot 3 at 184.
+  localparam int        OTHER_SLOT      = 1;
+  localparam int        OTHER_REGS      = 8;
+  localparam bit [31:0] MOVED_HOLDER    = {1'b1, 1'b0, 2'd2, 2'd0, 10'(OTHER_REGS), 6'd0, 10'(HOLDER_SIZE)};
+  localparam bit [31:0] LOW_THREAD      = {1'b1, 1'b0, 2'd0, 2'd0, 10'd0, 6'd0, 10'(TEST_REGS)};
+  localparam bit [31:0] HIGH_THREAD     = {1'b1, 1'b0, 2'd0, 2'd0, 10'(OTHER_REGS + HOLDER_SIZE), 6'd0, 10'(TEST_REGS)};
+
+  task automatic other_release_case(input int k);
+    int        release_cycle;
+    int        disp_cycle;
+    int        rel_cycle;
+    int        disp_pulses;
+    int        rel_pulses;
+    bit        disp_refused;
+    bit        granted;
+    bit        release_first;
+    bit        good;
+    bit [5:0]  read_done;
+    bit [31:0] thread_word;
+    bit [31:0] other_word;
+    bit [31:0] holder_word;
+    bit [31:0] error_word;
+    bit [31:0] free0_word;
+    bit [31:0] free5_word;
+
+    // Fresh core, slot 1 at 0 and slot 0 at 8
+    core_reset_pulse(release_cycle);
+    wait_ready();
+    dispatch_wait(OTHER_SLOT, 2'd0, OTHER_REGS, granted);
+    void'(check(granted, $sformatf("K=%0d: dispatch of slot %0d refused", k, OTHER_SLOT)));
+    repeat (20) next_drive();
+    dispatch_wait(HOLDER_SLOT, 2'd2, HOLDER_REGS, granted);
+    void'(check(granted, $sformatf("K=%0d: dispatch of the holder slot refused", k)));
+    repeat (40) next_drive();
+
+    // Dispatch from cycle 0, release of slot 1 from cycle K
+    disp_cycle   = -1;
+    rel_cycle    = -1;
+    disp_pulses  = 0;
+    rel_pulses   = 0;
+    disp_refused = 1'b0;
+    next_drive();
+    for (int step = 0; step < SCENARIO_CYCLES; step++) begin
+      if (step == 0) begin
+        disp_valid = 1'b1;
+        disp_slot  = 4'(TEST_SLOT);
+        disp_width = 2'd0;
+        disp_regs  = 8'(TEST_REGS);
+      end
+      if (step == k) begin
+        rel_valid = 1'b1;
+        rel_slot  = 4'(OTHER_SLOT);
+      end
+      to_sample();
+      if (disp_ready) begin
+        disp_pulses++;
+        if (disp_valid && disp_cycle < 0) begin
+          disp_cycle   = step;
+          disp_refused = disp_error;
+        end
+      end
+      if (rel_ready) begin
+        rel_pulses++;
+        if (rel_valid && rel_cycle < 0) begin
+          rel_cycle = step;
+        end
+      end
+      next_drive();
+      if (disp_cycle == step) begin
+        disp_valid = 1'b0;
+      end
+      if (rel_cycle == step) begin
+        rel_valid = 1'b0;
+      end
+    end
+    disp_valid = 1'b0;
+    rel_valid  = 1'b0;
+
+    rp_read(ADDR_THREAD + 8'(TEST_SLOT), thread_word, read_done[0]);
+    rp_read(ADDR_THREAD + 8'(OTHER_SLOT), other_word, read_done[1]);
+    rp_read(ADDR_THREAD + 8'(HOLDER_SLOT), holder_word, read_done[2]);
+    rp_read(ADDR_ERROR, error_word, read_done[3]);
+    rp_read(ADDR_FREE, free0_word, read_done[4]);
+    rp_read(ADDR_FREE + 8'd5, free5_word, read_done[5]);
+
+    // As in release_before_grant, the found run is decided in cycle 11
+    release_first = k < GRANT_CYCLE - 1;
+
+    good = check(&read_done, $sformatf("K=%0d: a register read was not completed", k));
+    good &= check(disp_pulses == 1 && !disp_refused && rel_pulses == 1,
+                  $sformatf("K=%0d: disp_ready high %0d cycles, disp_error %b, rel_ready high %0d cycles",
+                            k, disp_pulses, disp_refused, rel_pulses));
+    if (release_first) begin
+      good &= check(rel_cycle >= 0 && rel_cycle < disp_cycle,
+                    $sformatf("K=%0d: release in cycle %0d is not ahead of the grant in cycle %0d",
+                              k, rel_cycle, disp_cycle));
+    end else begin
+      good &= check(disp_cycle == GRANT_CYCLE && rel_cycle > disp_cycle,
+                    $sformatf("K=%0d: grant in cycle %0d (expected %0d), release in cycle %0d",
+                              k, disp_cycle, GRANT_CYCLE, rel_cycle));
+    end
+    good &= check(thread_word == (release_first ? LOW_THREAD : HIGH_THREAD),
+                  $sformatf("K=%0d: THREAD %0d reads %08h, expected %08h", k, TEST_SLOT,
+                            thread_word, release_first ? LOW_THREAD : HIGH_THREAD));
+    good &= check(other_word == 32'h0 && holder_word == MOVED_HOLDER && error_word == 32'h0,
+                  $sformatf("K=%0d: THREAD %0d reads %08h, THREAD %0d %08h (expected %08h), ERROR %08h",
+                            k, OTHER_SLOT, other_word, HOLDER_SLOT, holder_word, MOVED_HOLDER,
+                            error_word));
+    good &= check(free0_word == (release_first ? 32'h0 : 32'h0000_00FF) &&
+                  free5_word == (release_first ? 32'hFF00_0000 : 32'h0),
+                  $sformatf("K=%0d: FREE words 0 and 5 read %08h and %08h", k, free0_word,
+                            free5_word));
+    $display("other_release_before_grant: K=%-2d rel_ready cycle %2d, disp_ready cycle %2d, THREAD3 %08h FREE0 %08h FREE5 %08h  %s",
+             k, rel_cycle, disp_cycle, thread_word, free0_word, free5_word, good ? "PASS" : "FAIL");
+  endtask
+
+  task automatic run_other_release_before_grant();
+    for (int k = 0; k <= LAST_K; k++) begin
+      other_release_case(k);
+    end
+  endtask
+
+  // ==========================================================================
   // Test held_release_before_grant
   // ==========================================================================
   // Slot 0 holds granules 0 to 175 and slot 3 is free. With opnd_ready low,
@@ -801,6 +931,7 @@ module grf_order_tb;
       "release_before_grant": run_release_before_grant();
       "regport_reset":        run_regport_reset();
       "held_release_before_grant": run_held_release_before_grant();
+      "other_release_before_grant": run_other_release_before_grant();
       default:                miss($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s: %0d edges, %0d checks", test_name, cycle, checks);

@@ -14,7 +14,7 @@ fi
 rtl_dir=$(realpath -m "${ORDER_RTL:-$root/rtl}")
 out=$(realpath -m "${ORDER_OUT:-$root/build/order}")
 period=${PERIOD_NS:-1.111}
-tests="release_before_grant regport_reset held_release_before_grant"
+tests="release_before_grant regport_reset held_release_before_grant other_release_before_grant"
 mkdir -p "$out"
 
 # Builds the bench on the RTL folder $1 into the folder $2
@@ -125,7 +125,8 @@ fi
 # ============================================================================
 # Each test must fail on a copy of the RTL that holds its fault. In the
 # allocator a release is again not decided in the cycle of the found run,
-# and a release of the dispatched slot no longer drops that run either. In
+# and a release of the dispatched slot no longer drops that run either; for
+# the test with a release of another slot, only the first of the two. In
 # the register port the held request again loads the pins in every rp_clk
 # cycle of a port reset. In the allocator a release of the dispatched slot,
 # held by an operation of that slot, again neither stops a search from
@@ -137,6 +138,8 @@ plant "$planted/release_before_grant/rtl" grf_alloc.sv '^  assign deciding .* | 
     '/^  assign deciding /s/ | (state == FOUND)//; s/(release_idle | release_requested)/release_idle/; s/ & ~release_requested;/;/' || exit 2
 plant "$planted/held_release_before_grant/rtl" grf_alloc.sv '^  assign found_dropped .*release_requested' \
     's/ & ~take_release & ~release_presented;/ \& ~take_release;/; s/(width_bad | regs_bad | slot_live)/(width_bad | regs_bad | (slot_live \& ~release_presented))/; s/(release_idle | release_requested)/release_idle/; s/ & ~release_requested;/;/' || exit 2
+plant "$planted/other_release_before_grant/rtl" grf_alloc.sv '^  assign deciding .* | (state == FOUND)' \
+    '/^  assign deciding /s/ | (state == FOUND)//' || exit 2
 plant "$planted/regport_reset/rtl" grf_regport.sv '\.enable      (take),' \
     's/\.enable      (take),/.enable      (take | ~rp_reset_n),/' || exit 2
 
