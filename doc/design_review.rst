@@ -342,6 +342,13 @@ The rows are listed below.
          them and writes OWNER_SEL 0x20A, not 0x105.
    ===== ============================================ ======== ============================================ ================================================
 
+Since release 1.4 a release of the dispatched slot also drops the found
+run through row H3's term, so the planted fault of release_before_grant
+removes both terms. Test other_release_before_grant catches row H1's term
+alone: slot 1 holds granules 0 to 7 and slot 0 granules 8 to 183, and a
+release of slot 1 raised in cycle 0 to 10 of an 8-granule dispatch of slot
+3 gives slot 3 base 0, in cycle 11 or 12 base 184.
+
 5. Request order in release 1.3
 ===============================
 
