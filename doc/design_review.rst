@@ -300,11 +300,11 @@ session (runs/f1_1ghz_baseline.rst and runs/f2_1ghz_changes.rst).
                                                                and 15 ps to the flow's reference register;  gate enables +31.69 ps.
                                                                hold cells now sit behind the input buffer
                                                                and the flow chooses references at SS.
-   G6    The registered request of G2 adds a cycle to serious  None in releases 1.2 and 1.3, which stand    Project test tests/sustained.sh, the locked
+   G6    The registered request of G2 adds a cycle to serious  None in releases 1.2 to 1.4, which stand     Project test tests/sustained.sh, the locked
          the life of every pool entry. With lanes              open against the limit. A pool of eight      bench with lanes that hold, which fails on
-         that lower opnd_ready while more than four            entries gives 0.837 in the cycle model (run  releases 1.2 and 1.3 (runs m2, c12). Cycle model
-         write-backs are overdue, four collectors              m2) and 0.834 to 0.846 on release 1.3's RTL  +lanes=hold, whose 0.8 check in model/run.sh
-         give 0.762 op/cycle (run m2), below the 0.8           (run w2, runs/w1_pool_of_eight.patch). It is fails (run m2).
+         that lower opnd_ready while more than four            entries gives 0.837 in the cycle model (run  releases 1.2 to 1.4 (runs m2, c12, c13). Cycle
+         write-backs are overdue, four collectors              m2) and 0.834 to 0.846 on release 1.3's RTL  model +lanes=hold, whose 0.8 check in
+         give 0.762 op/cycle (run m2), below the 0.8           (run w2, runs/w1_pool_of_eight.patch). It is model/run.sh fails (run m2).
          limit. The locked bench's lanes read 0.847            the change proposed for the next release.
          while write-backs fall up to 633 cycles
          behind.

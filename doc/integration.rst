@@ -18,34 +18,37 @@ given in the Dawn-GRF interface specification, and its implementation in
 the Dawn-GRF block specification. These notes give what the top level needs
 to place, connect, time and test it.
 
-These notes describe release 1.3, commit e314af4, whose RTL is that of
-b6d875e. Commits 935fe8a and b6d875e mend the two faults of release 1.2
-given in rows H1 and H2 of the Dawn-GRF design review, section 4. A
-release presented just before a grant is now decided first, and the
-registers that cross between clk and rp_clk no longer load in reset. The
-flow is that of release 1.2. Run c12 built b6d875e from synthesis to the
-signed database and wrote the views of both speed grades, which are
-committed at 97d3d53. The same netlist and layout are signed off twice: at
-900 MHz (level dawn_grf) and at 1 GHz (level dawn_grf_1g). Sign-off of run
-c12's build gave SIGNOFF PASS at both levels with 29 checks passed at
-each, and every own check of ``make checks`` passed on that build
-(runs/c12_release_1_3.rst). The check for withdrawn shapes passed on a
-second run, once the final GDS had been written. The release bars passed
-on the same build at both levels with no sign-off item open (run r8). The sustained operand
-rate with lanes that hold is below the specification's 0.8 (section 10),
-which the locked bench does not measure. Release 1.2, the predecessor, is
-commit 567f997 with the same flow (runs c9, c10 and c11). The README's
-Release 1.3 section lists what changed against it. Figures are run c12's
-at 900 MHz unless another run or the 1 GHz grade is named, and section 12
-gives the 1 GHz grade.
+These notes describe release 1.4, commit 035d0d5, whose RTL is that of
+b9cffcd. Commit b9cffcd mends the fault of release 1.3 given in row H3 of
+the Dawn-GRF design review, section 5. A dispatch now waits while a
+release of its own slot is registered, also while operations or
+write-backs of that slot hold the release back, so a release presented at
+an edge before the one that raises disp_ready is always decided first.
+Only a release of another slot, held back by operations or write-backs of
+that slot, can be decided after the grant (Dawn-GRF interface
+specification, section 4). The flow, outline, pins, floorplan, limits,
+uncertainties, derates and port budgets are those of release 1.3. Run c13
+built b9cffcd from synthesis to the signed database and wrote the views of
+both speed grades, which are committed at 3ba5027. The same netlist and
+layout are signed off twice: at 900 MHz (level dawn_grf) and at 1 GHz
+(level dawn_grf_1g). Sign-off of run c13's build with ``--record`` gave
+SIGNOFF PASS at both levels with 29 checks passed at each, and every own
+check of ``make checks`` passed on that build (runs/c13_release_1_4.rst).
+The release bars passed on the same build at both levels with no
+sign-off item open (run r9). The sustained operand rate with lanes
+that hold is below the specification's 0.8 (section 10), which the locked
+bench does not measure. Release 1.3, the predecessor, is commit e314af4
+with the same flow (run c12). The README's Release 1.4 section lists what
+changed against it. Figures are run c13's at 900 MHz unless another run or
+the 1 GHz grade is named, and section 12 gives the 1 GHz grade.
 
 The hand-off views are made by ``make views`` from the signed database
-(build/eco/dawn_grf.odb). Those committed under views/ at 97d3d53 were
-written by run c12's build, and its sign-off found the build's own views
-equal to them at both levels. The LEF is that of release 1.2. The two
-grades share the LEF, the GDS, the netlists and the SPEF, and their
-Liberty files and SDC differ in the clk period alone. Release 1.2's views
-are those of 567f997. The views are listed below.
+(build/eco/dawn_grf.odb). Those committed under views/ at 3ba5027 were
+written by run c13's build, and its sign-off found the build's own views
+equal to them at both levels. The LEF is unchanged since release 1.2. The
+two grades share the LEF, the GDS, the netlists and the SPEF, and their
+Liberty files and SDC differ in the clk period alone. Release 1.3's views
+are those of e314af4. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -80,7 +83,7 @@ both stay empty cells in the GDS.
 The block is a rectangle with its origin at the lower left corner. Every
 coordinate in these notes is in um from that origin, as in the LEF. The
 outline figures are listed below (build/floorplan/floorplan.log and the
-LEF, run c12, as in release 1.2).
+LEF, run c13, as in release 1.3).
 
 .. table:: Outline
 
@@ -240,23 +243,24 @@ the block leaves. Sign-off fed the block at its own M9 pins, at TT in mode
 func with the workload's activity, and with every fakeram_256x64 at 3 mW
 and every fakeram7_64x28 at 0.5 mW on top of their Liberty power. Each
 rail was held ideal over all of its M9 pin shapes. The shares are listed
-below for run c12 at 900 MHz, and section 12 gives 1 GHz. At the TT
+below for run c13 at 900 MHz, and section 12 gives 1 GHz. At the TT
 supply of 0.70 V, 2% is 14.0 mV.
 
 .. table:: IR-drop budget per rail
 
    ======= ======= ================== ========================== ===============================
-   Rail    Limit   Block (run c12)    Left to the top            Worst point in the block
+   Rail    Limit   Block (run c13)    Left to the top            Worst point in the block
    ======= ======= ================== ========================== ===============================
    VDD     2%      0.73% (5.11 mV)    1.27% (8.89 mV at 0.70 V)  bank 0, slice 0 SRAM,
                                                                  (9.44, 212.448)
-   VSS     2%      0.57% (3.99 mV)    1.43% (10.01 mV at 0.70 V) bank 3, slice 0 SRAM,
-                                                                 (86.6, 212.064)
+   VSS     2%      0.76% (5.34 mV)    1.24% (8.66 mV at 0.70 V)  clk tree buffer
+                                                                 clkbuf_2_2_0_clk, (75.654, 155.52)
    ======= ======= ================== ========================== ===============================
 
 The block's figures hold for the analysed load and with every M9 stripe
-fed. Release 1.2 read 0.73% and 0.65% (run c9). The SRAM power
-in them is an estimate (section 6.5).
+fed. Release 1.3 read 0.73% and 0.57% (run c12), with the worst VSS
+point at the bank 3, slice 0 SRAM. The SRAM power in them is an estimate
+(section 6.5).
 
 4.3 Power on the workload
 -------------------------
@@ -265,22 +269,22 @@ Power is that of the testbench's sustained workload in mode func at TT,
 over 10,665 ns of activity from a simulation without cell delays, so
 glitch power is left out. The SRAM part holds the specified 3 mW and
 0.5 mW per macro (50.0 mW in all) on top of the SRAM Liberty power, and it
-is an estimate. The figures of run c12 at 900 MHz are listed below, and
-section 12 gives 1 GHz. Release 1.2 gave 87.05 mW in run c9.
+is an estimate. The figures of run c13 at 900 MHz are listed below, and
+section 12 gives 1 GHz. Release 1.3 gave 87.25 mW (run c12).
 
-.. table:: Power on the workload, run c12
+.. table:: Power on the workload, run c13
 
    ============================== ============
    Group                          Power
    ============================== ============
-   SRAM macros                    74.20 mW
-   combinational cells            5.54 mW
-   clock network                  4.09 mW
-   sequential cells               3.43 mW
-   total                          87.25 mW
+   SRAM macros                    74.19 mW
+   combinational cells            5.51 mW
+   clock network                  3.88 mW
+   sequential cells               3.42 mW
+   total                          87.00 mW
    ============================== ============
 
-Leakage is 2.66 mW of the total (release 1.2: 2.65 mW).
+Leakage is 2.65 mW of the total (release 1.3: 2.66 mW, run c12).
 
 5. Clocks
 =========
@@ -297,13 +301,13 @@ listed below. The pin capacitance is that of the committed SS model.
    ======== ================= ======================= ===================== ==============
    Clock    Pin               func                    shift                 Capacitance
    ======== ================= ======================= ===================== ==============
-   clk      north, M5,        1.111 ns (900 MHz),     10 ns                 24.5 fF
+   clk      north, M5,        1.111 ns (900 MHz),     10 ns                 25.4 fF
             x 123.900         1.000 ns at 1 GHz
    rp_clk   west, M4,         10 ns, asynchronous     10 ns, in phase       4.8 fF
             y 132.300         to clk                  with clk
    ======== ================= ======================= ===================== ==============
 
-The largest data input capacitance is 6.7 fF (wb_mask[0]).
+The largest data input capacitance is 6.6 fF (wb_mask[0]).
 
 5.2 Insertion delay and skew
 ----------------------------
@@ -318,14 +322,14 @@ maximum clock-tree arcs on each clock pin, listed below for a rising edge
    ======= ================ ================ ================ ================
    Corner  clk min          clk max          rp_clk min       rp_clk max
    ======= ================ ================ ================ ================
-   SS      317.7 ps         439.1 ps         359.9 ps         378.0 ps
-   TT      237.7 ps         339.5 ps         266.2 ps         279.1 ps
-   FF      192.5 ps         281.7 ps         211.5 ps         221.8 ps
+   SS      299.9 ps         417.0 ps         338.1 ps         357.5 ps
+   TT      225.8 ps         322.5 ps         250.7 ps         264.1 ps
+   FF      184.0 ps         267.8 ps         199.2 ps         210.2 ps
    ======= ================ ================ ================ ================
 
 The own check checks/clock_report.tcl measures the latest arrival at every
 register with the SDC's BUFx4 driver on the clock pin, so its figures
-differ from the arcs above. They are listed below for run c12's signed
+differ from the arcs above. They are listed below for run c13's signed
 database, which the two grades share.
 
 .. table:: Clock arrival at the registers
@@ -333,41 +337,42 @@ database, which the two grades share.
    ======== ======= =========== ========== ========== ========== ==========
    Clock    Corner  Registers   Earliest   Mean       Latest     Skew
    ======== ======= =========== ========== ========== ========== ==========
-   clk      SS      7,971       389.2 ps   423.2 ps   498.1 ps   108.9 ps
-   clk      FF      7,971       232.5 ps   257.5 ps   310.5 ps   78.0 ps
-   rp_clk   SS      57          404.1 ps   409.0 ps   412.0 ps   7.9 ps
-   rp_clk   FF      57          235.4 ps   237.6 ps   240.0 ps   4.6 ps
+   clk      SS      7,971       377.0 ps   417.0 ps   475.8 ps   98.8 ps
+   clk      FF      7,971       234.4 ps   254.1 ps   296.2 ps   61.8 ps
+   rp_clk   SS      57          378.7 ps   387.6 ps   390.5 ps   11.8 ps
+   rp_clk   FF      57          220.5 ps   226.1 ps   227.8 ps   7.3 ps
    ======== ======= =========== ========== ========== ========== ==========
 
-The clock reaches the SRAM clock pins at 386.9 to 433.0 ps at SS and 224.3
-to 257.6 ps at FF. The clk skew at the registers is larger than release
-1.2's 82.6 ps at SS (run c9), and its cause was not traced.
+The clock reaches the SRAM clock pins at 368.2 to 420.4 ps at SS and 214.8
+to 249.0 ps at FF. The clk skew at the registers at SS is smaller than
+release 1.3's 108.9 ps (run c12) and larger than release 1.2's 82.6 ps
+(run c9). Neither change was traced to its cause.
 
 Every port budget is counted from the mean clock arrival at the registers
-on port paths, 2,678 of them on clk and 54 on rp_clk in mode func. The SDC
+on port paths, 2,681 of them on clk and 54 on rp_clk in mode func. The SDC
 names that arrival by a reference pin, chosen afresh in each session from
-the clock arrivals at its corner; in the committed SDC of mode func (SS)
-it is ``g_slice[2].u_slice.g_collector[0].g_source[1].capture_q[40]$_DFF_P_/CLK``
-for clk and ``rp_rdata[29]$_DFF_P_/CLK`` for rp_clk, in both grades' SDC.
+the clock arrivals at its corner. In the committed SDC of mode func (SS)
+it is ``free_map[894]$_DFF_P_/CLK`` for clk and
+``rp_request_wdata[3]$_DFF_P_/CLK`` for rp_clk, in both grades' SDC.
 Sign-off measured the mean and the port skew, the largest distance of a
-port register from the mean, as listed below (run c12, mode func, with
+port register from the mean, as listed below (run c13, mode func, with
 the SDC's BUFx4 driver, the same at both grades).
 
-.. table:: Clock arrival at the port registers, run c12
+.. table:: Clock arrival at the port registers, run c13
 
    ======= ============= ============= ============= =============
    Corner  clk mean      clk skew      rp_clk mean   rp_clk skew
    ======= ============= ============= ============= =============
-   SS      393.7 ps      30.4 ps       382.7 ps      2.6 ps
-   TT      295.2 ps      22.1 ps       281.9 ps      2.3 ps
-   FF      240.2 ps      17.8 ps       223.0 ps      2.1 ps
+   SS      388.1 ps      25.3 ps       362.4 ps      5.7 ps
+   TT      291.1 ps      19.7 ps       267.3 ps      4.1 ps
+   FF      237.1 ps      17.5 ps       211.9 ps      3.8 ps
    ======= ============= ============= ============= =============
 
 Sign-off limits the port skew to 5% of the clock period, which is 55.6 ps
 for clk at 900 MHz and 50.0 ps at 1 GHz. The port register farthest from
-the mean is g_slice[1].u_slice.entry_data[312], 30.4 ps early at SS
-(release 1.2: 21.9 ps, run c9). The worst clock-pin slew is 34.1 ps at
-TT, against 60 ps. To keep
+the mean is g_slice[3].u_slice.write_entry[16], 25.3 ps late at SS
+(release 1.3: 30.4 ps, run c12). The worst clock-pin slew is 28.7 ps at
+TT, against 60 ps (release 1.3: 34.1 ps, run c12). To keep
 the budgets, the top must balance the registers of the lanes, the
 dispatcher and the register-port master against the block's clk or rp_clk
 pin plus the mean above.
@@ -441,39 +446,40 @@ them, and every port has 40% of the 10 ns shift period.
 6.4 Worst slacks
 ----------------
 
-The worst slacks of release 1.3 at 900 MHz are listed below (run c12).
+The worst slacks of release 1.4 at 900 MHz are listed below (run c13).
 Section 12 gives the 1 GHz grade, where every setup figure of mode func
 is 111 ps less on the same path and every hold figure is the same.
 
-.. table:: Worst slacks, run c12, 900 MHz
+.. table:: Worst slacks, run c13, 900 MHz
 
    ============================ =========== ===========================================================
    Check                        Slack       Path
    ============================ =========== ===========================================================
-   setup, func, SS              +115.14 ps  table_write_base[7] to the enable of u_alloc.
-                                            u_free_clock_gate
-   setup at a register, SS      +116.94 ps  u_op_front.wb_entry_valid[0] to u_bank_arb.wb_row[18]
-   setup at an SRAM input, SS   +122.30 ps  collector_pending[10] to addr_in[1] of the bank 1, slice 0
+   setup, func, SS              +113.04 ps  collector_pending[3] to addr_in[0] of the bank 3, slice 0
                                             SRAM
-   input setup, func, SS        +124.50 ps  wb_valid to a lane clock-gate enable in slice 1
-   input hold, func, FF         +4.55 ps    op_src2[1] to u_op_front.g_entry[1].source_q[15]
-   hold at a register, FF       +5.31 ps    scan link in slice 0, g_collector[1].g_source[1].
-                                            capture_q[48] to g_collector[3].g_source[1].capture_q[63]
-   hold at an SRAM input, FF    +13.15 ps   g_slice[0].u_slice.entry_data[291] to wd_in[35] of the
-                                            bank 2, slice 0 SRAM
-   hold, func, SS               +13.13 ps   op_slot[3] to u_op_front.g_entry[2].slot_q[3]
-   output setup, func, SS       +160.67 ps  core reset synchronizer to rel_ready
-   output hold, func, FF        +34.78 ps   output register to opnd_src0[64]
-   recovery, func, SS           +477.12 ps  rst_n to the core reset synchronizer
-   hold, shift, FF              +4.55 ps    op_src2[1] to u_op_front.g_entry[1].source_q[15]
-   hold, shift, FF, crossing    +6.37 ps    rp_request_write to u_regs.access_write
-   hold, shift, SS              +6.96 ps    regs_read_data[16] to rp_rdata[16]
+   setup at a register, SS      +114.04 ps  u_regs.access_addr[0] to regs_read_data[4]
+   setup at a clock gate, SS    +130.10 ps  u_op_front.g_entry[0].slot_q[0] to the enable of
+                                            u_op_front.g_entry[2].u_clock_gate
+   input setup, func, SS        +113.29 ps  wb_valid to a lane clock-gate enable in slice 0
+   input hold, func, FF         +15.36 ps   rp_write to rp_request_write
+   hold at a register, FF       +5.21 ps    g_slice[0].u_slice.g_collector[3].g_source[0].
+                                            capture_q[61] to opnd_src0[61]
+   hold at an SRAM input, FF    +11.58 ps   map_read to we_in of the owner map 2 SRAM
+   hold, func, SS               +18.71 ps   scan link, regs_read_data[28] to free_map[7]
+   output setup, func, SS       +147.63 ps  core reset synchronizer to disp_ready
+   output hold, func, FF        +34.38 ps   output register to opnd_src2[71]
+   recovery, func, SS           +474.13 ps  rst_n to the core reset synchronizer
+   hold, shift, FF              +5.21 ps    the path of hold at a register, FF
+   hold, shift, FF, crossing    +8.36 ps    regs_read_data[22] to rp_rdata[22]
+   hold, shift, SS              +5.99 ps    regs_read_data[19] to rp_rdata[19]
    ============================ =========== ===========================================================
 
 Every input has a minimum input delay of 0, so the top must hold each
 input at the block's pin until the mean clock arrival of section 5.2. The
-worst hold path of both modes starts at an input (op_src2[1]), and the
-ECO's hold rounds could not mend it.
+worst hold path of both modes runs from a collector capture register of
+slice 0 to the output register of opnd_src0[61], and the worst hold from
+an input is +15.36 ps (rp_write). In release 1.3 the
+worst hold path started at an input (op_src2[1], +4.55 ps, run c12).
 
 6.5 Figures on the typical-only SRAM views
 ------------------------------------------
@@ -482,9 +488,10 @@ The SRAM macros have a typical Liberty only, which every corner reads. The
 SDC gives the SRAM cells a derate of 0.90 early and 1.10 late, twice the
 cell derate. The figures that rest on these views are estimates:
 
-* every path into or out of an SRAM, among them the SRAM-input hold of
-  section 6.4 (+13.15 ps at FF, at a write-data pin) and, at 1 GHz, the
-  SRAM inputs' +11.30 ps of setup (section 12)
+* every path into or out of an SRAM, among them the worst setup of both
+  grades (+113.04 ps at 900 MHz and +2.04 ps at 1 GHz, at an SRAM address
+  pin) and the SRAM-input hold of section 6.4 (+11.58 ps at FF, at the
+  write enable of an owner map)
 * the SRAM power in the workload power and in the IR-drop analysis
 * the SRAM clock arrivals of section 5.2
 
@@ -556,8 +563,8 @@ needs more hold than one within a group, comes only where a group or a
 chain ends (flow/scan_stitch.tcl, run x2).
 Flip-flops are swapped to SDFH scan flops, which have only a QN output, so
 every stage inverts. The chains are listed below, from
-build/place/place.log of run c12 and checks/scan_shift.sh on its netlist.
-The chains and their pins are those of release 1.2.
+build/place/place.log of run c13 and checks/scan_shift.sh on its netlist.
+The chains and their pins are those of release 1.3.
 
 .. table:: Scan chains
 
@@ -575,7 +582,7 @@ The chains and their pins are those of release 1.2.
                                                            the register-port flip-flops on rp_clk
    ======== =========== ============ ========= =========== =========================================
 
-The chains hold 8,021 scan flops, as in release 1.2. The four
+The chains hold 8,021 scan flops, as in release 1.3. The four
 reset-synchronizer stages and the first stages of the two register-port
 synchronizers (u_regport.u_ack_sync.stage1 and u_regs.u_request_sync.stage1)
 are not scanned.
@@ -587,15 +594,15 @@ scan_out[7] counts from rp_clk. The lockup latch (DLLx1_ASAP7_75t_L) is
 transparent while clk is low, so the register-port flops take the last clk
 flop's data half a cycle late and hold is met across the two trees.
 The shift simulation of checks/scan_shift.sh passes through every chain on
-the final netlists of runs c5, c6, b0, c9 and c12.
+the final netlists of runs c5, c6, b0, c9, c12 and c13.
 
 The shift-mode hold pass after the clock tree (flow/cts_shift.tcl) repairs
 with the functional 10 ps margin, and the clk/rp_clk crossings get 5 ps
 more as hold uncertainty between the clocks. Since release 1.2 it runs
 again after global route, and it inserts a cell only where the path's setup
-slack in mode func takes it. It adds 20 cells at the clock tree and 109
-at global route in release 1.3 (run c12), against 99 and 125 in release
-1.2 (run c9). Release 1.0's pass, at a 15 ps margin on every path, added
+slack in mode func takes it. It adds 50 cells at the clock tree and 81
+at global route in release 1.4 (run c13), against 20 and 109 in release
+1.3 (run c12). Release 1.0's pass, at a 15 ps margin on every path, added
 2,131 (run h1).
 
 10. Known weaknesses
@@ -609,31 +616,38 @@ written down in the run named.
    ================================== ================================ =============== ==============================================
    Weakness                           Figure                           Run             Note
    ================================== ================================ =============== ==============================================
-   setup margin at SS, 1 GHz          +4.14 ps at a clock-gate enable  c12             the routed database read -13.5 ps before the
-                                                                                       ECO, and its four setup swaps closed the gap.
-                                                                                       The same path has +115.14 ps at 900 MHz.
-   SRAM inputs at 1 GHz               +11.30 ps at SS                  c12, c9         rest on the typical-only SRAM view. Routed and
+   setup margin at SS, 1 GHz          +2.04 ps at an SRAM input        c13             the routed database read -7.6 ps before the
+                                                                                       ECO, and its two setup swaps closed the gap.
+                                                                                       The input ports have +2.29 ps and the
+                                                                                       registers +3.04 ps. The same SRAM path has
+                                                                                       +113.04 ps at 900 MHz. Release 1.3 had
+                                                                                       +4.14 ps (run c12).
+   SRAM inputs at 1 GHz               +2.04 ps at SS                   c13, c9         rest on the typical-only SRAM view. Routed and
                                                                                        global-route slack were compared pin by pin on
                                                                                        release 1.2 only, where one pin read 29.5 ps
                                                                                        worse routed (mean +4.6 ps, run c9).
-   hold margin at FF                  +4.55 ps in both modes, at input c12             inputs keep a minimum delay of 0, and the
-                                      op_src2[1]                                       ECO's hold rounds could not mend this path.
-                                                                                       Hold at FF is +6.37 ps across the clocks in
-                                                                                       mode shift and +13.15 ps at an SRAM input.
-   hold-repair cells                  2,156, 4.6% of the instances     c12             1,042 at SRAM inputs, whose hold time is
-                                                                                       50 ps, and 766 at input ports, behind the
-                                                                                       input buffers. Release 1.2 had 2,464.
-   clock skew at the registers        clk 108.9 ps at SS, port skew    c12             release 1.2 had 82.6 ps and 21.9 ps (run c9).
-                                      30.4 ps                                          The port skew is within its limit of 50.0 ps
-                                                                                       at 1 GHz. Neither growth was traced to its
-                                                                                       branches.
+   hold margin at FF                  +5.21 ps in both modes, into the c13             the worst hold from an input is +15.36 ps
+                                      opnd_src0[61] output register                    (rp_write), and inputs keep a minimum delay of
+                                                                                       0. Hold at FF is +8.36 ps across the clocks in
+                                                                                       mode shift and +11.58 ps at an SRAM input.
+                                                                                       Release 1.3 had +4.55 ps at input op_src2[1]
+                                                                                       (run c12).
+   hold-repair cells                  2,157, 4.6% of the instances     c13             843 at SRAM inputs, whose hold time is 50 ps,
+                                                                                       and 1,002 at input ports, behind the input
+                                                                                       buffers. Release 1.3 had 2,156 (run c12).
+   clock skew at the registers        clk 98.8 ps at SS, port skew     c13             release 1.3 had 108.9 ps and 30.4 ps
+                                      25.3 ps                                          (run c12), release 1.2 82.6 ps and 21.9 ps
+                                                                                       (run c9). The port skew is within its limit of
+                                                                                       50.0 ps at 1 GHz. Neither change was traced to
+                                                                                       its branches.
    DRC deck coverage                  82 of the die's 408 windows,     s4 to s7, c9,   most of the block has not been through the
-                                      drawn at random                  c12             sign-off deck
-   control mutant 105                 survives                         b1, b0, c9, c12 grf_bank_arb.sv:182, the bank clock enable in
-                                                                                       reset, shows only at the macro clocks. The own
+                                      drawn at random                  c12, c13        sign-off deck
+   control mutant 105                 survives                         b1, b0, c9,     grf_bank_arb.sv:182, the bank clock enable in
+                                                                       c12, c13        reset, shows only at the macro clocks. The own
                                                                                        check macro_clock_gate catches it on the RTL.
-   sustained operand rate             0.755 to 0.765 op/cycle with     c12, m2, w2     below the specification's 0.8 (Dawn-GRF design
-                                      lanes that hold, four collectors                 review, row G6), as in release 1.2 (run m2).
+   sustained operand rate             0.755 to 0.765 op/cycle with     c12, m2, w2     measured on release 1.3 (run c12), below the
+                                      lanes that hold, four collectors                 specification's 0.8 (Dawn-GRF design review,
+                                                                                       row G6), as in release 1.2 (run m2).
                                                                                        tests/sustained.sh measures it over seeds 1 to
                                                                                        5. The workload run's 0.847 is the locked
                                                                                        bench's window figure. On release 1.2 its
@@ -649,9 +663,9 @@ written down in the run named.
    cycle model replay                 workload run only, 3, 4 and 5    m2              the model follows release 1.2's RTL edge for
                                       collectors                                       edge on the workload run's stream (0.855 on
                                                                                        average at four collectors, seeds 1 to 10). It
-                                                                                       was not replayed on release 1.3. Two and six
-                                                                                       collectors, the other bench runs and runs with
-                                                                                       lanes that hold were not replayed.
+                                                                                       was not replayed on release 1.3 or 1.4. Two
+                                                                                       and six collectors, the other bench runs and
+                                                                                       runs with lanes that hold were not replayed.
    buffer ECO route                   2 corner-spacing violations at   e5, e6          routed in a scratch session with the other
                                       sign-off                                         nets held (0 violations there); sign-off's
                                                                                        routing check finds two markers between the
@@ -761,7 +775,7 @@ changes (1.000 ns in mode func); rp_clk stays at 10 ns, mode shift at
 10 ns, and no uncertainty, derate, load or driver differs. A top that
 runs the block at 1 GHz reads views/dawn_grf_1g_SS.lib, _TT.lib and
 _FF.lib and views/dawn_grf_1g_func.sdc and _shift.sdc in place of the
-900 MHz files. Run c12 signed the grade off on the same database as the
+900 MHz files. Run c13 signed the grade off on the same database as the
 900 MHz grade.
 
 12.2 Budgets, clock arrivals and port skew
@@ -785,11 +799,11 @@ shorter period (Dawn-GRF block specification, section 12):
 
 The "left" column is the period less 33 ps of setup uncertainty less the
 outside delay. The block's clock arrivals are those of section 5.2, the
-same database. The mean at the port registers is 393.7 ps at SS, 295.2 ps
-at TT and 240.2 ps at FF for clk, and every port budget counts from it
+same database. The mean at the port registers is 388.1 ps at SS, 291.1 ps
+at TT and 237.1 ps at FF for clk, and every port budget counts from it
 through the reference pin that the SDC names. The port skew limit is 5%
 of the period, 50.0 ps at 1 GHz, and the block's port skew of clk is
-30.4 ps at SS, 22.1 ps at TT and 17.8 ps at FF in mode func. The
+25.3 ps at SS, 19.7 ps at TT and 17.5 ps at FF in mode func (run c13). The
 clock-tree arcs of the 1 GHz Liberty equal those of the 900 MHz Liberty
 (section 5.2).
 
@@ -797,73 +811,75 @@ clock-tree arcs of the 1 GHz Liberty equal those of the 900 MHz Liberty
 -------------------
 
 Power on the same workload (test=workload, seed 1) run with clk at
-1.000 ns, in mode func at TT, over 9,740 ns of activity (run c12). The
+1.000 ns, in mode func at TT, over 9,740 ns of activity (run c13). The
 limits scale the specified SRAM power with the clock, to 3.34 mW a
 fakeram_256x64 and 0.56 mW a fakeram7_64x28.
 
-.. table:: Power on the workload at 1 GHz, run c12
+.. table:: Power on the workload at 1 GHz, run c13
 
    ============================== ============ ============
    Group                          1 GHz        900 MHz
    ============================== ============ ============
-   SRAM macros                    81.93 mW     74.20 mW
-   combinational cells            6.07 mW      5.54 mW
-   clock network                  4.51 mW      4.09 mW
-   sequential cells               3.76 mW      3.43 mW
-   total                          96.27 mW     87.25 mW
+   SRAM macros                    81.93 mW     74.19 mW
+   combinational cells            6.03 mW      5.51 mW
+   clock network                  4.29 mW      3.88 mW
+   sequential cells               3.75 mW      3.42 mW
+   total                          95.99 mW     87.00 mW
    ============================== ============ ============
 
-Leakage is 2.66 mW at both clocks. The static IR drop at 1 GHz is 0.81%
-of VDD (5.64 mV, at the bank 0, slice 0 SRAM) and 0.63% on VSS (4.40 mV,
-at the bank 3, slice 0 SRAM), against 2% per rail. The top has 1.19%
-(8.36 mV) and 1.37% (9.60 mV) left at 0.70 V. The SRAM part is an
-estimate, as at 900 MHz. Release 1.2 gave 96.05 mW, 0.81% and 0.72%
-(run c9).
+Leakage is 2.65 mW at both clocks. The static IR drop at 1 GHz is 0.81%
+of VDD (5.66 mV, at the clk tree buffer clkbuf_2_2_0_clk) and 0.85% on VSS
+(5.93 mV, at the same buffer), against 2% per rail. The top has 1.19%
+(8.34 mV) and 1.15% (8.07 mV) left at 0.70 V. The SRAM part is an
+estimate, as at 900 MHz. Release 1.3 gave 96.27 mW, 0.81% and 0.63%
+(run c12), with both worst points at SRAMs.
 
 12.4 Worst paths at 1 GHz
 -------------------------
 
 The worst setup slack of each class of endpoint at SS in mode func, and
-the worst hold at FF, from run c12's sign-off of dawn_grf_1g, are listed
+the worst hold at FF, from run c13's sign-off of dawn_grf_1g, are listed
 below.
 
-.. table:: Worst slack by class at 1 GHz, run c12
+.. table:: Worst slack by class at 1 GHz, run c13
 
    ===================== ============ ==================================================================
    Class                 Slack        Path
    ===================== ============ ==================================================================
-   clock-gate enables    +4.14 ps     table_write_base[7] to the enable of u_alloc.u_free_clock_gate
-   register to register  +5.94 ps     u_op_front.wb_entry_valid[0] to u_bank_arb.wb_row[18]
-   SRAM inputs           +11.30 ps    collector_pending[10] to addr_in[1] of the bank 1, slice 0 SRAM
-   input ports           +13.50 ps    wb_valid to a lane clock-gate enable in slice 1
-   output ports          +49.67 ps    core reset synchronizer to rel_ready
-   recovery              +366.12 ps   rst_n to the core reset synchronizer
-   hold, func, FF        +4.55 ps     op_src2[1] to u_op_front.g_entry[1].source_q[15]
-   hold, shift, FF       +4.55 ps     op_src2[1] to u_op_front.g_entry[1].source_q[15]
+   clock-gate enables    +19.10 ps    u_op_front.g_entry[0].slot_q[0] to the enable of
+                                      u_op_front.g_entry[2].u_clock_gate
+   register to register  +3.04 ps     u_regs.access_addr[0] to regs_read_data[4]
+   SRAM inputs           +2.04 ps     collector_pending[3] to addr_in[0] of the bank 3, slice 0 SRAM
+   input ports           +2.29 ps     wb_valid to a lane clock-gate enable in slice 0
+   output ports          +36.63 ps    core reset synchronizer to disp_ready
+   recovery              +363.13 ps   rst_n to the core reset synchronizer
+   hold, func, FF        +5.21 ps     g_slice[0].u_slice.g_collector[3].g_source[0].capture_q[61] to
+                                      opnd_src0[61]
+   hold, shift, FF       +5.21 ps     the same path as in mode func
    ===================== ============ ==================================================================
 
-At TT and FF the worst setup is at an output from the core reset
-synchronizer (rel_ready at +134.70 ps, disp_ready at +183.29 ps), and the
-worst at a register is disp_regs[4] into u_alloc.dispatch_regs_bad
-(+139.48 ps and +184.53 ps). Mode shift has over 3.6 ns of setup.
+At TT and FF the worst setup is at disp_ready from the core reset
+synchronizer (+124.56 ps and +175.95 ps), and the worst at a register is
+disp_regs[4] into u_alloc.dispatch_regs_bad (+132.09 ps and +175.96 ps).
+Mode shift has over 3.7 ns of setup.
 
 12.5 Weaknesses of the 1 GHz grade
 ----------------------------------
 
-* Setup at SS is +4.14 ps. The judge read +0.72 ps at global route.
-  Before the ECO the routed database read -13.5 ps at 1 GHz (TNS
-  -23.1 ps), and the ECO's four setup swaps closed it. Release 1.2 read
-  -4.9 ps before its ECO (run c9). The grade has no margin left for a
-  slower macro or a longer wire at the top.
-* The clock-gate enables, the registers, the SRAM inputs and the input
-  ports are all within 14 ps of the grade's edge, and the SRAM figures
-  rest on the typical-only SRAM views (section 6.5).
+* Setup at SS is +2.04 ps (run c13), at an SRAM address pin. The judge
+  read -0.42 ps at global route. Before the ECO the routed database read
+  -7.6 ps at 1 GHz (TNS -14.7 ps), and the ECO's two setup swaps closed
+  it. Release 1.3 read -13.5 ps before its ECO (run c12). The grade has
+  no margin left for a slower macro or a longer wire at the top.
+* The SRAM inputs, the input ports and the registers are all within
+  3.1 ps of the grade's edge, and the clock-gate enables within 20 ps.
+  The SRAM figures rest on the typical-only SRAM views (section 6.5).
 * On release 1.2 the global-route estimate of the SRAM inputs held on
   average (routed minus estimate +4.61 ps with the flow's 7 ps SRAM clock
   allowance), but one pin read 29.5 ps worse routed, so a change judged
   before routing can still lose a few picoseconds after it
   (runs/c9_both_grades.rst, section 5). This comparison was not made for
-  release 1.3.
+  release 1.3 or 1.4.
 * The grade is signed off with the same bench, coverage and mutant draw
   as the 900 MHz grade; the bench runs its functional tests at the
   900 MHz period, and only the power run takes the 1 GHz clock.

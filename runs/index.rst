@@ -106,4 +106,9 @@ gives the tool's lines, the diagnosis and the fix that followed.
    c12   b6d875e   eco       +4.14     -         +4.55   -          0     -        c12_release_1_3.rst
    r8    e314af4   eco       +4.14     -         +4.55   -          0     -        c12_release_1_3.rst
    w2    b6d875e   function  -         -         -       -          -     -        w1_pool_of_eight.rst
+   c13   b9cffcd   place     -7.40     -23.46    -       -          -     18640    c13_release_1_4.rst
+   c13   b9cffcd   groute    -0.42     -0.8      +5.3    0          -     19227    c13_release_1_4.rst
+   c13   b9cffcd   final     -7.6      -14.7     -0.5    -          0     -        c13_release_1_4.rst
+   c13   b9cffcd   eco       +2.04     -         +5.21   -          0     -        c13_release_1_4.rst
+   r9    035d0d5   eco       +2.04     -         +5.21   -          0     -        c13_release_1_4.rst
    ===== ========= ========= ========= ========= ======= ========== ===== ======== ==========================

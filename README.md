@@ -12,87 +12,84 @@ netlist and layout are also binned at 1 GHz (level dawn_grf_1g): each bank
 is rebanked on four fakeram_256x64 macros, with one fakeram7_64x28 owner
 map per bank, 20 macros in all.
 
-<img src="runs/img/c12_routed.png" width="295" alt="Routed dawn_grf, run c12">
+<img src="runs/img/c13_routed.png" width="295" alt="Routed dawn_grf, run c13">
 
-*Routed layout of release 1.3, the database signed off at both grades
-(written by make views with flow/views.tcl in run c12): the 4 x 4 SRAM
+*Routed layout of release 1.4, the database signed off at both grades
+(written by make views with flow/views.tcl in run c13): the 4 x 4 SRAM
 grid at the west, the owner maps in the control spine, the collectors and
 lane pins at the east.*
 
 ## Targets and results
 
 The table lists each target of the specification against the measured
-results. Release 1.3 is commit e314af4: the RTL of b6d875e, laid out by
-release 1.2's flow in run c12, with the views of both grades (97d3d53)
-and the record of both levels from run c12's build
-(runs/c12_release_1_3.rst). Its release bars are run r8. Release 1.2 is
-commit 567f997 (runs c9, c10 and c11), whose figures are run c9's. Runs
-are recorded in runs/index.rst.
+results. Release 1.4 is commit 035d0d5: the RTL of b9cffcd, laid out by
+release 1.3's flow in run c13, with the views of both grades (3ba5027)
+and the record of both levels from run c13's build
+(runs/c13_release_1_4.rst). Its release bars are run r9. Release 1.3 is
+commit e314af4 (run c12), whose figures are run c12's. Runs are recorded
+in runs/index.rst.
 
-| Target | Limit | Release 1.3 at 900 MHz (c12; e314af4) | Release 1.3 at 1 GHz (c12; e314af4) | Release 1.2 (c9; 567f997), 900 MHz / 1 GHz |
+| Target | Limit | Release 1.4 at 900 MHz (c13; 035d0d5) | Release 1.4 at 1 GHz (c13; 035d0d5) | Release 1.3 (c12; e314af4), 900 MHz / 1 GHz |
 |---|---|---|---|---|
 | Operand latency, conflict-free SIMD8 | at most 5 cycles | 4 | 4 | 4 |
 | Peak throughput | 1.0 op/cycle | 1.000 | 1.000 | 1.000 |
 | Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.847 (locked bench's window) | 0.847 | 0.847 |
-| Sustained workload, lanes that hold operands while more than four write-backs are overdue | at least 0.8 op/cycle | **0.761, missed** (0.755 to 0.765, seeds 1 to 5, tests/sustained.sh in run c12's session) | the same | **0.762, missed** (0.755 to 0.767, seeds 1 to 10; run m2) |
-| Request order and register-port crossings (design review rows H1, H2) | interface sections 4, 5, 8 and 9.2 | tests/order.sh passes (release before a grant in cycles 0 to 12, 52 register-port reset points) | the same | fails: the release at cycle 10 frees the new thread, OWNER_SEL reads 0x20A at one edge |
-| Coverage | 90% of lines and branches | 99.4% (628 of 632) and 99.0% (204 of 206): the locked bench never presents a release in the found-run cycle | the same | 100% (624 of 624), 100% (200 of 200) |
+| Sustained workload, lanes that hold operands while more than four write-backs are overdue | at least 0.8 op/cycle | **0.761, missed** (0.755 to 0.765, seeds 1 to 5, tests/sustained.sh on b9cffcd's RTL beside run c13) | the same | **0.761, missed** (0.755 to 0.765, seeds 1 to 5) |
+| Request order and register-port crossings (design review rows H1, H2, H3) | interface sections 4, 5, 8 and 9.2 | tests/order.sh passes (a release of the dispatched slot or of another slot in cycles 0 to 12 of a dispatch, a release held back by an OP_FREE part in 48 cases, 52 register-port reset points) | the same | fails 30 of the 48 held-release cases: the grant comes first and the release frees the new thread |
+| Coverage | 90% of lines and branches | 99.4% (628 of 632) and 99.0% (204 of 206): the locked bench never presents a release in the found-run cycle | the same | the same |
 | Mutants | 85% of 30, 70% of 20 in control | 30/30 (29/30 by the locked bench alone, as a release counts), 19/20 (105 survives, caught by the own check macro_clock_gate) | the same | the same |
-| Placed instances | about 48,000 | 47,166 placed; 54,328 cells and 20 macros with taps (1.13) | the same layout | 47,204; 54,366 (1.13) |
-| Starting utilization | 46% | 46.3% (50.1% placed) | the same | 46.3% (50.0%) |
+| Placed instances | about 48,000 | 47,118 placed; 54,280 cells and 20 macros with taps (1.13) | the same layout | 47,166; 54,328 (1.13) |
+| Starting utilization | 46% | 46.3% (50.0% placed) | the same | 46.3% (50.1%) |
 | Outline | east edge 1.4 x north, die at most 39,372 um2 | die 167.94 x 234.36 um (39,358 um2), core 165.78 x 232.20 um (1.401) | the same | the same |
-| Setup at SS, placed, func | within 5% of the period | flow closes at 1 GHz | -14.86 ps (the placement's own estimate, ideal clocks; limit -50 ps) | -0.26 ps at 1 GHz (run f4) |
-| Setup and hold after global route, func, one corner a session | 1 GHz: setup not under -10 ps, no hold miss at FF | flow closes at 1 GHz | setup +0.72 ps (SS), hold +10.01 ps (FF, both modes), no overflow | setup -0.24 ps, hold +8.41 ps (runs f4, c8) |
-| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +115.14 ps (func, SS); hold func +13.13 (SS), +12.42 (TT), +4.55 ps (FF), shift +6.96, +9.03, +4.55 ps | setup +4.14 ps (func, SS); hold as at 900 MHz | setup +112.24 / +1.24 ps; hold func +16.35, +16.62, +7.38 ps, shift +5.81, +8.27, +5.65 ps |
+| Setup at SS, placed, func | within 5% of the period | flow closes at 1 GHz | -7.40 ps (the placement's own estimate, ideal clocks; limit -50 ps) | -14.86 ps at 1 GHz |
+| Setup and hold after global route, func, one corner a session | 1 GHz: setup not under -10 ps, no hold miss at FF | flow closes at 1 GHz | setup -0.42 ps (SS), hold +5.28 ps (FF, both modes), no overflow | setup +0.72 ps, hold +10.01 ps at 1 GHz |
+| Setup and hold, extracted, func and shift, SS TT FF | no negative slack | setup +113.04 ps (func, SS); hold func +18.71 (SS), +13.83 (TT), +5.21 ps (FF), shift +5.99, +9.23, +5.21 ps | setup +2.04 ps (func, SS, at an SRAM input whose timing view is typical only); hold as at 900 MHz | setup +115.14 / +4.14 ps; hold func +13.13, +12.42, +4.55 ps, shift +6.96, +9.03, +4.55 ps |
 | Detailed route, DRC, LVS | no violation | 0 router violations; routing, drc (82 of 408 windows) and lvs pass | the same | the same |
-| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.242 ns at SS, 0.228 ns at FF; 13.70 fF against 23.04 | the same | 0 over: 0.227 ns, 0.213 ns; 13.60 fF |
-| Clock-pin slew, port skew of clk (func, SS) | 60 ps at TT; 5% of the period | 34.14 ps; 30.4 ps (limit 55.6) | 34.14 ps; 30.4 ps (limit 50.0) | 32.07 ps; 21.9 ps |
-| Power on the workload at TT | reported | 87.25 mW (macros 74.20 mW, estimated; leakage 2.66 mW) | 96.27 mW (81.93 mW; 2.66 mW) | 87.05 / 96.05 mW |
-| Static IR drop | 2% of VDD per rail | VDD 0.73% (5.11 mV), VSS 0.57% (3.99 mV) | VDD 0.81% (5.64 mV), VSS 0.63% (4.40 mV) | VDD 0.73% / 0.81%, VSS 0.65% / 0.72% |
-| SLVT share | at most 25% | 0.4% (206 of 47,166 cells) | the same | 0.3% (122 of 47,204) |
+| Slew and capacitance | 0.32 ns, Liberty limits | 0 over: worst 0.245 ns at SS, 0.233 ns at FF; 13.56 fF against 23.04 | the same | 0 over: 0.242 ns, 0.228 ns; 13.70 fF |
+| Clock-pin slew, port skew of clk (func, SS) | 60 ps at TT; 5% of the period | 28.68 ps; 25.3 ps (limit 55.6) | 28.68 ps; 25.3 ps (limit 50.0) | 34.14 ps; 30.4 ps |
+| Power on the workload at TT | reported | 87.00 mW (macros 74.19 mW, estimated; leakage 2.65 mW) | 95.99 mW (81.93 mW; 2.65 mW) | 87.25 / 96.27 mW |
+| Static IR drop | 2% of VDD per rail | VDD 0.73% (5.11 mV), VSS 0.76% (5.34 mV) | VDD 0.81% (5.66 mV), VSS 0.85% (5.93 mV) | VDD 0.73% / 0.81%, VSS 0.57% / 0.63% |
+| SLVT share | at most 25% | 0.3% (149 of 47,118 cells) | the same | 0.4% (206 of 47,166) |
 | Scan | eight chains, balanced within 5% | 8 chains of 1,002/1,003, shift simulation passes on the final netlist | the same | 8 chains of 1,002/1,003 |
-| Clock skew and insertion at SS | reported | clk 389.2 to 498.1 ps (108.9 ps), rp_clk 404.1 to 412.0 ps | the same | clk 398.9 to 481.5 ps (82.6 ps) |
-| Hold-repair cells | reported | 2,156 (4.6% of the instances, 161.1 um2) | the same | 2,464 (5.2%, 179.8 um2) |
+| Clock skew and insertion at SS | reported | clk 377.0 to 475.8 ps (98.8 ps), rp_clk 378.7 to 390.5 ps | the same | clk 389.2 to 498.1 ps (108.9 ps) |
+| Hold-repair cells | reported | 2,157 (4.6% of the instances, 157.3 um2) | the same | 2,156 (4.6%, 161.1 um2) |
 | Withdrawn fakeram7_256x256 | in no view, refused by the kit set-up | absent from all 120 views and databases; kit.sh refuses it (k1) | the same | the same |
-| Four-state reset check | no unknown control output | 6,600 checks pass | the same | the same |
-| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 587 busy and 5,389 idle macro cycles pass | the same | the same |
+| Four-state reset check | no unknown control output | 6,600 checks pass | the same | 6,600 checks pass |
+| Macro clock gating (section 6.3) | clock only in reset and on access | 800 cycles, 587 busy and 5,389 idle macro cycles pass | the same | 800 cycles, 587 busy and 5,389 idle macro cycles pass |
 
 ## Status
 
-Release 1.3 (commit e314af4) mends two faults of release 1.2's RTL and
-changes nothing else: a release presented just before a grant is decided
-first (design review row H1), and no reset loads a register that crosses
-between clk and rp_clk (row H2). The outline, pins, floorplan, flow,
-limits, uncertainties, derates and port budgets are release 1.2's. Figures
-are run c12's, the layout of b6d875e by that flow, whose views and record
-are committed at e314af4. Commits after e314af4 change documents only.
+Release 1.4 (commit 035d0d5) mends one fault of release 1.3's RTL and
+changes nothing else. A dispatch now waits while a release of its own
+slot is registered, also while operations or write-backs of that slot
+hold the release back, so a release presented at an edge before the one
+that raises disp_ready is decided first (design review row H3). The
+outline, pins, floorplan, flow, limits, uncertainties, derates and port
+budgets are release 1.3's. Figures are run c13's, the layout of b9cffcd's
+RTL by that flow, whose views and record are committed at 035d0d5.
+Commits after 035d0d5 change documents only.
 
 **Closed.**
 
-* Release 1.3: run c12 built b6d875e from synthesis to the signed
-  database and views. Sign-off of its build with `--record`: SIGNOFF
-  PASS, 29 passed, at dawn_grf and at dawn_grf_1g (record not compared
-  while it records). `signoff run --release` at both levels on the same
-  build (run r8): SIGNOFF PASS, 30 passed, at both levels, nothing
-  open, exit 0. Every own check of `make checks`, run by
-  its commands on the build, passed (withdrawn shape once the final GDS had
-  been streamed; its first run failed for the missing file). The make's
-  own sign-off step was stopped once the views were written, and the
-  sign-off runs and the final GDS were started by hand on the same build, so no single `make
-  signoff` of e314af4 has been run yet (runs/c12_release_1_3.rst).
-* Rows H1 and H2 (doc/design_review.rst, section 4): tests/order.sh
-  (`make order`, in CI) passes on release 1.3, fails on release 1.2's RTL,
-  and catches both faults planted again from the RTL.
-* CI: from a fresh clone of ffdad1b (release 1.3 and its documents),
-  with only PATH in the environment, HOME an empty folder and `THREADS=3
-  JOBS=3`, `.ci/run` passed all four steps in 1,582 s with nothing else
-  running. A clone of b6d875e passed the same way in 1,433 s while run
-  c12's flow shared the machine.
-* Seven points of the interface specification that a reader had to guess
-  are written down (interface sections 4, 5, 6.1, 6.2, 9.2 and 10, block
-  specification section 14).
-* Release 1.2 (567f997), release 1.1 (c516df7) and release 1.0 (3253489)
-  stand as their sections below say.
+* Release 1.4: run c13 built b9cffcd's RTL from synthesis to the signed
+  database and views (`make views THREADS=12`). Sign-off of its build
+  with `--record`: SIGNOFF PASS, 29 passed, at dawn_grf and at
+  dawn_grf_1g (record not compared while it records). `signoff run
+  --release` at both levels on the same build (run r9): SIGNOFF PASS, 30
+  passed, at both levels, nothing open. Every own check of `make checks`,
+  run by its commands on the build, passed (runs/c13_release_1_4.rst).
+  The make was run to the views alone, so no single `make signoff` of
+  035d0d5 has been run.
+* Row H3 (doc/design_review.rst, section 5): tests/order.sh (`make
+  order`, in CI) passes on release 1.4, fails 30 of its 48 held-release
+  cases on release 1.3's RTL, and catches each of its four faults planted
+  again from the RTL. Rows H1 and H2 stay closed by the same bench.
+* CI: from a fresh clone of 339472c (release 1.4's RTL and tests), with
+  only PATH in the environment, HOME an empty folder and `THREADS=3
+  JOBS=3`, `.ci/run` passed all four steps in 1,763 s while run c13's
+  flow shared the machine.
+* Release 1.3 (e314af4), release 1.2 (567f997), release 1.1 (c516df7) and
+  release 1.0 (3253489) stand as their sections below say.
 
 **Open.**
 
@@ -103,34 +100,36 @@ are committed at e314af4. Commits after e314af4 change documents only.
   against 1.34 in release 1.1. On the locked bench's workload the
   write-backs fall up to 633 cycles behind, and the window figure 0.847 is
   not sustained. With lanes that lower opnd_ready while more than four
-  write-backs are overdue, release 1.3 gives 0.755 to 0.765 (seeds 1 to
-  5), as release 1.2 did (run m2 gives 0.755 to 0.767 over seeds 1 to 10
-  and 0.762 in the cycle model). tests/sustained.sh (make sustained) fails
-  on it, and model/run.sh fails its 0.8 check. A pool of eight entries,
+  write-backs are overdue, release 1.4 gives 0.755 to 0.765 (seeds 1 to
+  5), as releases 1.3 and 1.2 did (run m2 gives 0.755 to 0.767 over seeds
+  1 to 10 and 0.762 in the cycle model). tests/sustained.sh (make
+  sustained) fails on it, and model/run.sh fails its 0.8 check. A pool of eight entries,
   the oldest taking first priority from five held, gives 0.834 to 0.846 on
   release 1.3's RTL with the hazard bench and the locked bench passing
-  (run w2). It is kept as runs/w1_pool_of_eight.patch and is not laid
+  (run w2). It is kept as runs/w1_pool_of_eight.patch, which applies to
+  release 1.4's RTL unchanged but was not run on it, and it is not laid
   out. On release 1.2 it was laid out in run w1 (runs/w1_pool_of_eight.rst):
   11% more instances, +108.4 ps at 900 MHz and a miss of 2.6 ps at 1 GHz
   on one input path. The branch of run w1 did not land in this repository.
 
 Known weaknesses, each written down where it was found:
 
-* Setup at SS at 1 GHz is +4.14 ps, from run_base to the free-map clock
-  gate's enable in the allocator, and the ECO's four setup swaps made the
-  last 13.5 ps of the grade (run c12).
-* Hold at FF is +4.55 ps in both modes, from op_src2[1] to
-  u_op_front.g_entry[1].source_q[15], an input path that the ECO's hold
-  pass could not bring to its 10 ps aim within the setup budget (release
-  1.2: +5.65 ps).
-* The clk skew at the registers at SS grew from 82.6 ps to 108.9 ps, and
-  the port skew from 21.9 to 30.4 ps, within its 50.0 ps limit at 1 GHz.
-  Neither was traced to its branches.
+* Setup at SS at 1 GHz is +2.04 ps, from collector_pending[3] to addr_in[0]
+  of the bank 3, slice 0 SRAM, whose timing rests on the SRAM's
+  typical-only view. The routed database read -7.6 ps before the ECO, and
+  its two setup swaps made the rest (run c13; release 1.3: +4.14 ps at
+  the free-map clock gate).
+* Hold at FF is +5.21 ps in both modes, from
+  g_slice[0].u_slice.g_collector[3].g_source[0].capture_q[61] to
+  opnd_src0[61] (run c13; release 1.3: +4.55 ps on an input path).
+* The clk skew at the registers at SS is 98.8 ps (release 1.3: 108.9 ps,
+  release 1.2: 82.6 ps), and the port skew 25.3 ps (30.4, 21.9 ps). The
+  growth since release 1.2 was not traced to its branches.
 * The locked bench never presents a release in the found-run cycle, so
   sign-off's coverage misses the four lines of that branch. The project's
   request-order bench reaches it, but sign-off does not run it.
-* On release 1.2 (run c9; not measured on release 1.3) the SRAM inputs'
-  estimate is right on average, but a pin can still
+* On release 1.2 (run c9; not measured on releases 1.3 and 1.4) the SRAM
+  inputs' estimate is right on average, but a pin can still
   read up to 29.5 ps worse after routing than at global route (wd_in pins
   of banks 0 and 1, where the routed clock reaches the macro 37 to 40 ps
   earlier than estimated and the launching register 30 to 36 ps earlier).
@@ -152,11 +151,11 @@ Known weaknesses, each written down where it was found:
   clock from the workload's plusargs: sign-off appends design.json's
   900 MHz period after them, and the bench reads the first.
 * Hold cells for input ports sit behind the input buffer, so one serves
-  fewer paths: 766 cells at input ports in release 1.3 (1,033 in release
-  1.2, 372 in release 1.1).
+  fewer paths: 1,002 cells at input ports in release 1.4 (766 in release
+  1.3, 1,033 in release 1.2, 372 in release 1.1).
 * A shift pass leaves a hold miss standing where the functional setup
-  budget refuses every cell; runs f4, c9 and c12 had none
-  left.
+  budget refuses every cell; runs f4, c9, c12 and c13 had none
+  left after the ECO.
 * The hazard bench's release bound after full write-backs (9 edges) is
   loose: a fault that costs bank 3 four cycles still meets it, and only
   the per-bank acceptance count catches it.
@@ -166,13 +165,51 @@ Known weaknesses, each written down where it was found:
   finds no net over its 320 ps threshold and passes the final database
   on.
 
+## Release 1.4
+
+Release 1.4 is commit 035d0d5. Its RTL is that of b9cffcd, its flow,
+outline, pins, floorplan, limits and port budgets are release 1.3's, and
+it adds the views of both grades (3ba5027) and the record of both levels
+from run c13 (runs/c13_release_1_4.rst). Against release 1.3 (e314af4):
+
+* RTL (b9cffcd): the allocator holds a dispatch while a release of its
+  own slot is registered, also while operations or write-backs of that
+  slot hold the release back. No search starts, and the found run is
+  dropped when such a release is registered in its cycle, so the release
+  is decided first and the search starts again after it (design review
+  row H3). Both terms use registered slots only, which keeps the late
+  op_slot compare off disp_ready. A request with a bad width or register
+  count waits for the release too.
+* Project tests: tests/order.sh gains held_release_before_grant (48
+  cases) and other_release_before_grant (a release of another slot in
+  cycles 0 to 12, which catches release 1.3's term alone), each with its
+  planted fault.
+* Documents: interface section 4 (outcome table and ordering) and block
+  specification sections 4.1 and 4.3.
+
+What it cost and gained, from runs c12 and c13: setup at SS +4.14 to
++2.04 ps at 1 GHz and +115.14 to +113.04 ps at 900 MHz, hold at FF +4.55
+to +5.21 ps, hold-repair cells 2,156 to 2,157, cell area 7,474 to
+7,437 um2, wire length 579,229 to 578,144 um, power on the workload
+87.25 to 87.00 mW at 900 MHz, clk skew at the registers 108.9 to
+98.8 ps. The worst 1 GHz setup path moved from the free-map clock gate to
+an SRAM address input. The detailed route took 5,958 s with the machine
+to itself.
+
+It hands over the routed block (build/eco/dawn_grf.odb and its GDS), the
+views of both grades under views/, the memory map and the kit set-up
+script. The release commit stays buildable: `git checkout 035d0d5 && make
+signoff THREADS=12 JOBS=12`, reading the verdicts in
+build/signoff-dawn_grf.log and build/signoff-dawn_grf_1g.log.
+
 ## Release 1.3
 
 Release 1.3 is commit e314af4. Its RTL is that of b6d875e, its flow,
 outline, pins, floorplan, limits and port budgets are release 1.2's, and
 it adds the views of both grades (97d3d53) and the record of both levels
-from run c12 (runs/c12_release_1_3.rst). The commits after it change
-documents only. Against release 1.2 (567f997):
+from run c12 (runs/c12_release_1_3.rst). The commits after it and before
+release 1.4's RTL change (b9cffcd) change documents only. Against release
+1.2 (567f997):
 
 * RTL (935fe8a, b6d875e): the allocator also decides a release in the
   cycle that registers a found run, drops that run and searches again
@@ -351,9 +388,10 @@ was reported at
 The RTL was frozen at commit 79d88a4. The changes that followed each have
 their reason written in the commit: 4385844 (review row R23, a core reset
 racing a register-port read), f854faa (row G2, the registered bank request
-of release 1.2) and, for release 1.3, 935fe8a and b6d875e (rows H1 and H2:
+of release 1.2), for release 1.3, 935fe8a and b6d875e (rows H1 and H2:
 a release presented just before a grant, and the registers that cross
-between clk and rp_clk loading in reset). The outline that the specification's
+between clk and rp_clk loading in reset), and for release 1.4, b9cffcd
+(row H3: a release held back by operations of its slot). The outline that the specification's
 46% starting utilization gives at that size is fixed with it. Run p4
 recorded it as die 167.994 x 234.360 um and core 165.834 x 232.200 um; the
 layout of the signed database is one site narrower, die 167.940 x
@@ -376,9 +414,10 @@ request-order bench tests/order.sh and the reset-race check
 tests/reset_race.sh, each with its planted faults) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
-(tests/hold_census.sh). From a fresh clone of commit ffdad1b, with only
+(tests/hold_census.sh). From a fresh clone of commit 339472c, with only
 PATH in the environment, HOME an empty folder and `THREADS=3 JOBS=3`,
-`.ci/run` passed all four steps in 1,582 s. `.ci/run` installs
+`.ci/run` passed all four steps in 1,763 s, sharing the machine with run
+c13's flow (1,582 s alone for ffdad1b). `.ci/run` installs
 the Debian packages make and coreutils where they are missing; the other
 tools below are the machine's own builds, and it fails when one is
 missing.
@@ -396,10 +435,10 @@ Other targets:
 | make checks | the project's own checks on the signed database and views, the hold-cell census among them |
 | make signoff | the whole sign-off run of both levels, side by side, and then make checks |
 | make hazard | the write-back hazard bench and the planted faults of the hazard logic that it must catch |
-| make order | the request-order bench (a release presented in each of cycles 0 to 12 of a dispatch, and a register-port reset swept around the end of the clearing) and the two faults, generated from the RTL, that it must catch |
+| make order | the request-order bench (a release of the dispatched slot, or of another slot, presented in each of cycles 0 to 12 of a dispatch; a release held back by an OP_FREE part while the dispatch of its slot is presented, 48 cases; a register-port reset swept around the end of the clearing) and the four faults, generated from the RTL, that it must catch |
 | make reset-race | review row R23: the cones of the register-port acknowledge and of the read-data hold gate, from the flow's own synthesis, reach no asynchronous reset; a copy of grf_regs.sv with the core reset term put back, generated at run time, must fail it |
-| make sustained | the locked bench's workload run, from a generated copy whose lanes lower opnd_ready while more than four write-backs are overdue, seeds 1 to 5 against 0.8 (tests/sustained.sh); fails on releases 1.2 and 1.3, a listed miss |
-| make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge; its 0.8 check with lanes that hold fails on release 1.2 (run m2), whose write-back pool release 1.3 keeps |
+| make sustained | the locked bench's workload run, from a generated copy whose lanes lower opnd_ready while more than four write-backs are overdue, seeds 1 to 5 against 0.8 (tests/sustained.sh); fails on releases 1.2, 1.3 and 1.4, a listed miss |
+| make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge; its 0.8 check with lanes that hold fails on release 1.2 (run m2), whose write-back pool releases 1.3 and 1.4 keep |
 
 From a clean checkout `make signoff` remakes every stage: 1 h 48 min to
 6 h 41 min so far with twelve threads, most of it in the detailed route
@@ -409,7 +448,8 @@ itself but for a CI run (detailed route 4,482 s), and run c11 in 1 h 48
 min (detailed route 3,981 s); the two levels' sign-off runs side by side
 take about 25 minutes, and the whole make took 2 h 17 min in run c11.
 Run c12 reached the views in 2 h 34 min while CI and test runs shared the
-machine (detailed route 5,782 s).
+machine (detailed route 5,782 s), and run c13 in 2 h 44 min (detailed
+route 5,958 s).
 
 Tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator,
@@ -424,7 +464,7 @@ Sign-off reads build/eco/dawn_grf.odb and its GDS at both levels. Its
 open items stand in signoff/pending: none of the sign-off's own checks,
 and one row of the project's own (sustained, the miss of
 tests/sustained.sh), and runs/signoff.csv holds the figures of both
-levels from run c12 that its record check compares against.
+levels from run c13 that its record check compares against.
 
 ## Contents
 
@@ -440,4 +480,4 @@ levels from run c12 that its record check compares against.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, memory map, design review, models |
 | runs/ | the run table and the record of each run |
-| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode of both grades, written by make views (release 1.3's, from run c12; release 1.2's at 567f997) |
+| views/ | the generated hand-off LEF, Liberty per corner and SDC per mode of both grades, written by make views (release 1.4's, from run c13; release 1.3's at e314af4) |
