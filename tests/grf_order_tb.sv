@@ -342,6 +342,55 @@ module grf_order_tb;
   localparam bit [31:0] HOLDER_THREAD   = {1'b1, 1'b0, 2'd2, 2'd0, 10'd0, 6'd0, 10'(HOLDER_SIZE)};
   localparam bit [31:0] TEST_THREAD     = {1'b1, 1'b0, 2'd0, 2'd0, 10'(TEST_BASE), 6'd0, 10'(TEST_REGS)};
 
+  // An 8-register dispatch of slot 3 from cycle 0 and a release of
+  // release_slot from cycle k, each held until its transfer. Cycles are -1
+  // when no transfer came within the scenario.
+  task automatic dispatch_and_release(input int k, input int release_slot, output int disp_cycle,
+                                      output int rel_cycle, output int disp_pulses,
+                                      output int rel_pulses, output bit disp_refused);
+    disp_cycle   = -1;
+    rel_cycle    = -1;
+    disp_pulses  = 0;
+    rel_pulses   = 0;
+    disp_refused = 1'b0;
+    next_drive();
+    for (int step = 0; step < SCENARIO_CYCLES; step++) begin
+      if (step == 0) begin
+        disp_valid = 1'b1;
+        disp_slot  = 4'(TEST_SLOT);
+        disp_width = 2'd0;
+        disp_regs  = 8'(TEST_REGS);
+      end
+      if (step == k) begin
+        rel_valid = 1'b1;
+        rel_slot  = 4'(release_slot);
+      end
+      to_sample();
+      if (disp_ready) begin
+        disp_pulses++;
+        if (disp_valid && disp_cycle < 0) begin
+          disp_cycle   = step;
+          disp_refused = disp_error;
+        end
+      end
+      if (rel_ready) begin
+        rel_pulses++;
+        if (rel_valid && rel_cycle < 0) begin
+          rel_cycle = step;
+        end
+      end
+      next_drive();
+      if (disp_cycle == step) begin
+        disp_valid = 1'b0;
+      end
+      if (rel_cycle == step) begin
+        rel_valid = 1'b0;
+      end
+    end
+    disp_valid = 1'b0;
+    rel_valid  = 1'b0;
+  endtask
+
   task automatic release_before_grant_case(input int k);
     int        release_cycle;
     int        disp_cycle;
@@ -372,47 +421,8 @@ module grf_order_tb;
     repeat (40) next_drive();
 
     // Dispatch from cycle 0, release from cycle K
-    disp_cycle   = -1;
-    rel_cycle    = -1;
-    disp_pulses  = 0;
-    rel_pulses   = 0;
-    disp_refused = 1'b0;
-    next_drive();
-    for (int step = 0; step < SCENARIO_CYCLES; step++) begin
-      if (step == 0) begin
-        disp_valid = 1'b1;
-        disp_slot  = 4'(TEST_SLOT);
-        disp_width = 2'd0;
-        disp_regs  = 8'(TEST_REGS);
-      end
-      if (step == k) begin
-        rel_valid = 1'b1;
-        rel_slot  = 4'(TEST_SLOT);
-      end
-      to_sample();
-      if (disp_ready) begin
-        disp_pulses++;
-        if (disp_valid && disp_cycle < 0) begin
-          disp_cycle   = step;
-          disp_refused = disp_error;
-        end
-      end
-      if (rel_ready) begin
-        rel_pulses++;
-        if (rel_valid && rel_cycle < 0) begin
-          rel_cycle = step;
-        end
-      end
-      next_drive();
-      if (disp_cycle == step) begin
-        disp_valid = 1'b0;
-      end
-      if (rel_cycle == step) begin
-        rel_valid = 1'b0;
-      end
-    end
-    disp_valid = 1'b0;
-    rel_valid  = 1'b0;
+    dispatch_and_release(k, TEST_SLOT, disp_cycle, rel_cycle, disp_pulses, rel_pulses,
+                         disp_refused);
 
     // State after both requests
     rp_read(ADDR_THREAD + 8'(TEST_SLOT), thread_word, read_done[0]);
@@ -530,47 +540,8 @@ module grf_order_tb;
     repeat (40) next_drive();
 
     // Dispatch from cycle 0, release of slot 1 from cycle K
-    disp_cycle   = -1;
-    rel_cycle    = -1;
-    disp_pulses  = 0;
-    rel_pulses   = 0;
-    disp_refused = 1'b0;
-    next_drive();
-    for (int step = 0; step < SCENARIO_CYCLES; step++) begin
-      if (step == 0) begin
-        disp_valid = 1'b1;
-        disp_slot  = 4'(TEST_SLOT);
-        disp_width = 2'd0;
-        disp_regs  = 8'(TEST_REGS);
-      end
-      if (step == k) begin
-        rel_valid = 1'b1;
-        rel_slot  = 4'(OTHER_SLOT);
-      end
-      to_sample();
-      if (disp_ready) begin
-        disp_pulses++;
-        if (disp_valid && disp_cycle < 0) begin
-          disp_cycle   = step;
-          disp_refused = disp_error;
-        end
-      end
-      if (rel_ready) begin
-        rel_pulses++;
-        if (rel_valid && rel_cycle < 0) begin
-          rel_cycle = step;
-        end
-      end
-      next_drive();
-      if (disp_cycle == step) begin
-        disp_valid = 1'b0;
-      end
-      if (rel_cycle == step) begin
-        rel_valid = 1'b0;
-      end
-    end
-    disp_valid = 1'b0;
-    rel_valid  = 1'b0;
+    dispatch_and_release(k, OTHER_SLOT, disp_cycle, rel_cycle, disp_pulses, rel_pulses,
+                         disp_refused);
 
     rp_read(ADDR_THREAD + 8'(TEST_SLOT), thread_word, read_done[0]);
     rp_read(ADDR_THREAD + 8'(OTHER_SLOT), other_word, read_done[1]);
