@@ -204,6 +204,11 @@ mutant 105, as in releases 1.2 and 1.3.
 * The make was run to the views and not through its sign-off rule, so no
   single ``make signoff`` of 035d0d5 has been run. The sign-off runs and
   the final GDS stream were started by hand on the same build.
+* held_release_before_grant holds the release by an operation's part at
+  the operand pins. A release held by a write-back of its slot, or waiting
+  for an owner-map sequence, is not driven by any test. The new terms do
+  not depend on what holds the release (release_pending and the slots
+  alone), and the owner-map sequence decides nothing until it ends.
 * tests/hazard.sh and tests/reset_race.sh ran only inside CI's
   ``ci-checks`` step on 339472c, where they passed.
 * The worst setup at 1 GHz (+2.04 ps) is at an SRAM address input, whose

@@ -125,6 +125,10 @@ Known weaknesses, each written down where it was found:
 * The clk skew at the registers at SS is 98.8 ps (release 1.3: 108.9 ps,
   release 1.2: 82.6 ps), and the port skew 25.3 ps (30.4, 21.9 ps). The
   growth since release 1.2 was not traced to its branches.
+* The held-release test of row H3 holds the release by an operation's
+  part at the operand pins. A release held by a write-back of its slot is
+  not driven by any test, although the allocator's terms do not depend on
+  what holds the release (runs/c13_release_1_4.rst).
 * The locked bench never presents a release in the found-run cycle, so
   sign-off's coverage misses the four lines of that branch. The project's
   request-order bench reaches it, but sign-off does not run it.
