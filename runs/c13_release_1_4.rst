@@ -196,14 +196,17 @@ mutant 105, as in releases 1.2 and 1.3.
                                     fails its 0.8 (row G6, as on release 1.3)
    CI (.ci/run), fresh clone of     4 passed, 1,763 s, beside this run's flow
    339472c, empty HOME, THREADS=3
+   CI, the same, of 460e3bb         4 passed, 1,523 s, beside section 8's make
    ================================ ================================================
 
 7. Not checked
 ==============
 
-* The make was run to the views and not through its sign-off rule, so no
-  single ``make signoff`` of 035d0d5 has been run. The sign-off runs and
-  the final GDS stream were started by hand on the same build.
+* No clean ``make signoff`` of release 1.4 from an empty build folder has
+  been run. The make was run to the views, and the record, the release
+  bars and the final GDS stream were started by hand on its build. The
+  ``make signoff`` of section 8 then ran on that build and remade no
+  stage.
 * held_release_before_grant holds the release by an operation's part at
   the operand pins. A release held by a write-back of its slot, or waiting
   for an owner-map sequence, is not driven by any test. The new terms do
@@ -217,3 +220,18 @@ mutant 105, as in releases 1.2 and 1.3.
 * The clk skew at the registers (98.8 ps at SS) was not traced to its
   branches.
 * The DRC deck ran on the same 82 of 408 windows as before.
+
+8. make signoff on the same build
+=================================
+
+``make signoff THREADS=12 JOBS=12`` from the main checkout at 460e3bb
+(release 1.4's RTL, flow, views and record, with the later test and
+document commits), on run c13's build, 02:06 to 02:43. Every stage was up
+to date, so the make went straight to its sign-off rule: both levels side
+by side with six jobs each, then ``make checks``::
+
+   SIGNOFF PASS dawn_grf: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS dawn_grf_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record was compared (not written) and passed, every own check passed,
+and the make printed no error.

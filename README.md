@@ -78,16 +78,21 @@ Commits after 035d0d5 change documents only.
   --release` at both levels on the same build (run r9): SIGNOFF PASS, 30
   passed, at both levels, nothing open. Every own check of `make checks`,
   run by its commands on the build, passed (runs/c13_release_1_4.rst).
-  The make was run to the views alone, so no single `make signoff` of
-  035d0d5 has been run.
+  `make signoff THREADS=12 JOBS=12` was then run on the same build from a
+  checkout of 460e3bb (release 1.4 with later tests and documents): it
+  remade no stage, gave SIGNOFF PASS with 30 passed at both levels with
+  the record compared, and every own check passed (02:06 to 02:43). No
+  clean `make signoff` of release 1.4 from an empty build folder has been
+  run.
 * Row H3 (doc/design_review.rst, section 5): tests/order.sh (`make
   order`, in CI) passes on release 1.4, fails 30 of its 48 held-release
   cases on release 1.3's RTL, and catches each of its four faults planted
   again from the RTL. Rows H1 and H2 stay closed by the same bench.
-* CI: from a fresh clone of 339472c (release 1.4's RTL and tests), with
+* CI: from a fresh clone of 460e3bb (release 1.4 and its tests), with
   only PATH in the environment, HOME an empty folder and `THREADS=3
-  JOBS=3`, `.ci/run` passed all four steps in 1,763 s while run c13's
-  flow shared the machine.
+  JOBS=3`, `.ci/run` passed all four steps in 1,523 s while the `make
+  signoff` above shared the machine. A clone of 339472c passed the same
+  way in 1,763 s beside run c13's flow.
 * Release 1.3 (e314af4), release 1.2 (567f997), release 1.1 (c516df7) and
   release 1.0 (3253489) stand as their sections below say.
 
@@ -418,10 +423,10 @@ request-order bench tests/order.sh and the reset-race check
 tests/reset_race.sh, each with its planted faults) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
-(tests/hold_census.sh). From a fresh clone of commit 339472c, with only
+(tests/hold_census.sh). From a fresh clone of commit 460e3bb, with only
 PATH in the environment, HOME an empty folder and `THREADS=3 JOBS=3`,
-`.ci/run` passed all four steps in 1,763 s, sharing the machine with run
-c13's flow (1,582 s alone for ffdad1b). `.ci/run` installs
+`.ci/run` passed all four steps in 1,523 s, sharing the machine with a
+sign-off run (1,582 s alone for ffdad1b). `.ci/run` installs
 the Debian packages make and coreutils where they are missing; the other
 tools below are the machine's own builds, and it fails when one is
 missing.
