@@ -59,15 +59,16 @@ in runs/index.rst.
 
 ## Status
 
-Release 1.4 (commit 035d0d5) mends one fault of release 1.3's RTL and
-changes nothing else. A dispatch now waits while a release of its own
+Release 1.4 (commit 035d0d5) mends one fault of release 1.3's RTL, adds its
+tests and changes nothing else. A dispatch now waits while a release of its own
 slot is registered, also while operations or write-backs of that slot
 hold the release back, so a release presented at an edge before the one
 that raises disp_ready is decided first (design review row H3). The
 outline, pins, floorplan, flow, limits, uncertainties, derates and port
 budgets are release 1.3's. Figures are run c13's, the layout of b9cffcd's
 RTL by that flow, whose views and record are committed at 035d0d5.
-Commits after 035d0d5 change documents only.
+Commits after 035d0d5 change documents and, in 460e3bb, the request-order
+bench's code, not its cases.
 
 **Closed.**
 
