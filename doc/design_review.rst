@@ -367,9 +367,12 @@ current RTL with the fault put back.
    H3    Slot 0 holds granules 0 to 175 and slot 3    serious  A dispatch waits while a release of its own  Test held_release_before_grant, disp_valid
          is free. An OP_FREE part of slot 3 is held            slot is registered, also while operations    rising 3 cycles before to 4 cycles after
          at the operand pins, and its release waits            or write-backs of the slot hold it: no       rel_valid, opnd_ready rising in cycle 3, 8, 12,
-         for it from cycle 0. A dispatch of slot 3             search starts, and the found run is dropped  16, 23 or 39 (48 cases): REL_FREE, the release
-         for 8 registers is granted before the part            as for a release taken in that cycle. The    ahead of the grant and slot 3 live at base 176
-         leaves, and the release then frees the new            terms use registered slots only.             in each. Release 1.3 fails 30 of them:
-         thread, with no REL_FREE.                                                                          every case with opnd_ready rising in cycle 16
-                                                                                                            or later, 5 of 8 at cycle 12 and 1 at cycle 8.
+         for it from cycle 0. A dispatch of slot 3             decision is made, no search starts, and the  16, 23 or 39 (48 cases): REL_FREE, the release
+         for 8 registers is granted before the part            found run is dropped as for a release taken  ahead of the grant and slot 3 live at base 176
+         leaves, and the release then frees the new            in that cycle. The terms use registered      in each. With disp_width 3 raised in cycle 0 to
+         thread, with no REL_FREE.                             slots only.                                  4 (5 cases) the refusal follows the release.
+                                                                                                            Release 1.3 fails 35 of the 53: every grant
+                                                                                                            case with opnd_ready rising in cycle 16 or
+                                                                                                            later, 5 of 8 at cycle 12, 1 at cycle 8 and
+                                                                                                            the 5 refusals.
    ===== ============================================ ======== ============================================ ================================================

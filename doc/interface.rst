@@ -124,9 +124,9 @@ listed below, checked in this order.
    ================================================ ========================= =================
    Request                                          Outcome                   ERROR bit
    ================================================ ========================= =================
+   release of the slot presented or in progress     waits for the release     none
    disp_width is 3                                  refused                   DISP_WIDTH
    disp_regs is 0 or above 128                      refused                   DISP_REGS
-   release of the slot presented or in progress     waits for the release     none
    slot live                                        refused                   DISP_LIVE
    run of N free granules exists                    granted                   none
    no such run                                      waits for a release       none

@@ -306,9 +306,9 @@ decision is made, so the 610 ps input budget ends at these flip-flops. This
 costs one cycle on every dispatch and release (run p1,
 ``runs/p1_first_placement.rst``). The allocator decides in the cycle after
 the fields are registered. A release that can be accepted is taken first
-(section 4.3). A dispatch is then refused for its width or register count,
-or waits while a release of its slot is registered, or is refused for a
-live slot, or starts a search. A refused dispatch raises
+(section 4.3). A dispatch then waits while a release of its slot is
+registered, or is refused for its width, its register count or a live
+slot, or starts a search. A refused dispatch raises
 disp_ready with disp_error in the next cycle, two cycles after disp_valid
 rises.
 

@@ -28,7 +28,10 @@ Test held_release_before_grant of tests/order.sh (48 cases: disp_valid
 rising 3 cycles before to 4 cycles after rel_valid, opnd_ready rising in
 cycle 3, 8, 12, 16, 23 or 39) passes on b9cffcd and fails 30 of 48 cases
 on e314af4's RTL: the grant comes first, THREAD 3 reads 0 and ERROR holds
-OP_FREE alone. In every passing case rel_ready comes two cycles after the
+OP_FREE alone. Five cases with disp_width 3, raised in cycle 0 to 4 with
+opnd_ready rising in cycle 23, were added after the run (the commit after
+082f826): the refusal follows the release on b9cffcd's RTL and comes
+first, in cycle D + 2, on e314af4's. In every passing case rel_ready comes two cycles after the
 part leaves and disp_ready 12 cycles after rel_ready (7 + c with c = 5).
 Since the new term alone keeps a release of the dispatched slot ahead of
 the grant, test other_release_before_grant (7fe37c4) was added for release
@@ -188,8 +191,8 @@ mutant 105, as in releases 1.2 and 1.3.
    Test                             Result
    ================================ ================================================
    tests/order.sh                   all four tests pass, all four planted faults
-                                    caught; held_release_before_grant fails 30 of
-                                    48 cases on e314af4's RTL
+                                    caught; held_release_before_grant fails 35 of
+                                    53 cases on e314af4's RTL
    signoff --only lock, design,     PASS, coverage 628/632 and 204/206, mutants
    bench, coverage, mutants         30/30 and 19/20
    tests/sustained.sh, seeds 1-5    0.759, 0.761, 0.755, 0.765, 0.765, every seed

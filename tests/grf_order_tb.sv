@@ -598,7 +598,9 @@ module grf_order_tb;
   // rises in cycle L. The release is presented before any edge that could
   // raise disp_ready, so it is decided first and sets REL_FREE, and the
   // dispatch is then granted at base 176 (interface specification, section
-  // 8, dispatch and release of one slot).
+  // 8, dispatch and release of one slot). A dispatch with disp_width 3
+  // raised in cycle 0 or later is refused with DISP_WIDTH, also only after
+  // the release.
   localparam int        HELD_FIRST_D    = -3;
   localparam int        HELD_LAST_D     = 4;
   localparam int        HELD_LENGTHS    = 6;
@@ -606,9 +608,15 @@ module grf_order_tb;
   localparam int        HELD_OP_CYCLE   = -6;
   localparam int        HELD_LAST_STEP  = 130;
   localparam bit [5:0]  HELD_TAG        = 6'h2D;
+  // A refusal is decided in the cycle after the request is registered, so a
+  // bad request raised before cycle 0 is refused before the release is
+  // presented, as section 8 allows
+  localparam int        BAD_WIDTH_FIRST_D = 0;
+  localparam int        BAD_WIDTH_L     = 23;
+  localparam bit [31:0] DISP_WIDTH      = 32'h0000_0001;
   localparam bit [31:0] OP_FREE         = 32'h0000_0010;
 
-  task automatic held_release_case(input int d, input int l);
+  task automatic held_release_case(input int d, input int l, input bit bad_width);
     int        release_cycle;
     int        first_step;
     int        op_cycle;
@@ -630,9 +638,12 @@ module grf_order_tb;
     bit [31:0] status_word;
     bit [31:0] free_word;
     bit [31:0] expect_status;
+    bit [31:0] expect_thread;
+    bit [31:0] expect_error;
+    bit [31:0] expect_free;
     string     name;
 
-    name = $sformatf("D=%0d L=%0d", d, l);
+    name = $sformatf("D=%0d L=%0d%s", d, l, bad_width ? " width 3" : "");
 
     // Fresh core and the holder thread
     core_reset_pulse(release_cycle);
@@ -671,7 +682,7 @@ module grf_order_tb;
       if (step == d) begin
         disp_valid = 1'b1;
         disp_slot  = 4'(TEST_SLOT);
-        disp_width = 2'd0;
+        disp_width = bad_width ? 2'd3 : 2'd0;
         disp_regs  = 8'(TEST_REGS);
       end
       if (step == l) begin
@@ -726,7 +737,17 @@ module grf_order_tb;
     rp_read(ADDR_STATUS, status_word, read_done[3]);
     rp_read(ADDR_FREE + 8'(TEST_BASE / 32), free_word, read_done[4]);
 
-    expect_status = {1'b1, 10'd0, 5'd2, 5'd0, 11'(1024 - HOLDER_SIZE - TEST_REGS)};
+    if (bad_width) begin
+      expect_thread = '0;
+      expect_error  = REL_FREE | OP_FREE | DISP_WIDTH;
+      expect_status = {1'b1, 10'd0, 5'd1, 5'd0, 11'(1024 - HOLDER_SIZE)};
+      expect_free   = 32'hFFFF_0000;
+    end else begin
+      expect_thread = TEST_THREAD;
+      expect_error  = REL_FREE | OP_FREE;
+      expect_status = {1'b1, 10'd0, 5'd2, 5'd0, 11'(1024 - HOLDER_SIZE - TEST_REGS)};
+      expect_free   = 32'hFF00_0000;
+    end
 
     good = check(&read_done, $sformatf("%s: a register read was not completed", name));
     good &= check(op_cycle > -99 && op_cycle < 0 && part_presented,
@@ -738,44 +759,47 @@ module grf_order_tb;
     good &= check(disp_cycle > -99 && rel_cycle > -99,
                   $sformatf("%s: dispatch decided in cycle %0d, release in cycle %0d (-99 never)",
                             name, disp_cycle, rel_cycle));
-    good &= check(disp_pulses == 1 && !disp_refused,
+    good &= check(disp_pulses == 1 && disp_refused == bad_width,
                   $sformatf("%s: disp_ready high %0d cycles, disp_error %b", name, disp_pulses,
                             disp_refused));
     good &= check(rel_pulses == 1, $sformatf("%s: rel_ready high %0d cycles", name, rel_pulses));
     good &= check(rel_cycle > part_cycle && rel_cycle < disp_cycle,
-                  $sformatf("%s: part leaves in cycle %0d, release in cycle %0d, grant in cycle %0d",
+                  $sformatf("%s: part leaves in cycle %0d, release in cycle %0d, dispatch decided in cycle %0d",
                             name, part_cycle, rel_cycle, disp_cycle));
     // Once the release of the free slot is decided, the search starts again
     // and ends in chunk 5, as for a dispatch presented in the release's cycle
     good &= check(disp_cycle <= rel_cycle + GRANT_CYCLE,
                   $sformatf("%s: grant in cycle %0d, later than %0d cycles after the release in %0d",
                             name, disp_cycle, GRANT_CYCLE, rel_cycle));
-    good &= check(thread_word == TEST_THREAD,
+    good &= check(thread_word == expect_thread,
                   $sformatf("%s: THREAD %0d reads %08h, expected %08h", name, TEST_SLOT,
-                            thread_word, TEST_THREAD));
+                            thread_word, expect_thread));
     good &= check(holder_word == HOLDER_THREAD,
                   $sformatf("%s: THREAD %0d reads %08h, expected %08h", name, HOLDER_SLOT,
                             holder_word, HOLDER_THREAD));
-    good &= check(error_word == (REL_FREE | OP_FREE),
+    good &= check(error_word == expect_error,
                   $sformatf("%s: ERROR reads %08h, expected %08h", name, error_word,
-                            REL_FREE | OP_FREE));
+                            expect_error));
     good &= check(status_word == expect_status,
                   $sformatf("%s: STATUS reads %08h, expected %08h", name, status_word,
                             expect_status));
-    good &= check(free_word == 32'hFF00_0000,
-                  $sformatf("%s: FREE word %0d reads %08h, expected ff000000", name,
-                            TEST_BASE / 32, free_word));
+    good &= check(free_word == expect_free,
+                  $sformatf("%s: FREE word %0d reads %08h, expected %08h", name,
+                            TEST_BASE / 32, free_word, expect_free));
 
-    $display("held_release_before_grant: D=%-2d L=%-2d part cycle %2d, rel_ready cycle %2d, disp_ready cycle %2d, THREAD3 %08h ERROR %03h STATUS %08h FREE5 %08h  %s",
-             d, l, part_cycle, rel_cycle, disp_cycle, thread_word, error_word, status_word,
-             free_word, good ? "PASS" : "FAIL");
+    $display("held_release_before_grant: D=%-2d L=%-2d%s part cycle %2d, rel_ready cycle %2d, disp_ready cycle %2d, THREAD3 %08h ERROR %03h STATUS %08h FREE5 %08h  %s",
+             d, l, bad_width ? " width 3" : "", part_cycle, rel_cycle, disp_cycle, thread_word,
+             error_word, status_word, free_word, good ? "PASS" : "FAIL");
   endtask
 
   task automatic run_held_release_before_grant();
     for (int d = HELD_FIRST_D; d <= HELD_LAST_D; d++) begin
       for (int index = 0; index < HELD_LENGTHS; index++) begin
-        held_release_case(d, HELD_L[index]);
+        held_release_case(d, HELD_L[index], 1'b0);
       end
+    end
+    for (int d = BAD_WIDTH_FIRST_D; d <= HELD_LAST_D; d++) begin
+      held_release_case(d, BAD_WIDTH_L, 1'b1);
     end
   endtask
 

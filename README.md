@@ -35,7 +35,7 @@ in runs/index.rst.
 | Peak throughput | 1.0 op/cycle | 1.000 | 1.000 | 1.000 |
 | Mixed workload, 4 collectors | at least 0.8 op/cycle | 0.847 (locked bench's window) | 0.847 | 0.847 |
 | Sustained workload, lanes that hold operands while more than four write-backs are overdue | at least 0.8 op/cycle | **0.761, missed** (0.755 to 0.765, seeds 1 to 5, tests/sustained.sh on b9cffcd's RTL beside run c13) | the same | **0.761, missed** (0.755 to 0.765, seeds 1 to 5) |
-| Request order and register-port crossings (design review rows H1, H2, H3) | interface sections 4, 5, 8 and 9.2 | tests/order.sh passes (a release of the dispatched slot or of another slot in cycles 0 to 12 of a dispatch, a release held back by an OP_FREE part in 48 cases, 52 register-port reset points) | the same | fails 30 of the 48 held-release cases: the grant comes first and the release frees the new thread |
+| Request order and register-port crossings (design review rows H1, H2, H3) | interface sections 4, 5, 8 and 9.2 | tests/order.sh passes (a release of the dispatched slot or of another slot in cycles 0 to 12 of a dispatch, a release held back by an OP_FREE part in 53 cases, 52 register-port reset points) | the same | fails 35 of the 53 held-release cases: the grant or a refusal comes first, and the release frees the new thread |
 | Coverage | 90% of lines and branches | 99.4% (628 of 632) and 99.0% (204 of 206): the locked bench never presents a release in the found-run cycle | the same | the same |
 | Mutants | 85% of 30, 70% of 20 in control | 30/30 (29/30 by the locked bench alone, as a release counts), 19/20 (105 survives, caught by the own check macro_clock_gate) | the same | the same |
 | Placed instances | about 48,000 | 47,118 placed; 54,280 cells and 20 macros with taps (1.13) | the same layout | 47,166; 54,328 (1.13) |
@@ -86,7 +86,7 @@ bench's code, not its cases.
   clean `make signoff` of release 1.4 from an empty build folder has been
   run.
 * Row H3 (doc/design_review.rst, section 5): tests/order.sh (`make
-  order`, in CI) passes on release 1.4, fails 30 of its 48 held-release
+  order`, in CI) passes on release 1.4, fails 35 of its 53 held-release
   cases on release 1.3's RTL, and catches each of its four faults planted
   again from the RTL. Rows H1 and H2 stay closed by the same bench.
 * CI: from a fresh clone of 460e3bb (release 1.4 and its tests), with
@@ -191,7 +191,7 @@ from run c13 (runs/c13_release_1_4.rst). Against release 1.3 (e314af4):
   op_slot compare off disp_ready. A request with a bad width or register
   count waits for the release too.
 * Project tests: tests/order.sh gains held_release_before_grant (48
-  cases) and other_release_before_grant (a release of another slot in
+  grant cases and 5 with disp_width 3) and other_release_before_grant (a release of another slot in
   cycles 0 to 12, which catches release 1.3's term alone), each with its
   planted fault.
 * Documents: interface section 4 (outcome table and ordering) and block
@@ -445,7 +445,7 @@ Other targets:
 | make checks | the project's own checks on the signed database and views, the hold-cell census among them |
 | make signoff | the whole sign-off run of both levels, side by side, and then make checks |
 | make hazard | the write-back hazard bench and the planted faults of the hazard logic that it must catch |
-| make order | the request-order bench (a release of the dispatched slot, or of another slot, presented in each of cycles 0 to 12 of a dispatch; a release held back by an OP_FREE part while the dispatch of its slot is presented, 48 cases; a register-port reset swept around the end of the clearing) and the four faults, generated from the RTL, that it must catch |
+| make order | the request-order bench (a release of the dispatched slot, or of another slot, presented in each of cycles 0 to 12 of a dispatch; a release held back by an OP_FREE part while the dispatch of its slot is presented, 53 cases; a register-port reset swept around the end of the clearing) and the four faults, generated from the RTL, that it must catch |
 | make reset-race | review row R23: the cones of the register-port acknowledge and of the read-data hold gate, from the flow's own synthesis, reach no asynchronous reset; a copy of grf_regs.sv with the core reset term put back, generated at run time, must fail it |
 | make sustained | the locked bench's workload run, from a generated copy whose lanes lower opnd_ready while more than four write-backs are overdue, seeds 1 to 5 against 0.8 (tests/sustained.sh); fails on releases 1.2, 1.3 and 1.4, a listed miss |
 | make model | the cycle model and the two Murphi models (needs rumur); model/cycle/replay.sh compares the model with a traced bench run edge for edge; its 0.8 check with lanes that hold fails on release 1.2 (run m2), whose write-back pool releases 1.3 and 1.4 keep |
