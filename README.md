@@ -67,8 +67,10 @@ that raises disp_ready is decided first (design review row H3). The
 outline, pins, floorplan, flow, limits, uncertainties, derates and port
 budgets are release 1.3's. Figures are run c13's, the layout of b9cffcd's
 RTL by that flow, whose views and record are committed at 035d0d5.
-Commits after 035d0d5 change documents and, in 460e3bb, the request-order
-bench's code, not its cases.
+Commits after 035d0d5 change documents and the request-order bench:
+460e3bb shares its scenario code, and 4a633c2 adds five refusal cases and
+puts the outcome table of interface section 4 in the order the RTL
+decides (a registered release of the slot first).
 
 **Closed.**
 
@@ -191,11 +193,12 @@ from run c13 (runs/c13_release_1_4.rst). Against release 1.3 (e314af4):
   op_slot compare off disp_ready. A request with a bad width or register
   count waits for the release too.
 * Project tests: tests/order.sh gains held_release_before_grant (48
-  grant cases and 5 with disp_width 3) and other_release_before_grant (a release of another slot in
-  cycles 0 to 12, which catches release 1.3's term alone), each with its
-  planted fault.
-* Documents: interface section 4 (outcome table and ordering) and block
-  specification sections 4.1 and 4.3.
+  grant cases, and 5 with disp_width 3 since 4a633c2) and
+  other_release_before_grant (a release of another slot in cycles 0 to
+  12, which catches release 1.3's term alone), each with its planted
+  fault.
+* Documents: interface section 4 (outcome table and ordering, the table's
+  order mended in 4a633c2) and block specification sections 4.1 and 4.3.
 
 What it cost and gained, from runs c12 and c13: setup at SS +4.14 to
 +2.04 ps at 1 GHz and +115.14 to +113.04 ps at 900 MHz, hold at FF +4.55
