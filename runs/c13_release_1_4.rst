@@ -200,6 +200,7 @@ mutant 105, as in releases 1.2 and 1.3.
    CI (.ci/run), fresh clone of     4 passed, 1,763 s, beside this run's flow
    339472c, empty HOME, THREADS=3
    CI, the same, of 460e3bb         4 passed, 1,523 s, beside section 8's make
+   CI, the same, of 4a633c2         4 passed, 1,336 s, alone
    ================================ ================================================
 
 7. Not checked

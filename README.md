@@ -91,11 +91,11 @@ decides (a registered release of the slot first).
   order`, in CI) passes on release 1.4, fails 35 of its 53 held-release
   cases on release 1.3's RTL, and catches each of its four faults planted
   again from the RTL. Rows H1 and H2 stay closed by the same bench.
-* CI: from a fresh clone of 460e3bb (release 1.4 and its tests), with
-  only PATH in the environment, HOME an empty folder and `THREADS=3
-  JOBS=3`, `.ci/run` passed all four steps in 1,523 s while the `make
-  signoff` above shared the machine. A clone of 339472c passed the same
-  way in 1,763 s beside run c13's flow.
+* CI: from a fresh clone of 4a633c2 (release 1.4 with its final tests),
+  with only PATH in the environment, HOME an empty folder and `THREADS=3
+  JOBS=3`, `.ci/run` passed all four steps in 1,336 s with nothing else
+  running. Clones of 460e3bb and 339472c passed the same way in 1,523 s
+  and 1,763 s while other runs shared the machine.
 * Release 1.3 (e314af4), release 1.2 (567f997), release 1.1 (c516df7) and
   release 1.0 (3253489) stand as their sections below say.
 
@@ -427,10 +427,9 @@ request-order bench tests/order.sh and the reset-race check
 tests/reset_race.sh, each with its planted faults) with the
 kit set-up's refusal test (tests/kit_refusal.sh), the ECO wire comparison's self-test
 (tests/def_wire_diff.sh) and the hold-cell census's self-test
-(tests/hold_census.sh). From a fresh clone of commit 460e3bb, with only
+(tests/hold_census.sh). From a fresh clone of commit 4a633c2, with only
 PATH in the environment, HOME an empty folder and `THREADS=3 JOBS=3`,
-`.ci/run` passed all four steps in 1,523 s, sharing the machine with a
-sign-off run (1,582 s alone for ffdad1b). `.ci/run` installs
+`.ci/run` passed all four steps in 1,336 s. `.ci/run` installs
 the Debian packages make and coreutils where they are missing; the other
 tools below are the machine's own builds, and it fails when one is
 missing.
